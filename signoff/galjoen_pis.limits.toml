@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000                  # planned size
 
 [timing]
 max_delay_ns = 1.042
@@ -90,3 +90,9 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min = 750
+
+# outline fixed at RTL freeze: 125.712 x 188.568 um die from 54% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 23700
+max = 23711
