@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES ?= $(call design_field,["files"])
 RTL_INCLUDES ?= $(call design_field,["inc"])
 
-.PHONY: all synth eqcheck place bench model ci signoff clean check_tools ci_signoff ci_flow_checks ci_early
+.PHONY: all synth equiv place bench model ci signoff clean check_tools ci_signoff ci_flow_checks ci_early
 all: place
 
 # synthesis
@@ -54,13 +54,13 @@ $(EXPORT_NETLIST) $(EXPORT_DEF) &: $(STAMP_DIR)/export.stamp
 	    $(PNR) $(PNR_OPTS) $(PNR_EXPORT) > $(EXPORT_DIR)/export.log 2>&1 || { tail -20 $(EXPORT_DIR)/export.log; exit 1; }
 
 # equivalence of that netlist with the RTL
-EQUIV_DIR := $(BUILD_DIR)/eqcheck
-$(eval $(call content_stamp,eqcheck,$(RTL_FILES) $(EXPORT_NETLIST) $(EQUIV_INPUTS),\
+EQUIV_DIR := $(BUILD_DIR)/equiv
+$(eval $(call content_stamp,equiv,$(RTL_FILES) $(EXPORT_NETLIST) $(EQUIV_INPUTS),\
     $(TOP) $(EVAL_LANES) $(EQUIV) $(EQUIV_OPTS),$(EXPORT_NETLIST) $(SYNTH_NETLIST)))
 
-eqcheck: $(EQUIV_DIR)/proved
+equiv: $(EQUIV_DIR)/proved
 
-$(EQUIV_DIR)/proved: $(STAMP_DIR)/eqcheck.stamp
+$(EQUIV_DIR)/proved: $(STAMP_DIR)/equiv.stamp
 	rm -f $@
 	$(EQUIV_RUNNER) -work $(EQUIV_DIR) -netlist $(EXPORT_NETLIST) -stages $(SYNTH_DIR)/stages -top $(TOP) \
 	    -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
@@ -112,7 +112,7 @@ signoff: synth finish
 	exit $$status
 
 # what CI runs on every landing
-CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks eqcheck ci_early floorplan_check
+CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
 
 ci:
 	@passed=0; failed=0; \
