@@ -103,40 +103,22 @@ foreach owner [lsort [dict keys $unit_area]] {
 }
 
 # outline
-# The core is sized on the site grid so that the starting utilization lands on the target, and
-# the die keeps the aspect exactly, with the leftover height in the top margin.
 foreach library [$db getLibs] {
   set site_master [$library findSite $site]
   if {$site_master ne "NULL"} break
 }
 set site_width [$site_master getWidth]
 set row_height [$site_master getHeight]
-set margin [dbu $core_margin]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# die width W from (W - 2m)(aW - 2m) = core area, then the nearest site counts are tried
-set a $die_aspect
-set m $core_margin
-set die_width_estimate [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) * (1 + $a) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set sites_estimate [expr {round([dbu [expr {$die_width_estimate - 2 * $m}]] / double($site_width))}]
-set best {}
-for {set sites [expr {$sites_estimate - 20}]} {$sites <= $sites_estimate + 20} {incr sites} {
-  set core_width [expr {$sites * $site_width}]
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {round($die_width * $die_aspect)}]
-  set rows [expr {($die_height - 2 * $margin) / $row_height}]
-  set core_height [expr {$rows * $row_height}]
-  set utilization [expr {($cell_area + $macro_area) / ([um $core_width] * [um $core_height])}]
-  set miss [expr {abs($utilization - $target_utilization)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $die_width $die_height $core_width $core_height $utilization]
-  }
+lassign $die_size die_width die_height
+set die_width [dbu $die_width]
+set die_height [dbu $die_height]
+lassign [lmap value $core_box {dbu $value}] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+  error "the core [um $core_width] x [um $core_height] um is not whole sites and rows"
 }
-lassign $best miss die_width die_height core_width core_height utilization
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
+set utilization [expr {($cell_area + $macro_area) / ([um $core_width] * [um $core_height])}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
@@ -145,7 +127,7 @@ source $platform/openRoad/make_tracks.tcl
 
 note "die [um $die_width] x [um $die_height] um, aspect [format %.4f [expr {double($die_height) / $die_width}]]"
 note "core [um $core_width] x [um $core_height] um at ([um $core_x0], [um $core_y0])"
-note "starting utilization [format %.4f $utilization]"
+note "starting utilization [format %.4f $utilization] against [format %.2f $target_utilization] at freeze"
 
 # macro geometry
 set macro [$db findMaster $macro_master]

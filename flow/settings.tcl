@@ -9,6 +9,10 @@ set macro_master fakeregfile_128x64
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
 # floorplan
+# The outline was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
+# keep it and only the utilization that they give moves.
+set die_size {125.712 188.568}
+set core_box {2.16 2.16 123.552 186.3}
 set target_utilization 0.54
 set utilization_tolerance 0.005
 set die_aspect 1.5

@@ -153,6 +153,15 @@ floorplan_check_moved_pin: $(call flow_db,detail_place)
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
 	  --def $(BUILD_DIR)/detail_place/moved_pin.def --chains $(BUILD_DIR)/scan_stitch/chains.txt
 
+# It must also fail on a copy whose die is one row taller than the frozen outline.
+.PHONY: floorplan_check_taller_die
+floorplan_check_taller_die: $(call flow_db,detail_place)
+	awk '/^DIEAREA/ {$$8 = $$8 + 270} {print}' $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def \
+	  > $(BUILD_DIR)/detail_place/taller_die.def
+	! cmp -s $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def $(BUILD_DIR)/detail_place/taller_die.def
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	  --def $(BUILD_DIR)/detail_place/taller_die.def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+
 routed_picture: $(BUILD_DIR)/finish/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/routed.png

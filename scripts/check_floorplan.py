@@ -186,6 +186,11 @@ def main():
            f"{settings['target_utilization']} against {TARGET_UTILIZATION}")
     report("aspect setting", abs(float(settings["die_aspect"]) - TARGET_ASPECT) < 1e-9,
            f"{settings['die_aspect']} against {TARGET_ASPECT}")
+    frozen_die = [float(value) for value in settings["die_size"].split()]
+    frozen_core = [float(value) for value in settings["core_box"].split()]
+    report("frozen outline setting", len(frozen_die) == 2 and len(frozen_core) == 4
+           and abs(frozen_die[1] / frozen_die[0] - TARGET_ASPECT) <= ASPECT_TOLERANCE,
+           f"die {' x '.join(settings['die_size'].split())} um, core box {settings['core_box']}")
     report("chain count setting", int(settings["chain_count"]) == CHAIN_COUNT,
            f"{settings['chain_count']} against {CHAIN_COUNT}")
     report("chain tolerance setting", float(settings["chain_tolerance"]) <= CHAIN_SPREAD,
@@ -213,6 +218,12 @@ def main():
            f"within {100 * tolerance:.1f}")
 
     # outline
+    core_box = [value / dbu for value in (core_x0, core_y0, core_x1, core_y1)]
+    die_box = [value / dbu for value in (die_x0, die_y0, die_x1, die_y1)]
+    report("frozen die", len(frozen_die) == 2 and max(abs(a - b) for a, b in zip(die_box, [0.0, 0.0] + frozen_die)) < 0.5 / dbu,
+           f"die ({', '.join(f'{value:.3f}' for value in die_box)}) against 0 x 0 to {' x '.join(f'{value:.3f}' for value in frozen_die)} um")
+    report("frozen core", len(frozen_core) == 4 and max(abs(a - b) for a, b in zip(core_box, frozen_core)) < 0.5 / dbu,
+           f"rows span ({', '.join(f'{value:.3f}' for value in core_box)}) against ({', '.join(f'{value:.3f}' for value in frozen_core)}) um")
     width = (die_x1 - die_x0) / dbu
     height = (die_y1 - die_y0) / dbu
     aspect = height / width
