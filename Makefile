@@ -111,6 +111,15 @@ signoff: synth finish
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
+# excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
+SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
+.PHONY: signoff_excerpt
+signoff_excerpt:
+	@test -n "$(RUN)" || { echo "give the run's name: make signoff_excerpt RUN=..."; exit 1; }
+	python3 scripts/signoff_excerpt.py $(SIGNOFF_REPORT) --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	    > runs/signoff_excerpt.txt.new
+	mv runs/signoff_excerpt.txt.new runs/signoff_excerpt.txt
+
 # what CI runs on every landing
 CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
 
