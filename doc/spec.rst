@@ -9,17 +9,18 @@ target bank is free. A wave-complete message then reports the wave's coverage to
 sequencer. Configuration arrives over AHB-Lite on fab_clk.
 
 The GPU holds eight copies, and the block is hardened once as one hard macro on ASAP7 with a
-period of 1,042 ps (0.96 GHz at SS, 0.63 V, 100 C). It holds about 48,000 standard cells and
-nine fakeregfile_128x64 macros. The ports, the register map and all behaviour seen at them are
-defined in the Galjoen-PIS interface, which governs where this document differs. This document
-gives the design behind them, its floorplan and clocking, and the derivation of its sizes and
-margins.
+period of 1,042 ps (0.96 GHz at SS, 0.63 V, 100 C). It holds nine fakeregfile_128x64 macros and
+more standard cells than the requirements estimate (see `Cell and flip-flop budget`_). The ports,
+the register map and all behaviour seen at them are defined in the Galjoen-PIS interface, which
+governs where this document differs. This document gives the design behind them, its floorplan
+and clocking, and the derivation of its sizes and margins.
 
 Design
 ------
 
 The top module is galjoen_pis. Its one parameter is EVAL_LANES, the number of evaluation lanes,
-from 6 to 8 with a default of 8 (see `Evaluation lanes`_).
+admitted from 6 to 8. Its default is 6, the count chosen after the first synthesis (see
+`Evaluation lanes`_), and the delivered block is built at that count.
 
 =========================== ================= ========================== =====================================
 Unit                        Module            Instance                   Function
@@ -59,10 +60,9 @@ ASAP7 has no scan flip-flop with an asynchronous reset, and becomes a scan flip-
 Pipeline
 --------
 
-Edges are counted from the edge at which a quad is accepted (edge 0). At the planned 8 lanes
-each quad takes the same path whatever its mode, with its center values carried beside the
-evaluation. All words of a quad are then written in one cycle, and no two quads compete for one
-group's write port.
+Edges are counted from the edge at which a quad is accepted (edge 0). At 8 lanes each quad takes
+the same path whatever its mode, with its center values carried beside the evaluation. All words
+of a quad are then written in one cycle, and no two quads compete for one group's write port.
 
 ====== ================================================ ================================================
 Edge   Center-mode quad                                 Centroid or both-mode quad
@@ -86,13 +86,17 @@ The export of a half-row then takes three more edges (see `Scheduler and export`
 in a bank queue, the earliest grant for a half closed by the quad of edge 0 is in cycle 9, and
 its write is on the port in cycle 12.
 
-With fewer than 8 lanes, a centroid or both-mode quad occupies the array for 8 / EVAL_LANES
-cycles on average and quad_tready is low for the remainder. The evaluations of consecutive quads
-are packed into the lanes behind a two-quad window and a dispatch register, and each quad's
-results are assembled in a register before its single staging write, which moves that write
-later by the packing delay. At the chosen 6 lanes a half reaches the port 14 to 15 cycles after
-its closing quad is accepted. Edges 0 and 1 and the export
-are unchanged, and writes stay in the order of acceptance.
+The block is built with 6 lanes, fewer than the eight coordinates of a quad. A centroid or
+both-mode quad then occupies the array for 8 / EVAL_LANES cycles on average, and quad_tready is
+low for the remainder. The evaluations of consecutive quads are packed into the lanes behind a
+two-quad window and a dispatch register, and each quad's results are assembled in a register
+before its single staging write. A center-mode quad that finds the window empty passes it at
+edge 2 and keeps the edges of the table. A centroid or both-mode quad that finds it empty is
+dispatched to six lanes at edge 3 and to two at edge 4, and reaches the staging write registers
+at edge 10, two edges after the table. A quad that waits behind another in the window is later
+by the packing delay. At 6 lanes a half reaches the port 14 to 15 cycles after its closing quad
+is accepted. Edges 0 and 1 and the export are unchanged, and writes stay in the order of
+acceptance.
 
 Waves
 -----
@@ -117,8 +121,7 @@ Case                            Repair                                         E
 =============================== ============================================== ===============
 first set while a wave is open  the open wave closes with the quads it holds,  CLOSE_REPAIR
                                 then the quad opens a new wave
-first clear while no wave is    the quad opens a wave as if first were set     OPEN_REPAIR
-open
+first clear with no wave open   the quad opens a wave as if first were set     OPEN_REPAIR
 mode 3 in an opening quad       the wave runs in center mode                   RESERVED_MODE
 =============================== ============================================== ===============
 
@@ -336,22 +339,23 @@ enters reset.
 Floorplan
 ---------
 
-The core is a rectangle 1.5 times as tall as it is wide, at 54% starting utilization, fixed at
+The die is a rectangle 1.5 times as tall as it is wide, at 54% starting utilization, fixed at
 RTL freeze (see `Outline`_). Signals route on M1 to M7, and M8 and M9 carry power.
 
-========== ==================================================================================
-Edge       Pins
-========== ==================================================================================
-west       quad_tvalid, quad_tready, quad_tdata, in pixel order so that each lane's inputs
-           enter beside it
-east       rfw_*, rf_busy, wc_*, with rfw_data ordered by bit position to match the staging
-           rows
-south      ahb_*, pix_rst_n, fab_rst_n, fab_clk, scan_en, scan_in, scan_out
-southwest  pix_clk, at the corner
-========== ==================================================================================
+========== ====== ==============================================================================
+Edge       Layer  Pins
+========== ====== ==============================================================================
+west       M4     quad_tvalid, quad_tready, quad_tdata, in pixel order so that each lane's inputs
+                  enter beside it
+east       M4     rfw_*, rf_busy, wc_*, with rfw_data ordered by bit position to match the
+                  staging rows
+south      M5     ahb_*, pix_rst_n, fab_rst_n, fab_clk, scan_en, scan_in, scan_out
+southwest  M5     pix_clk, on the south edge at the corner
+========== ====== ==============================================================================
 
-The east edge takes 896 signal pins on about 163 um, one every 0.18 um or every fourth M4 track,
-unless the pins are spread over M4 and M6. The west edge takes 434 and the south edge 122.
+The east edge takes 896 signal pins. The 512 of rfw_data lie beside the two macro rows, about one
+every 0.18 um or every fourth M4 track, and all east pins fit on M4. The west edge takes 434 and
+the south edge 122 besides pix_clk.
 
 The staging macros form a block of four columns (one a lane group) and two rows (low halves in
 the south, high halves in the north) at mid-height against the export band on the east side.
@@ -391,13 +395,15 @@ Scan
 
 All flip-flops except the four reset synchronizer flip-flops become SDFH scan flip-flops
 after the floorplan, and 16 chains are stitched by location after the first global placement.
-Chain lengths agree within 5% (the longest at most 1.05 times the shortest), which is about 656
-flip-flops a chain at 10,500 flip-flops. A chain that passes between fab_clk and pix_clk
-registers does so once, through a lockup latch. No chain ends on the first stage of a
-synchronizer, because the crossing check would then see that stage drive a port. SDFH has only
-an inverting output, and a chain inverts the shifted data by the parity of its length. scan_out is
-tied low in the RTL and driven by the chains after stitching, and scan_en gets a buffer tree
-of its own.
+Chain lengths agree within 5% (the longest at most 1.05 times the shortest). Each chain takes
+the flip-flops of one strip of the core, from west to east, and its ports sit on the south edge
+below that strip. The layout of run route-2 holds 12,484 scan flip-flops in chains of 780 and 781.
+A chain that passes between fab_clk and pix_clk registers does so once, through a lockup latch,
+with its fab_clk flip-flops first. Five chains do so in that layout. No chain ends on the first
+stage of a synchronizer, because the crossing check would then see that stage drive a port. SDFH
+has only an inverting output, and a chain inverts the shifted data by the parity of its length.
+scan_out is tied low in the RTL and driven by the chains after stitching, and scan_en gets a
+buffer tree of its own.
 
 Sizes and margins
 -----------------
@@ -405,12 +411,21 @@ Sizes and margins
 Cell and flip-flop budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first plan counted 48,000 cells at synthesis with 8 lanes, of which about 10,500 were
-flip-flops, with one lane at about 4,500 cells. The first synthesis of the full RTL gave about
-61,000 cells at every admitted lane count (table below), so the planned size is corrected to
-61,000 cells, of which about 12,500 are flip-flops. The difference lies mostly in the registers:
-every register is kept for the equivalence proofs, and under the same-polarity rule each
-flip-flop comes with an inverter. The first plan's flip-flop estimate by unit:
+The requirements estimate about 48,000 standard cells at synthesis. The first plan counted them
+at 8 lanes, with about 10,500 flip-flops and one lane at about 4,500 cells. The lane trials of the
+first synthesis gave 60,740 to 65,474 cells (see `Evaluation lanes`_), so the planned size was
+corrected to about 61,000 cells, of which about 12,500 are flip-flops. The difference lies mostly
+in the registers: every register is kept for the equivalence proofs, and under the same-polarity
+rule each flip-flop comes with an inverter.
+
+The RTL frozen at commit 99e66d6 synthesizes at the default 6 lanes to 63,058 standard cells, of
+which 12,488 are flip-flops (run route-2). It is larger than the trial at 6 lanes because of the
+changes made since: the configuration commit, the error-clear hold-off, wave completion as a
+state, zeroed coverage of absent quads and the AHB data-phase flip-flop. The size check of the
+sign-off limits plans the requirements' 48,000 cells and bounds synthesis at 1.5 times that,
+72,000 cells.
+
+The first plan's flip-flop estimate by unit:
 
 ======================================= ============ =========================================
 Unit                                    Flip-flops   Content
@@ -464,50 +479,111 @@ EVAL_LANES   Cells         Flip-flops    Cell area (um2)  Chosen
 6            60,740        12,488        10,919           yes
 ============ ============= ============= ================ ==========
 
-The figures come from synthesis at high effort on the RTL of commit 1d638a2 (the lane-count
-record in runs/). Below 8 lanes the array's window and dispatch registers cost about as much as
-the lanes they remove, so 6 lanes is the count nearest 48,000 by only 1.2%. No count lies near
-the plan, so the planned size is corrected above. At 6 lanes the mixed workload measures 827
-quads per 1,000 cycles.
+The figures come from synthesis at high effort on the RTL of commit 1d638a2 (run synth-1).
+Below 8 lanes the array's window and dispatch registers cost about as much as the lanes they
+remove, so 6 lanes is the count nearest 48,000 by only 1.2%. No count lies near the
+requirements' estimate, so the planned size is corrected above. At 6 lanes the mixed workload
+measures 827 quads per 1,000 cycles (sign-off of run route-2).
 
 Outline
 ~~~~~~~
 
 Starting utilization is the cell area of the scan-replaced synthesized netlist plus the macro
-area, over the core area. Each macro is 8.36 x 33.6 um (280.9 um2), so the nine take 2,528 um2.
-With A_cells the measured cell area, the core is
+area, over the core area. The outline was derived once, at RTL freeze (commit 99e66d6), from the
+netlist of that RTL, and the die and core are fixed at the result in the flow settings. A later
+netlist keeps the outline, and the floorplan reports the starting utilization that it gives
+against 54%.
 
-  A_core = (A_cells + 2,528 um2) / 0.54,  W = sqrt(A_core / 1.5),  H = 1.5 W
+At freeze the standard cells took 9,541.5 um2 after scan replacement, with every flip-flop
+counted at the size of its scan flip-flop. The nine macros of 8.36 x 33.6 um took 2,528.1 um2.
+At 54% the core must hold (9,541.5 + 2,528.1) / 0.54 = 22,351 um2. With a core margin m of
+2.16 um on every side and a die aspect a of 1.5, the die width W solves
 
-rounded up to the placement grid (0.054 um sites, 0.27 um rows). With the planned 7,000 um2 of
-cells this gives 17,600 um2, 108 x 163 um. The outline is set from the measured figure at RTL
-freeze and then stays fixed.
+  (W - 2m)(aW - 2m) = 22,351 um2,  so W = 125.67 um.
 
-======================================= ============ ==============
-Figure                                  Plan         Measured
-======================================= ============ ==============
+Near that solution the core width is taken in whole sites of 0.054 um, the die height is exactly
+1.5 times the die width, and the core height is the whole rows of 0.27 um that fit between the
+south and north margins. Of these candidates, the site count whose starting utilization is
+nearest 54% is kept. The height left over below a whole row goes into the north margin.
+
+======================================= ============ ======================================
+Figure                                  First plan   At RTL freeze
+======================================= ============ ======================================
 cell area after scan replacement (um2)  7,000        9,541.5
+macro area (um2)                        2,528        2,528.1
+core width x height (um)                108 x 163    121.392 x 184.14 (2,248 sites, 682 rows)
+core origin (um)                        -            (2.16, 2.16)
 core area (um2)                         17,600       22,353
-core width x height (um)                108 x 163    121.39 x 184.14
-die width x height (um)                 -            125.71 x 188.57
+die width x height (um)                 -            125.712 x 188.568
 die area (um2)                          -            23,705
-starting utilization                    54%          54.00%
-======================================= ============ ==============
+margins (um)                            -            2.16 west, east and south, 2.268 north
+starting utilization                    54%          53.995%
+======================================= ============ ======================================
 
-The measured figures come from the floorplan stage of the run recorded in runs/ as route-1
-(EVAL_LANES = 6). The outline is frozen at these figures with the RTL.
+The freeze figures are those of the floorplan stage of run route-1, which run route-2 repeated
+on the same netlist. The sign-off limits hold the die area to this outline.
 
 Region widths
 ~~~~~~~~~~~~~
 
-Across the macro rows the width splits into the west lane band, the macro block and the export
-band, W = W_west + W_macros + W_export. The macro block is four columns of 8.36 um plus two pin
-channels and halos, at least 55 um, and the export band is 5 to 11 um, which leaves 42 to 48 um
-for the west band at W = 108 um. The macro rows are 2 x 33.6 um plus halos, about 72 um tall,
-which leaves about 45 um north and 45 um south. The lane area available is then about
-45 x 72 + 108 x 90 = 13,000 um2 of core, less the space of pis_complete and the mask macro in the
-north and the AHB band in the south. The lanes need 9,000 to 11,000 um2 of core at 8 lanes. These
-widths are recomputed from the measured areas when the outline is set.
+The floorplan derives the regions inside the fixed outline from the synthesized netlist at every
+run. Synthesis names gates without their module, so each gate is credited to the unit of the
+nearest register, macro or output port that it feeds, and every cell is counted at its placed
+size (flip-flops at their scan size). At freeze the units took:
+
+============================ ============
+Unit                         Area (um2)
+============================ ============
+u_eval                       5,713.0
+u_sched                      818.2
+u_complete                   733.3
+u_stage                      645.5
+u_input                      525.4
+u_export                     413.6
+u_select                     343.3
+u_cdc                        120.8
+u_ahb                        77.7
+u_alloc                      11.4
+u_pix_reset, u_fab_reset     1.6
+gates that feed output ports 137.8
+total                        9,541.5
+============================ ============
+
+The halo is 1.08 um on every side of every macro. Each macro has 144 data inputs and 64 data
+outputs on its pin edge. Every input is given room for five hold buffers (BUFx2, 0.0729 um2) and
+every output for one capture flip-flop (SDFHx1, 0.3645 um2), 75.8 um2 a macro. A pin channel
+serves the pin edges of two macros along 33.6 um at 55% density, so its rows are
+2 x 75.8 / (33.6 x 0.55) = 8.21 um wide, 8.208 um on the site grid, and the channel is 10.368 um
+with both halos. A partial blockage holds the channel rows to 17% during global placement, which
+keeps the share of the hold buffers free until hold repair. The legalizer would read it as a full
+blockage, so it is removed before legalization.
+
+The macro block is four columns and two channels, with the two inner columns back to back and two
+halos apart, so it is 4 x 8.36 + 2 x 10.368 + 2 x 1.08 = 56.336 um wide. The mid-height gap holds
+u_sched at 60% density across that width, 818.2 / (56.336 x 0.6) = 24.21 um, rounded up to 90 rows
+(24.3 um), and 26.46 um with both halos. The block is then 2 x 33.6 + 26.46 = 93.66 um tall,
+centred on the core height from 47.4 to 141.06 um. The export band holds u_export, which includes the read rotate that
+feeds the output registers, at 60% along the block height, 413.6 / (93.66 x 0.6) = 7.36 um, or
+7.398 um on the site grid. With one halo beside the east column the block spans 58.738 to
+115.074 um.
+
+======================== ============================= ============
+Region                   Size (um)                     Area (um2)
+======================== ============================= ============
+channel rows (4)         8.208 x 33.6                  276 each
+scheduler gap rows       56.336 x 24.3                 1,369
+export band              7.398 x 93.66                 693
+west band                55.498 x 184.14               10,219
+south of the block       65.894 x 45.24                2,981
+north of the block       65.894 x 45.24, less the      2,605
+                         mask macro and its halo
+======================== ============================= ============
+
+The evaluation lanes, the input stage, the selector, the write side of the staging unit, the
+completion unit and the AHB registers, 8,310 um2 of cells, use the west band and the bands north
+and south of the block, 15,805 um2 of core, which they fill to 53%. The mask macro stands in the
+north band over the east column, next to the wave-complete pins. The unit areas and region
+sizes are those of the floorplan stage on the netlist of run route-2.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -531,8 +607,7 @@ quad_tvalid, quad_tdata             pix_clk     1,042      417       594, pin to
 quad_tready                         pix_clk     1,042      417       594, flip-flop AND reset to the pin
 rf_busy                             pix_clk     1,042      573       438, pin to busy_q
 rfw_*                               pix_clk     1,042      573       438, output registers to the pins
-wc_valid, wc_slot, wc_quads,        pix_clk     1,042      521       490, message registers to the pins
-wc_mask, wc_sample
+wc_* outputs                        pix_clk     1,042      521       490, message registers to the pins
 wc_ready                            pix_clk     1,042      521       490, pin to the next state of wc_valid,
                                                                      buffer advance and slot release
 ahb_* inputs and outputs            fab_clk     2,500      1,100     1,369, pins to and from the AHB
@@ -594,7 +669,7 @@ pix_clk skew                  80          29.7
 ============================= =========== ============
 
 Measured by the project's clock check (``make checks``) over 12,258 register and macro clock
-pins of the finished layout of run route-2 (runs/), at SS with extracted parasitics; the mean
+pins of the finished layout of run route-2, at SS with extracted parasitics; the mean
 insertion is 327.6 ps.
 
 IR drop
