@@ -114,11 +114,11 @@ and are held to the same standard. Test names are runs of the top-level testbenc
      - The 3% drop limit is given for the block, while the shader-engine grid above it adds 1.3 to
        2.7% of its own (measured elsewhere on this kit).
      - low
-     - No change to the limit, because the block is the only level of this project and the
-       requirement states 3% for it. The block's drop is reported with its feed points (the M9
-       pins) so that the top can budget the rest.
-     - sign-off ir check on run route-2: VDD 0.96%, VSS 0.92%, fed at the M9 pins; figures in the
-       README
+     - No change to the limit. The block's sign-off check holds its own drop within the 3%, and
+       the drop is reported with its feed points (the M9 pins). The two levels share the 3%, so
+       the top's grid takes what the block leaves.
+     - sign-off ir check on run route-2: VDD 0.96%, VSS 0.92%, fed at the M9 pins, which leaves
+       the top about 2% on each rail (Galjoen-PIS integration notes, section Power)
    * - S1
      - An address phase completes on ahb_hready from another slave while fab reset holds
        ahb_hreadyout low, and the access is lost but answered OKAY. A write in its data phase when

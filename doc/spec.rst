@@ -318,9 +318,9 @@ uncertainty 8 ps. Port budgets count from the mean clock arrival at the register
 budgets`_).
 
 pix_clk enters at the southwest corner, where the engine's clock spine drops. Its tree is built
-to 350 ps of insertion delay at SS with at most 80 ps of skew. The project's clock script checks
-insertion between 300 and 350 ps and skew up to 80 ps at SS after the tree is built (see `Clock
-insertion and skew`_), and a tree that is too fast is padded at its root. All gated nets are
+into a window of 300 to 350 ps of insertion delay at SS with at most 80 ps of skew, which the
+project's clock script checks after the tree is built (see `Clock insertion and skew`_), and a
+tree that is too fast is padded at its root. All gated nets are
 built and balanced by the tree builder, with the clock wire RC set to M5 and a strong clock
 buffer, or balanced by hand. A hand-built trunk that leaves gated branches unbalanced was
 measured elsewhere on this kit at 84 ps of skew with 72 gates (Galjoen-PIS design review, finding
@@ -387,8 +387,8 @@ M8, M9   mesh, whose M9 straps are the block's supply pins VDD and VSS
 ======== ==========================================================================
 
 Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW assumed for each
-macro and the grid fed at the block's M9 pins. The shader-engine top adds the drop of its
-grid above these pins (see `IR drop`_).
+macro and the grid fed at the block's M9 pins. The drop of the shader-engine top's grid above
+these pins adds to it, and the two levels share the 3% (see `IR drop`_).
 
 Scan
 ----
@@ -652,9 +652,9 @@ port budgets count from this block's mean arrival, and sign-off does not see a t
 faster than its neighbours. A tree that is d ps fast makes wc_ready arrive d ps later against
 this block's clock, leaving 490 - d ps, and launches the write port d ps early against the
 register file's capture, which is checked with a hold of 0 (a 250 ps tree leaves wc_ready 390
-ps). The rule chosen is that the tree is built to 350 ps nominal at SS and the project's
-clock script checks insertion between 300 and 350 ps at SS, which bounds the loss at 50 ps
-(440 ps for wc_ready). A fast tree is padded at its root.
+ps). The rule chosen is that every clock pin's insertion lies between 300 and 350 ps at SS, which
+bounds the loss at 50 ps (440 ps for wc_ready). The tree is aimed above the middle of that
+window, and a fast tree is padded at its root.
 
 A tree for about 52,000 cells was measured at about 300 ps on this kit with the clock wire RC on
 M5 and a strong clock buffer, and the 135 um trunk from the corner to the center adds about 60
@@ -675,24 +675,28 @@ insertion is 327.6 ps.
 IR drop
 ~~~~~~~
 
-The limit is 3% of the supply on each rail at the block, 21 mV at the 0.7 V typical corner at
-which sign-off computes power. The macros are assumed at 1.5 mW each, 13.5 mW in all, and the
-cells at the power of the workload run. The grid is fed at the M9 pins. The shader-engine grid
-above the block adds a drop of its own, measured elsewhere on this kit at 1.3 to 2.7%, and the two
-add at a cell. The block keeps the requirement's 3% for itself (Galjoen-PIS design review,
-finding 12) and reports its drop with its feed points, so that the top can budget what remains.
+The requirements limit the static drop to 3% of the supply on each rail, 21 mV at the 0.7 V
+typical corner at which sign-off computes power. The limit holds at a cell, fed from the shader
+engine's supply. The top's grid and the block's grid both lie on that path and their drops add,
+so the 3% is shared between the two levels. The block's sign-off check holds the block's own drop,
+with ideal supplies at its M9 pins, within the whole 3%, and the top takes what the block leaves.
+The macros are assumed at 1.5 mW each, 13.5 mW in all, and the cells at the power of the workload
+run.
 
-============================= =========== ============
-Figure                        Limit       Measured
-============================= =========== ============
-block power (mW)              -           92.0
-VDD drop                      3%          0.96%
-VSS drop                      3%          0.92%
-============================= =========== ============
+============================= ================ ================ =================
+Figure                        Limit            Block            Left to the top
+============================= ================ ================ =================
+block power (mW)              -                92.0             -
+VDD drop                      3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
+VSS drop                      3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
+============================= ================ ================ =================
 
-Measured by the sign-off power and ir checks on the layout of run route-2: static drop with
-ideal supplies at the 11 VDD and 12 VSS pin shapes on M9, which are the feed points; 6.74 mV
-(VDD) and 6.46 mV (VSS), both worst at staging macros of group 1.
+Measured by the sign-off power and ir checks on the layout of run route-2, as a static drop with
+ideal supplies on the 11 VDD and 12 VSS straps on M9, which are the block's supply pins and its
+feed points, each held at the supply along its whole length. Both worst points lie at staging
+macros of group 1. The top's grid must therefore hold every M9 strap of the block within about 2%
+of the supply. A shader-engine grid on this kit was measured elsewhere at 1.3 to 2.7% of drop, so
+the top's share needs its own design (Galjoen-PIS design review, finding 12).
 
 RTL freeze
 ~~~~~~~~~~
