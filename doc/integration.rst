@@ -6,50 +6,147 @@ eight shader engines. The block takes its quads from the rasterizer on the west 
 vector register file and sends wave-complete messages to the sequencer on the east edge, and is
 configured over AHB-Lite on the south edge. Its ports, registers and behaviour are defined in
 the Galjoen-PIS interface, and its design, floorplan and clocking in the Galjoen-PIS
-specification. Figures not yet measured are marked as pending.
+specification. The figures below come from the signed-off layout of run route-2, built from the
+RTL of commit 99e66d6.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database of a signed-off run. Until the
-block signs off they come from the best routed database, and the README says so.
+``make views`` writes every view to build/views/ from the finished layout, each Liberty view in
+a session that loads its own corner alone. The LEF, Liberty and SDC views are also committed
+under views/.
 
-============== =================================================================== ==========
-View           Content                                                             Status
-============== =================================================================== ==========
-GDS            layout of the block with the nine macros                            written   
-LEF            outline, pins, obstructions and the M9 supply pins                  written   
-Liberty        timing model at SS, TT and FF, one file a corner                    written   
-netlist        final Verilog netlist with the scan chains stitched                 written   
-SPEF           parasitics of the final layout (ASAP7 has one RC set)               written   
-SDC            constraints of the func and shift modes                             written   
-============== =================================================================== ==========
+============== ============================ ===================================================
+View           Files                        Content
+============== ============================ ===================================================
+GDS            galjoen_pis.gds              layout of the block, top cell galjoen_pis
+LEF            galjoen_pis.lef              abstract: outline, signal and supply pins,
+                                            obstructions
+Liberty        galjoen_pis.SS.lib,          timing model of cell galjoen_pis at each corner,
+               galjoen_pis.TT.lib,          in the libraries galjoen_pis_SS, galjoen_pis_TT
+               galjoen_pis.FF.lib           and galjoen_pis_FF
+netlist        galjoen_pis.v                routed Verilog netlist with the scan chains
+                                            stitched, without fill and tap cells
+SPEF           galjoen_pis.SS.spef,         parasitics of the routed layout, one file a corner
+               galjoen_pis.TT.spef,
+               galjoen_pis.FF.spef
+SDC            galjoen_pis.func.sdc,        constraints of the func and shift modes
+               galjoen_pis.shift.sdc
+============== ============================ ===================================================
 
-Each Liberty view is written with only its own corner loaded in the timer, because with several
-corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top.
-The views are written from an SDC without a driving cell on the clock ports, which would
-otherwise be counted into every arc.
+The LEF is an abstract with the whole outline obstructed on every layer that the block uses, so
+the top sees the pins and nothing to route through. The signal pins lie on the die edge and the
+supply pins are the M9 straps (see `Pins`_ and `Power`_).
 
-The kit's fakeregfile_128x64 has no drawn layout and only a typical timing view. The macros
-therefore appear in the GDS as empty cells, and all figures that rest on their model are
-estimates.
+The Liberty views time the block from its ports and clock pins, with the clock trees inside the
+block propagated, so the arcs include the block's own insertion delay. They are written from the
+func constraints without a driving cell on the ports, because a driving cell would be counted into
+every arc. They cover the func mode only. Each is written with only its own corner loaded in the
+timer, because with several corners loaded the fast view takes the slow clock-to-output and hides
+hold misses at the top.
+
+ASAP7 has one RC rule set, so the three SPEF files, each extracted in its corner's session, hold
+the same parasitics. They serve a flat timing run of the top with the block's netlist. The SDC
+views are the constraints as the timer holds them after the clock tree, with the reference points
+of the port budgets resolved, so that they read without the project's own helpers.
+
+The register-file macros have no drawn layout, so the GDS holds an empty cell for each of them
+(see `Figures that rest on the register-file model`_).
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide and 0.2 um deep on the die edge, on M4 on the west
+and east edges and on M5 on the south edge. Positions are measured from the southwest corner of
+the die, which is 125.712 x 188.568 um. The bits of each bus run from bit 0 upwards, except those
+of rfw_data, which follow the height of the staging macros' read-data pins.
+
+========= ====== ================================================ ==================
+Edge      Layer  Ports, in order from south to north or west      Span (um)
+                 to east
+========= ====== ================================================ ==================
+west      M4     quad_tdata[127:0] (pixels 0 and 1)               2.364 to 56.268
+west      M4     quad_tdata[431:256], quad_tvalid, quad_tready    56.7 to 131.772
+west      M4     quad_tdata[255:128] (pixels 2 and 3)             132.204 to 186.108
+east      M4     rfw_valid, rfw_slot, rfw_half, rfw_reg           42.636 to 47.292
+east      M4     rfw_data, low words (bits 63:0 of each lane      47.484 to 80.94
+                 group)
+east      M4     rf_busy                                          84.3 to 104.172
+east      M4     rfw_data, high words (bits 127:64)               107.532 to 140.988
+east      M4     wc_valid, wc_ready, wc_slot, wc_quads, wc_mask,  142.188 to 186.252
+                 wc_sample
+south     M5     pix_clk, then pix_rst_n                          0.588, 0.828
+south     M5     scan_in[i] and scan_out[i], below strip i of     5.868 to 119.868
+                 the core
+south     M5     fab_clk, fab_rst_n, ahb_*, scan_en               38.844 to 86.892
+========= ====== ================================================ ==================
+
+pix_clk enters at the southwest corner, where the shader engine drops its clock spine. The west
+edge holds 434 pins, the east edge 896 and the south edge 123 with pix_clk.
+
+The block routes its signals on M1 to M7 and uses M8 and M9 for its power grid only. The top
+routes no wire across the block on any layer, and reaches the signal pins from outside the
+outline on their own layers.
+
+Power
+-----
+
+The supply pins VDD and VSS are the M9 straps of the block's mesh. They run north and south over
+the whole core height, from 2.151 to 186.309 um, and are 1.6 um wide. The top's grid connects to
+every one of them.
+
+====== ======= ================================================
+Net    Straps  Centres (um from the west edge of the die)
+====== ======= ================================================
+VSS    12      4.16 + 10.8 k, k = 0 to 11
+VDD    11      9.56 + 10.8 k, k = 0 to 10
+====== ======= ================================================
+
+The static IR-drop limit of 3% of the supply on each rail holds at a cell, from the shader
+engine's supply. The drops of the top's grid and of the block's grid add, so the two levels share
+the 3%. The block's drop was measured with ideal supplies on these straps, each held at the supply
+along its whole length, and those straps are where the block expects to be fed. The top's grid
+must hold every strap within the rest of the budget at its worst point.
+
+=============================== ================ ================ =================
+Figure                          Limit            Block            Left to the top
+=============================== ================ ================ =================
+block power, typical corner     -                92.0 mW          -
+macro power                     1.5 mW each      assumed          -
+VDD drop                        3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
+VSS drop                        3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
+=============================== ================ ================ =================
+
+Power and drop come from the sign-off power and ir checks of run route-2, at 0.7 V with the
+activity of the workload run. The worst drop of both rails lies at the staging macros of lane
+group 1.
 
 Clocks
 ------
 
-============ ========== ============ ================================ ============ ==========
-Clock        Pin        Period (ps)  Insertion delay at SS (ps)       Skew (ps)    Measured
-============ ========== ============ ================================ ============ ==========
-pix_clk      southwest  1,042        300 to 350, built to 350         80           313-343/30
-             corner
-fab_clk      south      2,500        not balanced to pix_clk          -            337-339/2
-============ ========== ============ ================================ ============ ==========
+pix_clk is built inside the block from the corner pin to every register and macro clock pin. The
+rasterizer, the register file and the sequencer are balanced at 350 ps of insertion delay, and
+the port budgets count from the mean clock arrival at the block's registers. The top balances
+the block's pix_clk pin as a sink whose mean insertion delay is the block's own, so that this mean
+arrival lines up with the neighbours' clock. The block's tree is held between 300 and 350 ps at
+SS, because a tree faster than its neighbours takes time from wc_ready and launches the write port
+early against the register file's capture.
 
-The two clocks are asynchronous in functional mode. In shift mode (scan_en = 1) both clock pins
-must be driven at 10,000 ps and in phase. The pix_clk tree is built to match the rasterizer, the
-register file and the sequencer, which are balanced at 350 ps. The top must deliver pix_clk to
-the corner pin with the same phase as at those neighbours' clock roots, so that the port budgets
-below hold.
+============ ========== ============ ===================== ===================== ===============
+Clock        Pin        Period (ps)  Insertion at SS (ps)  Measured at SS (ps)   Skew (ps)
+============ ========== ============ ===================== ===================== ===============
+pix_clk      southwest  1,042        300 to 350            313.5 to 343.2,       29.7, at most
+             corner                                        mean 327.6            80
+fab_clk      south      2,500        not balanced to       337 to 339            2, no target
+                                     pix_clk
+============ ========== ============ ===================== ===================== ===============
+
+The measured figures come from the project's clock check (``make checks``) on the finished
+layout of run route-2, with extracted parasitics, over 12,258 pix_clk register and macro clock
+pins.
+
+The two clocks are asynchronous in the func mode. In the shift mode (scan_en = 1) both clock pins
+must be driven at 10,000 ps and in phase, from one source.
 
 Port timing
 -----------
@@ -57,7 +154,9 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers, and the Liberty views give
 the arcs against the clock pin. The top's share is the time that the path outside the block may
 take, and the block's share is the rest of the period less 31 ps of setup uncertainty. The block
-is timed with a BUFx4_ASAP7_75t_R driving each input and a load of 4 fF on each output.
+is timed with a BUFx4_ASAP7_75t_R driving each input and a load of 4 fF on each output. The
+minimum delay outside is 0 on every port, so the write port's hold is checked against a register
+file that captures at once.
 
 =========================================== ======= ========= ============= ===============
 Ports                                       Edge    Clock     Top's share   Block's share
@@ -65,16 +164,16 @@ Ports                                       Edge    Clock     Top's share   Bloc
 quad_tvalid, quad_tdata in, quad_tready out west    pix_clk   417           594
 rf_busy in                                  east    pix_clk   573           438
 rfw_* out                                   east    pix_clk   573           438
-wc_valid, wc_slot, wc_quads, wc_mask,       east    pix_clk   521           490
-wc_sample out
+wc_* out                                    east    pix_clk   521           490
 wc_ready in                                 east    pix_clk   521           490
 ahb_* in and out                            south   fab_clk   1,100         1,369
-scan_in in, scan_out out                    south   shift     2,500         7,469
+scan_en, scan_in in, scan_out out           south   shift     2,500         7,469
 =========================================== ======= ========= ============= ===============
 
-The write port's hold at the register file is checked with a minimum output delay of 0. A pix_clk
-tree faster than its neighbours launches the write port early against the register file's
-capture, which is why insertion has a lower bound of 300 ps.
+Times are in ps. In the shift mode every port is timed at 2,500 ps from the 10,000 ps clock, as
+the tester drives and strobes it. In the func mode the chains are idle, but their ends are still
+timed, each scan port at a quarter of the period of the clock of the register at its end of the
+chain. The reset inputs are asynchronous and are bounded to 1,042 ps of wire and logic.
 
 wc_ready is used inside the block in the cycle in which it arrives. It feeds the next state of
 wc_valid, the message buffer advance and the slot release, and must settle within 521 ps of the
@@ -89,7 +188,7 @@ Resets
 pix_rst_n and fab_rst_n are active low, asserted asynchronously and released by the block's
 synchronizers on the second rising edge of their clock, so the clock must run for a release to
 take effect. They may be asserted and released in any order, and each acts on its own domain
-alone.
+alone. Neither handshake port accepts a transfer while the logic behind it is in reset.
 
 ========== =========================================================== =========================
 Reset      Stops                                                       Continues
@@ -112,8 +211,14 @@ At power-up both resets are asserted while the clocks start. After both are rele
 side sends the reset configuration, and quad_tready rises when it lands, about 10 fab_clk cycles
 later. An access in the first cycle after either release is served normally.
 
-Configuration sequence
-----------------------
+Configuration
+-------------
+
+The registers on fab_clk are written over AHB, and waves use a copy on the pix side that changes
+only by a transfer. Writing 1 to COMMIT takes a snapshot of SAMPLE_POS0, SAMPLE_POS1 and PRIORITY
+and sends it across. The pix side captures it between two waves, with quad_tready low for one
+cycle, so every wave uses one configuration from its first quad to its last. Quads keep flowing
+while a transfer is in progress.
 
 1. Write SAMPLE_POS0, SAMPLE_POS1 and PRIORITY with word accesses (ahb_hsize = 2).
 2. Write 1 to bit 0 of COMMIT.
@@ -122,43 +227,54 @@ Configuration sequence
 Waves that open after the capture use the new configuration, and waves already open finish with
 the old one. Register writes between the COMMIT and its capture do not change the transfer in
 progress. STATUS.CONFIG_VALID is 1 while the pix side holds a copy, and STATUS.COMMIT_PENDING is
-also 1 after a fab reset until the reset configuration has landed.
+also 1 after a fab reset until the reset configuration has landed. After a pix reset alone the fab
+side sends its last snapshot again without a COMMIT.
 
-Pins
+Scan
 ----
 
-========== =========================================================================
-Edge       Pins
-========== =========================================================================
-west       quad_tvalid, quad_tready, quad_tdata, in pixel order (434 pins)
-east       rfw_*, rf_busy, wc_*, with rfw_data in bit order (896 pins)
-south      ahb_*, pix_rst_n, fab_rst_n, fab_clk, scan_en, scan_in, scan_out (122 pins)
-southwest  pix_clk
-========== =========================================================================
+The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i], and every flip-flop is
+on a chain except the four reset synchronizer flip-flops. To shift, the top drives scan_en to 1,
+which also enables every clock gate, and drives pix_clk and fab_clk from one 100 MHz source in
+phase. In functional operation scan_en must be 0.
 
-The pin layers and positions are those of the LEF (pending). The block routes its signals on M1
-to M7 and its power mesh on M8 and M9.
+The chains hold ASAP7's SDFH scan flip-flops, which have an inverting output only, so a chain of
+odd length returns the complement of the data shifted in. A chain that holds fab_clk and pix_clk
+flip-flops takes its fab_clk flip-flops first and passes to pix_clk through one lockup latch, which
+holds the data for half a cycle and adds no shift cycle.
 
-Power
------
+========================== ======= ============= ================= ============
+Chains                     Length  scan_out      Clocks            Lockup latch
+========================== ======= ============= ================= ============
+0, 2 to 4, 6 to 8, 14, 15  780     as shifted in pix_clk           none
+1, 5                       781     inverted      pix_clk           none
+9, 13                      781     inverted      fab_clk, pix_clk  one
+10 to 12                   780     as shifted in fab_clk, pix_clk  one
+========================== ======= ============= ================= ============
 
-The supply pins VDD and VSS are the M9 straps of the block's mesh, and the top connects its grid
-to them. The block holds its static IR drop within 3% of the supply on each rail, fed at these
-pins, with 1.5 mW assumed for each of the nine macros. The drop in the top's grid above the pins
-adds to the block's at every cell, so the top must budget its own grid for the rest of the
-chip's drop limit.
+The lengths are those of the layout of run route-2, 12,484 flip-flops in all. The layout flow
+writes the order of each chain, with the clock of every flip-flop, when it stitches the chains,
+and the top's test patterns take the order from that record. The project's scan shift check
+(``make checks``) shifts a random pattern through all 16 chains of the routed netlist at 10 ns and
+compares each output at its length and parity.
 
-=============================== ============ ==========
-Figure                          Limit        Measured
-=============================== ============ ==========
-block power, typical corner     -            92.0 mW   
-macro power                     1.5 mW each  estimate
-VDD drop inside the block       3%           0.96%     
-VSS drop inside the block       3%           0.92%     
-core outline, plan 108 x 163 um -            121 x 184 
-=============================== ============ ==========
+Figures that rest on the register-file model
+--------------------------------------------
 
-The measured figures come from the finished layout of run route-2 (runs/): the clock figures
-from the project's clock check at SS (insertion range in ps / skew in ps), power and drop from
-its sign-off run. ``make views`` writes the views to build/views/ from that layout, each
-Liberty view in a session of its own corner.
+The nine fakeregfile_128x64 macros are the kit's stand-in register files. They have a timing view
+at the typical corner only and no drawn layout. That typical view stands in at SS, TT and FF,
+and the constraints derate the macros' own delays by 10% (0.90 early, 1.10 late) instead of the
+5% of the cells. Sign-off treats the macros as black boxes at their LEF pins. The following are
+therefore estimates:
+
+- setup and hold at the macro pins, which includes the grant loop that ends on the macro address
+  pins and the read data that leaves them, at every corner,
+- the hold repair at the macro inputs, made against the 50 ps of hold that the typical view asks
+  for,
+- the block power and the IR drop, which assume 1.5 mW for each macro.
+
+The GDS holds an empty cell for each macro, so no DRC or LVS of the block or the top reaches
+inside them.
+
+Every port except wc_ready starts or ends at a flip-flop next to its pin, so the arcs of those
+ports in the Liberty views do not pass a macro.
