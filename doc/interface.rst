@@ -61,21 +61,21 @@ AXI4-Stream without TLAST, TKEEP or TUSER. A quad is accepted at a rising edge a
 quad_tvalid and quad_tready are both 1. quad_tdata must be stable while quad_tvalid is 1 and
 quad_tready is 0.
 
-============== ============ ===============================================================
-Field          Bits         Meaning
-============== ============ ===============================================================
-I of pixel p   64p+31:64p   FP32 barycentric I at the pixel center, p = 0..3
-J of pixel p   64p+63:64p+32 FP32 barycentric J at the pixel center
-dI/dx          287:256      FP32 screen derivative of I
-dI/dy          319:288      FP32
-dJ/dx          351:320      FP32
-dJ/dy          383:352      FP32
+============== ================ ===============================================================
+Field          Bits             Meaning
+============== ================ ===============================================================
+I of pixel p   64p+31:64p       FP32 barycentric I at the pixel center, p = 0..3
+J of pixel p   64p+63:64p+32    FP32 barycentric J at the pixel center
+dI/dx          287:256          FP32 screen derivative of I
+dI/dy          319:288          FP32
+dJ/dx          351:320          FP32
+dJ/dy          383:352          FP32
 mask of p      384+8p+7:384+8p  coverage of samples 0..7 (bit s = sample s covered)
-base           427:416      register base of the wave
-mode           429:428      0 center, 1 centroid, 2 both, 3 reserved (executed as center)
-first          430          the quad opens a wave
-last           431          the quad closes its wave
-============== ============ ===============================================================
+base           427:416          register base of the wave
+mode           429:428          0 center, 1 centroid, 2 both, 3 reserved (executed as center)
+first          430              the quad opens a wave
+last           431              the quad closes its wave
+============== ================ ===============================================================
 
 Every bit of quad_tdata is used. Base and mode are taken from the quad that opens the wave. Those of
 later quads are ignored.
@@ -84,8 +84,9 @@ quad_tready is 1 in the steady state, so that a quad is accepted every cycle. It
 
 - while no wave slot is free and no wave is open, so that the next quad would open one,
 - for one cycle for each repair below (the costs of two repairs on one quad add),
-- while the evaluation lanes are full, when EVAL_LANES is below 8 (centroid and both quads are
-  then accepted at EVAL_LANES/8 a cycle on average),
+- while the evaluation lanes are full, when EVAL_LANES is below 8, as it is in the delivered
+  block at its default of 6 (centroid and both quads are then accepted at EVAL_LANES/8 a cycle on
+  average),
 - for one cycle at a wave boundary when a configuration transfer is waiting to be captured,
 - from pix_rst_n assertion until the configuration copy has arrived after release.
 
