@@ -6,6 +6,7 @@ CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).def
 CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).spef)
 CHECK_CHAINS ?= $(BUILD_DIR)/scan_stitch/chains.txt
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
+CHECK_NETLIST ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).v
 CHECK_IDEAL_CLOCKS ?=
 CHECK_CORNERS ?= SS TT FF
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -15,7 +16,7 @@ CHECK_CELL_LEFS ?= $(foreach flavor,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_
     $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
-CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck
+CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-gate-workload
 BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS)
@@ -148,3 +149,29 @@ check-xcheck-bad:
 	@python3 scripts/xcheck_sim.py --rtl $(patsubst rtl/pis_sched.sv,$(CHECKS_DIR)/bad/pis_sched.sv,$(RTL_FILES)) \
 	    $(addprefix --model ,$(MACRO_MODELS)) --sim-libraries "$(SIM_LIBRARIES)" --bench tests/xcheck/xcheck_tb.sv \
 	    --sim "$(SIM) $(SIM_OPTS)" --work $(CHECKS_DIR)/bad/xcheck
+
+# the testbench's workload run on the layout's netlist, against the sign-off goal of the figure
+WORKLOAD_RUN ?= +test=workload
+WORKLOAD_MINIMUM ?= $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(TOP).limits.toml", "rb")); \
+    print(*[goal["min"] for goal in limits.get("goal", []) if goal["figure"] == "bench_quads_per_kcycle"])')
+
+check-gate-workload:
+	@mkdir -p $(CHECKS_DIR)/workload
+	@test -n "$(strip $(WORKLOAD_MINIMUM))" || { echo "FAIL  gate-level workload: no goal for bench_quads_per_kcycle"; exit 1; }
+	@python3 scripts/gate_workload.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
+	    --bench $(filter-out $(BENCH_FILES),$(MACRO_MODELS)) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    --plusargs "$(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD_NS)" --minimum $(WORKLOAD_MINIMUM) \
+	    --sim "$(SIM) $(SIM_OPTS) $(foreach dir,$(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) \
+	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE))" \
+	    --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/workload
+
+# the netlist with the write enable of one staging macro tied low
+check-gate-workload-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(call check_file,$(CHECK_NETLIST),gate-level workload)
+	@awk '/u_stage\.gen_group\[0\]\.u_low\.u_macro/ { found = 1 } \
+	    found && !done && sub(/\.wen_in\([^)]*\)/, ".wen_in(1'"'"'b0)") { done = 1 } { print }' \
+	    $(CHECK_NETLIST) > $(CHECKS_DIR)/bad/no_write_enable.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/no_write_enable.v
+	@$(MAKE) --no-print-directory check-gate-workload CHECK_NETLIST=$(CHECKS_DIR)/bad/no_write_enable.v \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad
