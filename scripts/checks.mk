@@ -17,9 +17,9 @@ CHECK_CELL_LEFS ?= $(foreach flavor,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
 CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-gate-workload
-BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS)) grant-paths-table-bad
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS)
+.PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS) grant-paths-table
 
 # $(call check_file,FILE,CHECK) fails the recipe with a FAIL line when FILE is missing
 check_file = test -f $(1) || { echo "FAIL  $(2): no $(1)"; exit 1; }
@@ -113,6 +113,24 @@ check-grant-paths-bad:
 	@grep -q 'pix_clk -period 500 ' $(CHECKS_DIR)/bad/fast_clock.sdc
 	@$(MAKE) --no-print-directory check-grant-paths FUNC_SDC=$(CHECKS_DIR)/bad/fast_clock.sdc CHECK_CORNERS=SS \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad
+
+# the reports that check-grant-paths left, as tables of the run named by GRANT_PATHS_RUN and GRANT_PATHS_COMMIT
+GRANT_PATHS_RUN ?=
+GRANT_PATHS_COMMIT ?=
+GRANT_PATHS_TABLE ?= runs/grant_paths.rst
+
+grant-paths-table:
+	@python3 scripts/grant_paths_table.py --run "$(GRANT_PATHS_RUN)" --commit "$(GRANT_PATHS_COMMIT)" \
+	    --out $(GRANT_PATHS_TABLE) $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/grant_paths/$(corner).txt)
+
+# the SS report with the slack of its worst path cut off
+grant-paths-table-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/table/grant_paths
+	@$(call check_file,$(CHECKS_DIR)/grant_paths/SS.txt,grant-path table)
+	@sed -E '0,/^1 /s/ +[-0-9.]+$$//' $(CHECKS_DIR)/grant_paths/SS.txt > $(CHECKS_DIR)/bad/table/grant_paths/SS.txt
+	@! cmp -s $(CHECKS_DIR)/grant_paths/SS.txt $(CHECKS_DIR)/bad/table/grant_paths/SS.txt
+	@$(MAKE) --no-print-directory grant-paths-table CHECKS_DIR=$(CHECKS_DIR)/bad/table CHECK_CORNERS=SS \
+	    GRANT_PATHS_RUN=bad-input GRANT_PATHS_COMMIT=none GRANT_PATHS_TABLE=$(CHECKS_DIR)/bad/table/grant_paths.rst
 
 # scan shift through every chain of the layout's netlist
 check-scan-shift:
