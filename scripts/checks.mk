@@ -6,6 +6,7 @@ CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).def
 CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).spef)
 CHECK_CHAINS ?= $(BUILD_DIR)/scan_stitch/chains.txt
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
+CHECK_NETLIST ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).v
 CHECK_IDEAL_CLOCKS ?=
 CHECK_CORNERS ?= SS TT FF
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -15,10 +16,10 @@ CHECK_CELL_LEFS ?= $(foreach flavor,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_
     $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
-CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck
-BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-gate-workload
+BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS)) grant-paths-table-bad
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS)
+.PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS) grant-paths-table
 
 # $(call check_file,FILE,CHECK) fails the recipe with a FAIL line when FILE is missing
 check_file = test -f $(1) || { echo "FAIL  $(2): no $(1)"; exit 1; }
@@ -113,6 +114,24 @@ check-grant-paths-bad:
 	@$(MAKE) --no-print-directory check-grant-paths FUNC_SDC=$(CHECKS_DIR)/bad/fast_clock.sdc CHECK_CORNERS=SS \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad
 
+# the reports that check-grant-paths left, as tables of the run named by GRANT_PATHS_RUN and GRANT_PATHS_COMMIT
+GRANT_PATHS_RUN ?=
+GRANT_PATHS_COMMIT ?=
+GRANT_PATHS_TABLE ?= runs/grant_paths.rst
+
+grant-paths-table:
+	@python3 scripts/grant_paths_table.py --run "$(GRANT_PATHS_RUN)" --commit "$(GRANT_PATHS_COMMIT)" \
+	    --out $(GRANT_PATHS_TABLE) $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/grant_paths/$(corner).txt)
+
+# the SS report with the slack of its worst path cut off
+grant-paths-table-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/table/grant_paths
+	@$(call check_file,$(CHECKS_DIR)/grant_paths/SS.txt,grant-path table)
+	@sed -E '0,/^1 /s/ +[-0-9.]+$$//' $(CHECKS_DIR)/grant_paths/SS.txt > $(CHECKS_DIR)/bad/table/grant_paths/SS.txt
+	@! cmp -s $(CHECKS_DIR)/grant_paths/SS.txt $(CHECKS_DIR)/bad/table/grant_paths/SS.txt
+	@$(MAKE) --no-print-directory grant-paths-table CHECKS_DIR=$(CHECKS_DIR)/bad/table CHECK_CORNERS=SS \
+	    GRANT_PATHS_RUN=bad-input GRANT_PATHS_COMMIT=none GRANT_PATHS_TABLE=$(CHECKS_DIR)/bad/table/grant_paths.rst
+
 # scan shift through every chain of the layout's netlist
 check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
@@ -148,3 +167,29 @@ check-xcheck-bad:
 	@python3 scripts/xcheck_sim.py --rtl $(patsubst rtl/pis_sched.sv,$(CHECKS_DIR)/bad/pis_sched.sv,$(RTL_FILES)) \
 	    $(addprefix --model ,$(MACRO_MODELS)) --sim-libraries "$(SIM_LIBRARIES)" --bench tests/xcheck/xcheck_tb.sv \
 	    --sim "$(SIM) $(SIM_OPTS)" --work $(CHECKS_DIR)/bad/xcheck
+
+# the testbench's workload run on the layout's netlist, against the sign-off goal of the figure
+WORKLOAD_RUN ?= +test=workload
+WORKLOAD_MINIMUM ?= $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(TOP).limits.toml", "rb")); \
+    print(*[goal["min"] for goal in limits.get("goal", []) if goal["figure"] == "bench_quads_per_kcycle"])')
+
+check-gate-workload:
+	@mkdir -p $(CHECKS_DIR)/workload
+	@test -n "$(strip $(WORKLOAD_MINIMUM))" || { echo "FAIL  gate-level workload: no goal for bench_quads_per_kcycle"; exit 1; }
+	@python3 scripts/gate_workload.py --netlist $(CHECK_NETLIST) --kit-models $(CHECK_CELL_MODELS) \
+	    --bench $(filter-out $(BENCH_FILES),$(MACRO_MODELS)) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    --plusargs "$(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD_NS)" --minimum $(WORKLOAD_MINIMUM) \
+	    --sim "$(SIM) $(SIM_OPTS) $(foreach dir,$(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) \
+	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE))" \
+	    --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/workload
+
+# the netlist with the write enable of one staging macro tied low
+check-gate-workload-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(call check_file,$(CHECK_NETLIST),gate-level workload)
+	@awk '/u_stage\.gen_group\[0\]\.u_low\.u_macro/ { found = 1 } \
+	    found && !done && sub(/\.wen_in\([^)]*\)/, ".wen_in(1'"'"'b0)") { done = 1 } { print }' \
+	    $(CHECK_NETLIST) > $(CHECKS_DIR)/bad/no_write_enable.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/no_write_enable.v
+	@$(MAKE) --no-print-directory check-gate-workload CHECK_NETLIST=$(CHECKS_DIR)/bad/no_write_enable.v \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad
