@@ -108,6 +108,7 @@ model:
 signoff: synth finish
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory floorplan_check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
