@@ -4,6 +4,8 @@ module galjoen_pis_tb;
 
   realtime pix_period = 1.042;
   realtime fab_period = 2.5;
+  realtime pix_design_period = 1.042;
+  realtime fab_design_period = 2.5;
 
   logic pix_clk = 0;
   logic fab_clk = 0;
@@ -117,6 +119,7 @@ module galjoen_pis_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", pix_period));
+    pix_design_period = pix_period;
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 1;
     fork
@@ -127,6 +130,15 @@ module galjoen_pis_tb;
       end
     join_none
   end
+
+  // Each period changes at a falling edge of its clock, after the monitor and away from the
+  // drivers, which act a fixed fraction of the period after the rising edge.
+  task automatic set_clock_periods(realtime pix, realtime fab);
+    @(negedge pix_clk);
+    pix_period = pix;
+    @(negedge fab_clk);
+    fab_period = fab;
+  endtask
 
   // one process a run, so that each is compiled on its own
   string runs [12] = '{"smoke", "arith", "pix_reset", "fab_reset", "config", "repair", "backpressure", "busy",
