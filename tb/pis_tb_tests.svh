@@ -536,12 +536,89 @@ task automatic test_pix_reset();
   finish_test();
 endtask
 
+// ends of the clock range of the configuration crossing
+localparam realtime SLOW_PIX_RATIO = 2.5;
+localparam realtime SLOW_FAB_PERIOD = 25.0;
+
+task automatic reset_during_transfers(int phases);
+  for (int phase = 0; phase < phases; phase++) begin
+    write_config(random32(), random32(), random_order());
+    ahb_write(12'h00C, 32'h1);
+    repeat (phase) fab_step();
+    fab_reset_pulse(1 + phase % 3);
+    wait_captured();
+    pix_wait(40);
+
+    // the transfer after a reset is not lost to a stale acknowledge
+    write_config(random32(), random32(), random_order());
+    commit_and_wait();
+    pix_wait(40);
+  end
+endtask
+
+int event_quads = 0;
+realtime event_time = 0;
+realtime pix_edge_time = 0;
+
+always @(posedge pix_clk) pix_edge_time = $realtime;
+
+// A clear cut short by a fab reset can still be echoed by a slow pix side after the release. Each
+// trial raises RESERVED_MODE once, around the end of a clear that a one-cycle fab reset meets, and
+// clears it again in the first cycle after the release. That second clear ends at least one pix
+// cycle after the event, so the bit must read 0.
+task automatic clear_across_fab_reset(int trials);
+  logic [31:0] value;
+  int item;
+  int index;
+  realtime cleared;
+  for (int trial = 0; trial < trials; trial++) begin
+    wait_source_idle();
+    repeat (30) fab_step();
+
+    // Each trial starts at one alignment of the two clocks and then skips 0 to 4 fab cycles. At
+    // a ratio of 2.5 that visits every fab edge of the common period of the two clocks.
+    while ($realtime - pix_edge_time > 0.6 * fab_period) fab_step();
+    repeat (trial % 5) fab_step();
+    event_quads = count_quads;
+    event_time = 0;
+    fork
+      begin
+        wait (count_quads != event_quads);
+        @(posedge pix_clk);
+        event_time = $realtime;
+      end
+    join_none
+    send_wave(MODE_RESERVED, 1, 1, COVER_MIXED);
+    repeat (1 + trial / 5 % 3) fab_step();
+
+    ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, item);
+    index = item % AHB_ITEMS;
+    do fab_step(); while (item_taken_edge[index] != fab_cycle);
+    fab_step();
+    fab_reset_pulse(1);
+    fab_step();
+    ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, item);
+    ahb_wait(item);
+    cleared = $realtime;
+
+    repeat (40) fab_step();
+    ahb_read(12'h008, value);
+    count_config_checks++;
+    if (event_time == 0 || event_time > cleared - pix_period)
+      bench_fault($sformatf("clear trial %0d: the event was not taken a pix cycle before the clear", trial));
+    else if (value[2] !== 1'b0)
+      fail($sformatf("clear trial %0d: RESERVED_MODE reads 1 after a clear written after the fab reset", trial));
+    raised_errors &= ~ERROR_RESERVED_MODE;
+    wait_captured();
+  end
+endtask
+
 task automatic test_fab_reset();
   logic [31:0] value;
   int item;
   int index;
   int other;
-  watchdog_cycles = 12000;
+  watchdog_cycles = 18000;
   start_test();
   write_config(32'h2C71_E5A3, 32'h6D09_F4B8, random_order());
   commit_and_wait();
@@ -601,19 +678,7 @@ task automatic test_fab_reset();
   pix_wait(80);
 
   // the reset at each phase of a configuration transfer
-  for (int phase = 0; phase < 14; phase++) begin
-    write_config(random32(), random32(), random_order());
-    ahb_write(12'h00C, 32'h1);
-    repeat (phase) fab_step();
-    fab_reset_pulse(1 + phase % 3);
-    wait_captured();
-    pix_wait(40);
-
-    // the transfer after a reset is not lost to a stale acknowledge
-    write_config(random32(), random32(), random_order());
-    commit_and_wait();
-    pix_wait(40);
-  end
+  reset_during_transfers(14);
 
   traffic_stop();
   pix_wait(40);
@@ -621,13 +686,64 @@ task automatic test_fab_reset();
   count_config_checks++;
   if (value[2:0] !== 3'(raised_errors))
     fail($sformatf("ERROR reads %03b after fab resets, the pix side raised %03b", value[2:0], raised_errors));
+
+  // pix_clk at the slow end of the clock range
+  set_clock_periods(SLOW_PIX_RATIO * fab_design_period, fab_design_period);
+  clear_across_fab_reset(15);
+  traffic_start();
+  reset_during_transfers(10);
+  traffic_stop();
+
+  // fab_clk far slower than pix_clk
+  set_clock_periods(pix_design_period, SLOW_FAB_PERIOD);
+  traffic_start();
+  reset_during_transfers(6);
+  traffic_stop();
   finish_test();
+endtask
+
+task automatic commits_in_traffic(int commits);
+  traffic_modes = 3'b110;
+  traffic_coverage = COVER_PARTIAL;
+  busy_mode = BUSY_RANDOM;
+  ready_mode = READY_RANDOM;
+  traffic_start();
+  for (int i = 0; i < commits; i++) begin
+    write_config(random32(), random32(), random_order());
+    ahb_write(12'h00C, 32'h1);
+
+    // every other transfer meets a register write and a second COMMIT
+    if (i % 2 == 1) begin
+      ahb_write(12'h018, random_order());
+      ahb_write(12'h00C, 32'h1);
+    end
+    wait_captured();
+    pix_wait(60);
+  end
+  traffic_stop();
+endtask
+
+// The second COMMIT waits out the hold-off behind the first transfer, and pix_rst_n falls while it
+// waits. The copy that the pix side gets after the reset must be that second snapshot. fab_clk
+// must be slow for this, so that the reset and the synchronized CONFIG_VALID land inside the
+// hold-off.
+task automatic pix_reset_with_commit_waiting();
+  traffic_stop();
+  write_config(random32(), random32(), random_order());
+  ahb_write(12'h00C, 32'h1);
+  ahb_write(12'h018, random_order());
+  ahb_write(12'h00C, 32'h1);
+  pix_step();
+  pix_reset_pulse(3);
+  for (int i = 0; i < 12; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
+  wait_source_idle();
+  wait_captured();
 endtask
 
 task automatic test_config();
   logic [31:0] value;
   logic [31:0] orders [4];
-  watchdog_cycles = 9000;
+  watchdog_cycles = 12000;
   start_test();
   traffic_modes = 3'b111;
   traffic_coverage = COVER_PARTIAL;
@@ -697,6 +813,15 @@ task automatic test_config();
   wait_source_idle();
   count_config_checks++;
   if (stalled_cycles != 1) fail($sformatf("a configuration capture cost %0d cycles of quad_tready", stalled_cycles));
+
+  // fab_clk far slower than pix_clk
+  set_clock_periods(pix_design_period, SLOW_FAB_PERIOD);
+  commits_in_traffic(6);
+  pix_reset_with_commit_waiting();
+
+  // pix_clk at the slow end of the clock range
+  set_clock_periods(SLOW_PIX_RATIO * fab_design_period, fab_design_period);
+  commits_in_traffic(10);
   finish_test();
 endtask
 
