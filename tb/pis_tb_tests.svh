@@ -686,6 +686,7 @@ task automatic test_fab_reset();
   count_config_checks++;
   if (value[2:0] !== 3'(raised_errors))
     fail($sformatf("ERROR reads %03b after fab resets, the pix side raised %03b", value[2:0], raised_errors));
+  finish_test();
 
   // pix_clk at the slow end of the clock range
   set_clock_periods(SLOW_PIX_RATIO * fab_design_period, fab_design_period);
@@ -813,6 +814,7 @@ task automatic test_config();
   wait_source_idle();
   count_config_checks++;
   if (stalled_cycles != 1) fail($sformatf("a configuration capture cost %0d cycles of quad_tready", stalled_cycles));
+  finish_test();
 
   // fab_clk far slower than pix_clk
   set_clock_periods(pix_design_period, SLOW_FAB_PERIOD);
