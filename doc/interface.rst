@@ -24,6 +24,9 @@ pix_rst_n  in     Active low, asynchronous assertion, released through a synchro
 fab_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
 ========== ====== ============================================================================
 
+Either clock can run slower than the period given. The configuration crossing then works within
+the clock range that the Galjoen-PIS specification derives (section Clock range).
+
 Each reset acts on its own domain alone. Its assertion takes effect at once at the handshake
 ports of that domain (quad_tready or ahb_hreadyout falls without waiting for a clock edge), and
 the rest of the domain is cleared at the next edges of its clock. Release takes effect on the
@@ -267,7 +270,8 @@ progress: a COMMIT written during a transfer waits, and several such commits are
 snapshot of the registers at the time it is taken. STATUS.COMMIT_PENDING is 1 from the COMMIT
 write until the pix side has captured the snapshot, and stays 1 while a later COMMIT waits. After
 a pix reset the fab side sends its last snapshot again (the reset configuration if none was
-committed), not register values written since.
+committed), not register values written since. If a COMMIT is waiting at that point, its snapshot
+is sent instead.
 
 The pix side captures a snapshot only between waves: the waves that opened before the capture
 use the old copy in full, and every wave that opens after it uses the new one. A register write
@@ -278,11 +282,13 @@ Error bits
 
 The ERROR bits are set on the pix side when the event happens and read over AHB through
 synchronizers, so a read shows an event after up to 3 fab_clk cycles plus 2 pix_clk cycles. A
-write of 1 clears the bit on the pix side within about 12 fab_clk cycles of the write (about 2
-when no earlier clear of that bit is in progress). A clear still waiting when fab reset is
-asserted is dropped. An event
-at the pix edge at which the clear takes effect leaves the bit set. pix reset clears the bits;
-fab reset does not.
+write of 1 clears the bit on the pix side, never before the third pix_clk edge after the write
+ends, so every event whose quad was accepted at least one pix_clk cycle before the end of the
+write is cleared. The clear takes effect within 3 pix_clk cycles of the write when no earlier
+clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cycles otherwise.
+After a fab reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
+clear still waiting when fab reset is asserted is dropped. An event at the pix edge at which the
+clear takes effect leaves the bit set. pix reset clears the bits; fab reset does not.
 
 Transfers that meet a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,4 +339,5 @@ pix reset and a message or write     may or may not be taken in the assertion cy
 fab reset and an AHB transfer        not performed, ERROR after the release
 fab reset during a transfer          the pix side captures wholly old or wholly reset
                                      configuration
+pix reset while a COMMIT waits       the fresh copy is the waiting COMMIT's snapshot
 ==================================== ==================================================

@@ -293,10 +293,46 @@ A pix reset alone clears the pix copy and the acknowledge, and STATUS.CONFIG_VAL
 side reads through a synchronizer, goes low. quad_tready stays low after the release until a
 copy arrives. A transfer in progress is captured as usual. Otherwise the fab side, seeing
 CONFIG_VALID low with no transfer in progress, sends the holding register again, which holds the
-last snapshot sent. COMMIT_PENDING is not changed by this resend.
+last snapshot sent. COMMIT_PENDING is not changed by this resend. If a COMMIT is waiting at that
+point, for example behind the hold-off of the previous transfer, its snapshot is loaded and sent
+instead, so the older snapshot does not return.
 
 Status and ERROR bits cross to fab_clk through two-flop synchronizers, one for each bit. An
 ERROR clear crosses to the pix side the same way, and an event at the edge of the clear wins.
+
+Clock range
+~~~~~~~~~~~
+
+Either clock can run below its rated frequency, for example when the shader engine throttles
+pix_clk while fab_clk stays at 400 MHz. With Tp and Tf the periods of pix_clk and fab_clk, the
+crossing works for every pair of frequencies that meets these conditions:
+
+- pix_clk is at most 0.96 GHz and fab_clk at most 400 MHz, the frequencies at which each domain is
+  timed.
+- Tp is at most 2.5 Tf (pix_clk at least 0.4 times fab_clk). With fab_clk at 400 MHz, pix_clk can
+  be throttled down to 160 MHz.
+
+fab_clk has no lower limit. In normal operation every request is held until it is acknowledged and
+every status bit is a level, so the ratio of the clocks does not matter. The limit comes from a
+pix side that still acts on a request after it has fallen. This happens after a fab reset, which
+drops a request without waiting for its acknowledge, and, for the configuration, after a pix reset
+that clears an acknowledge which the fab side has already seen. The pix side still holds the
+request in its synchronizer and can capture or echo it at the second pix_clk edge after the fall,
+so a stale acknowledge can rise up to 2 Tp after the fall. The fab side's hold-off of 7 fab_clk
+cycles (HOLD_OFF) bases its next start on the acknowledge that the first synchronizer stage
+samples 6 fab_clk edges after a configuration request falls, or 7 edges after the first edge of a
+fab reset. A stale acknowledge that rises after that sample is taken for the acknowledge of the
+next transfer, whose request can then fall before the pix side has seen it. With the 1,042 ps
+bound on every crossing path the condition is
+
+.. code-block:: text
+
+   2 Tp + 1.042 ns < 6 Tf
+
+At Tp = 2.5 Tf this leaves Tf - 1.042 ns, at least 1.46 ns at 400 MHz, for the setup and
+resolution of that stage. A slower fab_clk only lengthens the hold-offs. At the fast end the
+snapshot reaches the pix copy within 1,042 ps, inside the two pix_clk cycles that pass between
+the request and the capture that it causes.
 
 Clocks and modes
 ----------------
@@ -310,7 +346,8 @@ shift        10,000 ps        10,000 ps        scan_en = 1, both clocks in phase
                                                timed together
 ============ ================ ================ ==========================================
 
-The SDC clock names are the port names in both modes. Setup uncertainty is 31 ps and hold
+The SDC clock names are the port names in both modes. In func either clock can run slower,
+within the range given in `Clock range`_. Setup uncertainty is 31 ps and hold
 uncertainty 8 ps. Port budgets count from the mean clock arrival at the registers (see `Port
 budgets`_).
 
@@ -647,9 +684,15 @@ arith          the arithmetic and center-value vectors against the model
 pix_reset      pix_rst_n alone in mid-traffic, a quad offered on the asserting edge and in
                the first cycle after release
 fab_reset      fab_rst_n alone at each phase of a transfer and during AHB accesses, with
-               ahb_hready also driven by another slave
+               ahb_hready also driven by another slave. The transfer phases are repeated at
+               both ends of the clock range (Tp = 6.25 ns against Tf = 2.5 ns, and Tf = 25 ns
+               against Tp = 1.042 ns). At the slow pix_clk end an ERROR clear that a one-cycle
+               reset cuts short is followed by a clear in the first cycle after the release,
+               at every alignment of the two clocks.
 config         configuration writes and COMMIT during traffic, each wave wholly one
-               configuration
+               configuration, also at both ends of the clock range. With fab_clk slow, a pix
+               reset falls while a second COMMIT waits behind the first transfer, and the
+               waves after it must use the second snapshot.
 repair         each repair, including the close of a four-quad wave after a 30-cycle pause
 backpressure   wc_ready toggling every cycle, each message taken once
 busy           rf_busy patterns against the four-cycle latency
