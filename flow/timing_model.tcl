@@ -11,4 +11,16 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $views/$design.$corner.spef
 read_spef $views/$design.$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.model.lib
+
+# the file names the make target that writes it in place of the writer's own stamp
+set in [open $views/$design.$corner.model.lib]
+set out [open $views/$design.$corner.lib w]
+puts $out "/* $::env(VIEW_HEADER) */"
+while {[gets $in line] >= 0} {
+  if {[string match {/\* generated-by:*} $line]} continue
+  puts $out $line
+}
+close $in
+close $out
+file delete $views/$design.$corner.model.lib
