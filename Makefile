@@ -105,7 +105,7 @@ model:
 	python3 model/test_model.py
 
 # full rebuild to the finished layout, then every sign-off check
-signoff: synth finish
+signoff: synth finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \

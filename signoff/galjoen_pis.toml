@@ -17,6 +17,19 @@ sdc = ["constraints/galjoen_pis.func.sdc"]
 name = "shift"
 sdc = ["constraints/galjoen_pis.shift.sdc"]
 
+# hand-off views, committed as make views writes them
+[[rebuilt]]
+committed = "views/galjoen_pis.lef"
+built = "build/views/galjoen_pis.lef"
+
+[[rebuilt]]
+committed = "views/galjoen_pis.*.lib"
+built = "build/views/galjoen_pis.*.lib"
+
+[[rebuilt]]
+committed = "views/galjoen_pis.*.sdc"
+built = "build/views/galjoen_pis.*.sdc"
+
 # the platform's fakeregfile model has other pin names, so the staging memories use their own
 [[macro]]
 name = "fakeregfile_128x64"
