@@ -15,7 +15,10 @@ CHECK_CELL_LEFS ?= $(foreach flavor,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_
     $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
-CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck
+CHECK_VIEWS_DIR ?= $(BUILD_DIR)/views
+CHECK_DRIVER_LIBRARY ?= $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-views
 BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS)
@@ -148,3 +151,37 @@ check-xcheck-bad:
 	@python3 scripts/xcheck_sim.py --rtl $(patsubst rtl/pis_sched.sv,$(CHECKS_DIR)/bad/pis_sched.sv,$(RTL_FILES)) \
 	    $(addprefix --model ,$(MACRO_MODELS)) --sim-libraries "$(SIM_LIBRARIES)" --bench tests/xcheck/xcheck_tb.sv \
 	    --sim "$(SIM) $(SIM_OPTS)" --work $(CHECKS_DIR)/bad/xcheck
+
+# hand-off constraints: no path of this machine, no sourced file, and a clean read on the views alone
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@failed=0; \
+	for mode in func shift; do \
+	    sdc=$(CHECK_VIEWS_DIR)/$(TOP).$$mode.sdc; \
+	    log=$(CHECKS_DIR)/views/$$mode.log; \
+	    if [ ! -f $$sdc ]; then echo "FAIL  views: no $$sdc"; failed=$$((failed + 1)); continue; fi; \
+	    if grep -nE '(^|[[:space:];])source[[:space:]]|(^|[[:space:]{"[])/[[:alnum:]_.]' $$sdc | head -3 | grep .; then \
+	        echo "FAIL  views: $$sdc sources a file or names a path"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    status=0; \
+	    LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef LIBERTY="$(CHECK_VIEWS_DIR)/$(TOP).SS.lib $(CHECK_DRIVER_LIBRARY)" SDC=$$sdc \
+	    WORK=$(CHECKS_DIR)/views timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) scripts/views_check.tcl > $$log 2>&1 || status=$$?; \
+	    if awk '/^constraints begin/ {on = 1} /^constraints end/ {on = 0} on && /^\[(WARNING|ERROR)/' $$log | grep .; then \
+	        echo "FAIL  views: $$sdc gives warnings on the views alone"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    grep -E '^(pass|FAIL)  ' $$log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q '^pass  ' $$log; then \
+	        grep -E '^Error' $$log | tail -3; echo "FAIL  views: $$mode session exit $$status, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# a func SDC that sources the sign-off helper and counts one budget from a register inside the block
+check-views-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/views
+	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).func.sdc,views)
+	@cp $(CHECK_VIEWS_DIR)/$(TOP).lef $(CHECK_VIEWS_DIR)/$(TOP).SS.lib $(CHECK_VIEWS_DIR)/$(TOP).shift.sdc $(CHECKS_DIR)/bad/views/
+	@{ cat $(CHECK_VIEWS_DIR)/$(TOP).func.sdc; echo 'source /opt/signoff/sdc.tcl'; \
+	    echo 'set_input_delay 417 -clock pix_clk -max -reference_pin [get_pins {u_input.head[0]$$_DFFE_PP_/CLK}] [get_ports {quad_tvalid}]'; } \
+	    > $(CHECKS_DIR)/bad/views/$(TOP).func.sdc
+	@$(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/views CHECKS_DIR=$(CHECKS_DIR)/bad
