@@ -17,8 +17,10 @@ CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
 CHECK_VIEWS_DIR ?= $(BUILD_DIR)/views
 CHECK_DRIVER_LIBRARY ?= $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+CORRELATION_RUN ?= Layout of the finished stage and views of commit $(shell git rev-parse --short HEAD).
 
-CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-views
+CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-views \
+    check-model-correlation
 BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS)
@@ -185,3 +187,33 @@ check-views-bad:
 	    echo 'set_input_delay 417 -clock pix_clk -max -reference_pin [get_pins {u_input.head[0]$$_DFFE_PP_/CLK}] [get_ports {quad_tvalid}]'; } \
 	    > $(CHECKS_DIR)/bad/views/$(TOP).func.sdc
 	@$(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/views CHECKS_DIR=$(CHECKS_DIR)/bad
+
+# timing views against the block's own timing of its ports, one session a corner on each side
+check-model-correlation:
+	@mkdir -p $(CHECKS_DIR)/correlation
+	@rm -f $(CHECKS_DIR)/correlation/*.tsv $(CHECKS_DIR)/correlation.rst
+	@$(call check_file,$(CHECK_DB),model correlation)
+	@$(call check_file,$(CHECK_VIEWS_DIR)/model.sdc,model correlation)
+	@for corner in $(CHECK_CORNERS); do \
+	    for side in block model; do \
+	        log=$(CHECKS_DIR)/correlation/$${side}_$$corner.log; \
+	        CORNER=$$corner SIDE=$$side DB=$(CHECK_DB) SDC=$(CHECK_VIEWS_DIR)/model.sdc \
+	        SPEF=$(CHECK_VIEWS_DIR)/$(TOP).$$corner.spef LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef \
+	        MODEL=$(CHECK_VIEWS_DIR)/$(TOP).$$corner.lib HANDOFF_SDC=$(CHECK_VIEWS_DIR)/$(TOP).func.sdc \
+	        WORK=$(CHECKS_DIR)/correlation REPORT=$(CHECKS_DIR)/correlation/$${side}_$$corner.tsv \
+	            timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) scripts/port_timing.tcl > $$log 2>&1 \
+	            || { grep -E '^Error' $$log | tail -3; echo "FAIL  model correlation: $$side at $$corner, see $$log"; exit 1; }; \
+	    done; \
+	done
+	@python3 scripts/model_correlation.py --work $(CHECKS_DIR)/correlation --corners $(CHECK_CORNERS) \
+	    --run "$(CORRELATION_RUN)" --report $(CHECKS_DIR)/correlation.rst
+
+# the fast corner's timing view standing in for the slow one
+check-model-correlation-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/correlation_views
+	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).FF.lib,model correlation)
+	@cp $(CHECK_VIEWS_DIR)/model.sdc $(CHECK_VIEWS_DIR)/$(TOP).lef $(CHECK_VIEWS_DIR)/$(TOP).func.sdc \
+	    $(CHECK_VIEWS_DIR)/$(TOP).SS.spef $(CHECKS_DIR)/bad/correlation_views/
+	@cp $(CHECK_VIEWS_DIR)/$(TOP).FF.lib $(CHECKS_DIR)/bad/correlation_views/$(TOP).SS.lib
+	@$(MAKE) --no-print-directory check-model-correlation CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/correlation_views \
+	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
