@@ -162,3 +162,83 @@ The measured figures come from the finished layout of run route-2 (runs/): the c
 from the project's clock check at SS (insertion range in ps / skew in ps), power and drop from
 its sign-off run. ``make views`` writes the views to build/views/ from that layout, each
 Liberty view in a session of its own corner.
+
+Timing model correlation
+------------------------
+
+The Liberty views are written from the finished layout, each with its own corner alone in the
+timer and from the func constraints without their driving cells. Every arc counts from the
+block's clock pin with the clock tree inside the block. An input's setup is therefore the
+period less the setup uncertainty and less the block's required time at the port, measured from
+the clock edge at the pin, and a negative setup means that data may arrive after that edge. Hold
+is the block's early required time at the port less the hold uncertainty. Clock-to-output is the
+block's arrival at the output port after the edge at the pin, so it includes the tree's
+insertion, which the views also give as clock-tree arcs on pix_clk (288 ps early and 335 ps late
+at SS, 170 and 199 ps at FF).
+
+The setup and hold arcs carry the block's own derates (5% on cells and nets, 10% on the
+register-file macros), because the top applies no derate to a timing check. The delay arcs carry
+none, because the top's own 5% cell derate applies to them as to any cell. Read without a derate
+they lie 5% below the block's late arrival and 5% above its early one (705 against 740 ps on
+quad_tready at SS). Setup and hold leave out the clock uncertainty, which the top adds.
+
+The SDC views hold the constraints of each mode at the ports alone, as read before the clock
+tree, so each budget counts from the clock edge at the registers and names no register of the
+block. The exceptions between pix_clk and fab_clk and the macro derate act inside the block, and
+the timing views were written with them. ``make check-views`` fails on an SDC view that sources a
+file or names a path, or that gives a warning or leaves a port untimed when it is read with the
+block's LEF and SS Liberty view and the kit's buffer library alone.
+
+Against an ideal clock the timer moves the block's clock pin early by the views' clock-tree arcs,
+the early arc for capture and the late one for launch, and not by the arrival of the register that
+the budgets count from. Port slack read that way differs from the block's own, so the top times
+the block with its clocks propagated to the pins.
+
+``make check-model-correlation`` times every port of each interface both ways, in one session for
+each corner and side. The block is timed on its routed layout with its extracted parasitics and
+the constraints that the views were written from. Each view is timed as one instance in a wrapper
+of the same ports, with the SDC view less its driving cells and with the clocks propagated to the
+pin, so that both sides carry the same derates and the same 4 fF load on each output. The check
+fails when any port differs by more than 2 ps, and it fails on the FF view put in place of the SS
+one (``make check-model-correlation-bad``).
+
+The table gives the worst port of each interface as view / block, in ps, with the largest
+difference of any one port of the interface. It was made by ``make check-model-correlation`` on
+the finished layout of run route-2, rebuilt at commit 03b5e91 with the same figures, and that
+commit's views.
+
+=========  ======  ===============  =============  =====================  ======================  ==========
+Interface  Corner  Setup            Hold           Clock to output, late  Clock to output, early  Difference
+=========  ======  ===============  =============  =====================  ======================  ==========
+quad_*     SS      164.4 / 164.4    255.9 / 255.9  740.3 / 739.9          544.1 / 544.4           0.4
+rf_busy*   SS      -115.2 / -115.2  224.9 / 224.9  -                      -                       0.0
+rfw_*      SS      -                -              596.5 / 595.9          419.2 / 419.2           0.7
+wc_*       SS      21.3 / 21.3      230.1 / 230.1  680.5 / 679.7          439.3 / 439.4           0.8
+ahb_*      SS      278.6 / 278.6    259.6 / 259.6  618.4 / 617.7          445.7 / 445.8           0.7
+quad_*     TT      107.5 / 107.5    186.1 / 186.1  541.5 / 541.2          391.4 / 391.5           0.3
+rf_busy*   TT      -104.1 / -104.1  177.5 / 177.5  -                      -                       0.0
+rfw_*      TT      -                -              415.5 / 415.1          299.5 / 299.5           0.5
+wc_*       TT      4.2 / 4.2        173.1 / 173.1  487.9 / 487.3          314.0 / 314.1           0.6
+ahb_*      TT      171.1 / 171.1    183.1 / 183.1  422.5 / 421.7          307.1 / 307.1           0.7
+quad_*     FF      81.7 / 81.7      154.3 / 154.3  431.7 / 431.6          301.9 / 302.1           0.3
+rf_busy*   FF      -88.7 / -88.7    149.9 / 149.9  -                      -                       0.0
+rfw_*      FF      -                -              312.9 / 312.6          231.9 / 231.9           0.4
+wc_*       FF      -3.1 / -3.1      142.6 / 142.6  378.2 / 377.7          242.9 / 242.9           0.5
+ahb_*      FF      118.6 / 118.6    140.2 / 140.2  311.2 / 310.7          227.9 / 228.0           0.5
+=========  ======  ===============  =============  =====================  ======================  ==========
+
+=========  =======================  ========================================
+Interface  Largest difference (ps)  Port and figure
+=========  =======================  ========================================
+quad_*     0.4                      quad_tready, late clock-to-output, SS
+rf_busy*   0.0                      rf_busy[1], hold, TT
+rfw_*      0.7                      rfw_data[260], late clock-to-output, SS
+wc_*       0.8                      wc_quads[0], late clock-to-output, SS
+ahb_*      0.7                      ahb_hreadyout, late clock-to-output, TT
+=========  =======================  ========================================
+
+No difference exceeds 1 ps, so nothing in the model step was changed for it. The largest ones
+are all on the late clock-to-output, where the view is up to 0.8 ps slower than the block. The
+views give each output's delay at a few loads, the first at the port's own wire and the next at
+5.76 fF, and the 4 fF load falls between them, where the timer interpolates in a straight line.
+The fast views carry fast delays at every port, as the FF rows show.
