@@ -6,6 +6,7 @@ the last recorded sign-off run, against which each later run's ``record`` check 
 own (written by the sign-off command with ``--record``; not edited by hand). ``synth_lanes.rst``
 records the lane-count trials. Every layout run used four threads, the count pinned in the
 make include of the tools, so that a run repeats exactly.
+``eco.rst`` records the first run of the ECO stage on the route-2 layout, which was not installed.
 
 Table of runs
 -------------
