@@ -43,6 +43,8 @@ Record                    Run
 ``synth_lanes.rst``       synth-1, the lane-count trials at first synthesis
 ``route-1.rst``           route-1, the first full pass and its sign-off misses
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
+``eco.rst``               eco-1, the first run of the ECO stage on the route-2 layout (not installed)
+``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
 ========================= =====================================================================
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the last sign-off run.
