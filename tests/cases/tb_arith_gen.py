@@ -10,6 +10,9 @@ import sys
 from fractions import Fraction
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+from pis_model import evaluate
+
 QUIET_NAN = 0x7FC00000
 MAX_FINITE = 0x7F7FFFFF
 
@@ -208,6 +211,49 @@ def lost_pair_bits():
     return cases
 
 
+def lost_third_term_bits():
+    """Ties above a partly cancelled pair, decided by the lowest bit of a third term far below it.
+
+    With sample (-8, 1), X = 2^e (1 + 2^(-12-p)) and dX/dx = 2^(e+1) leave the pair 2^(e-12-p), and
+    dX/dy / 16 = 2^(e-36-p) (1 + 2^(p-23)) lies 36 + p binades under the centre. Its leading bit is
+    exactly half a unit in the last place of the result, and its lowest bit, bit p of its
+    significand, is the only other bit of the sum. That bit lands on the last place of the adder's
+    window, so only the count of the third term's trailing zeros keeps it as the sticky bit that
+    turns the tie into a round up. p runs over 0 to 11, each also with every sign negated.
+    """
+    s_m8 = sample_with(sx=-8, sy=1)
+    cases = []
+    for p in range(12):
+        for sign in (0, 1):
+            x = power(0, sign) | 1 << (11 - p)
+            a = power(1, sign)
+            b = power(-32 - p, sign) | 1 << p
+            cases.append((a, b, [x] * 4, [s_m8] * 4, "tie decided by a lost third-term bit"))
+    return cases
+
+
+def lost_pair_under_third():
+    """A tie of the largest term alone, decided by a pair that cancels far below it.
+
+    With sample (7, -8), dX/dx * 7 / 16 has a 26-bit significand that is itself a tie, and X and
+    dX/dy * -8 / 16 cancel to the single bit 2^(e+k-23), 60 binades under the top term. Bit k of
+    the two significands is where they differ, and for every k that bit falls on the last place
+    of the adder's window, so only the count of the pair sum's trailing zeros keeps it as the
+    sticky bit. An even tie with a pair of the same sign then rounds up instead of down, and an
+    odd tie with a pair of the other sign rounds down instead of up. k runs over 0 to 22.
+    """
+    s_big = sample_with(sx=7, sy=-8)
+    cases = []
+    for k in range(23):
+        exponent = -67
+        a_even = power(exponent + 38 + k) | 6
+        a_odd = power(exponent + 38 + k) | 2
+        b = power(exponent + 1)
+        cases.append((a_even, b, [power(exponent) | 1 << k] * 4, [s_big] * 4, "even tie decided by a lost pair"))
+        cases.append((a_odd, b | 1 << k, [power(exponent)] * 4, [s_big] * 4, "odd tie decided by a lost pair"))
+    return cases
+
+
 def cancellation(rng, sample):
     sx, sy = POSITIONS[sample]
     a_exponent = rng.randint(-60, 60)
@@ -268,7 +314,7 @@ def main():
         quads.append((first[3], first[:3] + (first[4],), second[:3] + (second[4],)))
     for first, second in zip(*[iter(random_cases(rng, 160))] * 2):
         quads.append((first[3], first[:3] + (first[4],), second[:3] + (second[4],)))
-    for case in lost_pair_bits():
+    for case in lost_pair_bits() + lost_third_term_bits() + lost_pair_under_third():
         quads.append((case[3], case[:3] + (case[4],), case[:3] + (case[4],)))
 
     positions = position_words()
@@ -289,7 +335,11 @@ def main():
             lines.extend("%08x" % x for x in xs)
             for x, s in zip(xs, samples):
                 sx, sy = POSITIONS[s]
-                lines.append("%08x" % fused(x, a, sx, b, sy))
+                result = fused(x, a, sx, b, sy)
+                if result != evaluate(x, a, b, sx, sy):
+                    sys.exit("quad %d: the reference model gives %08x, this file's model %08x"
+                             % (number, evaluate(x, a, b, sx, sy), result))
+                lines.append("%08x" % result)
     out = Path(__file__).with_name("tb_arith_vectors.hex")
     out.write_text("\n".join(lines) + "\n")
     print("%s: %d quads" % (out, len(quads)), file=sys.stderr)
