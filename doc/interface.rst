@@ -111,6 +111,12 @@ and waits inside the block until a slot is free. quad_tready is 0 while it waits
 released when its wave-complete message is taken. A slot released at edge n can be given to a
 wave that opens at edge n+1 or later. Which free slot a wave gets is not specified.
 
+The wait ends at the edge n at which the next message is taken. The waiting wave opens at edge
+n+1 with the slot released at edge n, and none of its half-rows is written before. If its quad
+did not have last set, quad_tready is 1 in the cycle after edge n, so that the next quad of the
+wave can be accepted at edge n+1. If it had last set, the pool is full again, and quad_tready
+stays 0 until the next release.
+
 Position selection
 ~~~~~~~~~~~~~~~~~~
 
@@ -325,6 +331,9 @@ AHB write during a transfer          the staged register changes, the snapshot i
                                      does not
 COMMIT during a transfer             waits, then one snapshot of the registers at that time
 slot release and a first quad        the slot can be given from the next edge on
+slot release and a waiting quad      the waiting wave opens at the next edge, and
+                                     quad_tready rises at the release edge while that
+                                     wave is still open
 error event and its clear            the event wins, the bit stays set
 pix reset during a quad handshake    quad_tready is 0 from the assertion, so no quad is
                                      taken

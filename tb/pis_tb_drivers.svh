@@ -166,6 +166,10 @@ task automatic pix_monitor();
         fail($sformatf("pix side in reset: quad_tready %b rfw_valid %b wc_valid %b", quad_tready, rfw_valid,
                        wc_valid));
     end else begin
+      if (cycle == ready_due_cycle) begin
+        count_reset_checks++;
+        if (quad_tready !== 1'b1) fail("quad_tready is 0 in the cycle after the release that ended a slot wait");
+      end
       if (quad_tvalid && quad_tready === 1'b1) begin
         if (first_accept_time == 0) first_accept_time = $realtime;
         model_accept(quad_tdata, cycle + 1);

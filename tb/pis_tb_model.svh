@@ -56,6 +56,7 @@ int bank_queue [4][$];
 int slot_owner [SLOTS];
 int slot_release_edge [SLOTS];
 int slot_wait = -1;
+int ready_due_cycle = -1;
 
 // error bits the traffic has raised since the last clear
 int raised_errors = 0;
@@ -151,6 +152,7 @@ task automatic model_reset();
   wave_open = -1;
   in_flight = 0;
   slot_wait = -1;
+  ready_due_cycle = -1;
   for (int b = 0; b < 4; b++) bank_queue[b].delete();
   for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
   raised_errors = 0;
@@ -328,6 +330,8 @@ task automatic check_write(int cycle);
   end
 
   // slot binding
+  if (wave_open_edge[ring] == 32'h7FFF_FFFF)
+    fail($sformatf("wave %0d written with slot %0d while its first quad still waits for a slot", wave, rfw_slot));
   if (wave_slot[ring] < 0) begin
     if (slot_owner[rfw_slot] >= 0)
       fail($sformatf("wave %0d written with slot %0d, which wave %0d still holds", wave, rfw_slot,
@@ -492,6 +496,7 @@ task automatic check_message(int cycle);
     in_flight--;
     if (slot_wait >= 0) begin
       wave_open_edge[slot_wait % RING] = cycle + 2;
+      if (wave_open == slot_wait) ready_due_cycle = cycle + 1;
       slot_wait = -1;
     end
   end else begin

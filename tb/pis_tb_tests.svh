@@ -800,6 +800,22 @@ task automatic test_backpressure();
   wait_source_idle();
   pix_wait(100);
 
+  // the waiting quad is a whole wave, so a slot taken before the release would show in its writes
+  while (wave_done_next < wave_next) pix_step();
+  ready_mode = READY_LOW;
+  opened = count_waves;
+  for (int i = 0; i < SLOTS - 1; i++) send_wave(MODE_CENTER, 1, 1, COVER_MIXED);
+  send_wave(MODE_CENTROID, 2, 0, COVER_MIXED);
+  send_wave(MODE_CENTER, 1, 1, COVER_MIXED);
+  send_wave(MODE_BOTH, 1, 1, COVER_MIXED);
+  pix_wait(300);
+  if (count_waves - opened != SLOTS + 1)
+    fail($sformatf("%0d waves opened with wc_ready low, expected %0d", count_waves - opened, SLOTS + 1));
+  if (quad_tready !== 1'b0 || !offer_valid) fail("quad_tready stays high while a one-quad wave waits for a slot");
+  ready_mode = READY_HIGH;
+  wait_source_idle();
+  pix_wait(100);
+
   // wc_ready toggling every cycle
   ready_mode = READY_TOGGLE;
   busy_mode = BUSY_RANDOM;
