@@ -148,3 +148,13 @@ check-xcheck-bad:
 	@python3 scripts/xcheck_sim.py --rtl $(patsubst rtl/pis_sched.sv,$(CHECKS_DIR)/bad/pis_sched.sv,$(RTL_FILES)) \
 	    $(addprefix --model ,$(MACRO_MODELS)) --sim-libraries "$(SIM_LIBRARIES)" --bench tests/xcheck/xcheck_tb.sv \
 	    --sim "$(SIM) $(SIM_OPTS)" --work $(CHECKS_DIR)/bad/xcheck
+
+# A mutant of the evaluation lane that no test can reveal is proved equal to the lane instead.
+# The bad input is a mutant of the same count that the arithmetic run catches.
+.PHONY: mutant-proof mutant-proof-bad
+
+mutant-proof:
+	@python3 scripts/mutant_proof.py pair-count-29 --work $(CHECKS_DIR)/mutant_proof
+
+mutant-proof-bad:
+	@python3 scripts/mutant_proof.py pair-count-37 --work $(CHECKS_DIR)/bad/mutant_proof

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import time
+from pathlib import Path
+
+LANE = "rtl/pis_eval_lane.sv"
+CLOCK_GATE = "rtl/pis_clock_gate.sv"
+COUNT_LINE = "        count = 7'(i);"
+
+# mutations of the trailing-zero count that decides whether the pair of smaller terms loses its
+# lowest bit; each one changes the copy of the count that only that decision reads
+MUTATIONS = {
+    "pair-count-29": ("count 29 read as 25",
+                      "        count = i == 29 ? 7'(i) ^ 7'd4 : 7'(i);"),
+    "pair-count-37": ("bit 2 of the count inverted past a clear bit 37",
+                      "        count = 7'(i);\n      end else if (i == 37) begin\n        count = count ^ 7'd4;"),
+}
+
+# the ICG function of the kit's cell: a latch open while the clock is low, then an AND
+CLOCK_GATE_MODEL = """module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latched;
+  always @* if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+
+class CheckError(Exception):
+    pass
+
+
+def mutated_lane(source, mutation):
+    start = source.find("  function automatic logic [6:0] trailing_zeros(")
+    end = source.find("endfunction", start) + len("endfunction")
+    if start < 0 or end < start or source[start:end].count(COUNT_LINE) != 1:
+        raise CheckError(f"{LANE} has no trailing_zeros function of the expected form")
+    copy = source[start:end].replace("trailing_zeros", "trailing_zeros_pair").replace(COUNT_LINE, mutation)
+    call = "trailing_zeros({8'd0, summed_pair})"
+    if source.count(call) != 1:
+        raise CheckError(f"{LANE} has no single pair count '{call}'")
+    text = source[:end] + "\n\n" + copy + source[end:]
+    text = text.replace(call, "trailing_zeros_pair({8'd0, summed_pair})")
+    return text.replace("module pis_eval_lane (", "module pis_eval_lane_mutant (", 1)
+
+
+def run(command, log, timeout):
+    with open(log, "w") as output:
+        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="prove a mutant of the evaluation lane equal to the lane")
+    parser.add_argument("mutation", choices=sorted(MUTATIONS))
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for the proof")
+    args = parser.parse_args()
+
+    name = f"mutant {args.mutation} of the evaluation lane"
+    description, mutation = MUTATIONS[args.mutation]
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        for path in (LANE, CLOCK_GATE):
+            if not Path(path).is_file():
+                raise CheckError(f"missing {path}")
+        (work / "pis_eval_lane_mutant.sv").write_text(mutated_lane(Path(LANE).read_text(), mutation))
+        (work / "clock_gate_cell.v").write_text(CLOCK_GATE_MODEL)
+
+        # Both lanes start from all zeros and every flip-flop and latch runs on one global clock, so
+        # the gated stages load as the cell lets them. The miter compares both outputs at every step.
+        aiger = work / "miter.aig"
+        script = "\n".join([
+            f"read_slang {work / 'clock_gate_cell.v'} {Path(CLOCK_GATE).resolve()} {Path(LANE).resolve()} "
+            f"{work / 'pis_eval_lane_mutant.sv'}",
+            "proc",
+            "miter -equiv -flatten pis_eval_lane pis_eval_lane_mutant miter",
+            "hierarchy -top miter",
+            "clk2fflogic",
+            "setundef -zero",
+            "setundef -init -zero",
+            "techmap",
+            "opt -fast",
+            "aigmap",
+            f"write_aiger -zinit {aiger}",
+        ]) + "\n"
+        (work / "miter.ys").write_text(script)
+        if run([args.yosys, "-q", "-s", str(work / "miter.ys")], work / "miter.log", 600) != 0 or not aiger.is_file():
+            raise CheckError(f"no miter was written, see {work / 'miter.log'}")
+
+        start = time.monotonic()
+        log = work / "proof.log"
+        try:
+            status = run([args.abc, "-c", f"read {aiger}; print_stats; dprove -v"], log, args.timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"no answer within {args.timeout} s, see {log}")
+        seconds = time.monotonic() - start
+        text = log.read_text()
+        if status != 0 or not re.search(r"^Networks are equivalent\.", text, re.M):
+            verdict = re.findall(r"^(Networks are .*?)\.|^(Output \d+ of miter .*)$", text, re.M)
+            lines = "; ".join(part for pair in verdict for part in pair if part) or f"exit {status}"
+            raise CheckError(f"not proved ({lines}), see {log}")
+    except CheckError as error:
+        print(f"FAIL  {name}: {error}")
+        return 1
+    print(f"pass  {name} ({description}): no output differs in any cycle from a start of zeros, "
+          f"proved in {seconds:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
