@@ -262,3 +262,13 @@ check-model-correlation-bad:
 	@cp $(CHECK_VIEWS_DIR)/$(TOP).FF.lib $(CHECKS_DIR)/bad/correlation_views/$(TOP).SS.lib
 	@$(MAKE) --no-print-directory check-model-correlation CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/correlation_views \
 	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
+
+# A mutant of the evaluation lane that no test can reveal is proved equal to the lane instead.
+# The bad input is a mutant of the same count that the arithmetic run catches.
+.PHONY: mutant-proof mutant-proof-bad
+
+mutant-proof:
+	@python3 scripts/mutant_proof.py pair-count-29 --work $(CHECKS_DIR)/mutant_proof
+
+mutant-proof-bad:
+	@python3 scripts/mutant_proof.py pair-count-37 --work $(CHECKS_DIR)/bad/mutant_proof
