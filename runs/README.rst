@@ -45,6 +45,7 @@ Record                    Run
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
 ``eco.rst``               eco-1, the first run of the ECO stage on the route-2 layout (not installed)
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
+``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
 ========================= =====================================================================
 
