@@ -104,6 +104,24 @@ bench:
 model:
 	python3 model/test_model.py
 
+# formal proof that lane 5's in_valid stuck at 1, a surviving mutant, changes none of the evaluation
+# array's outputs that the staging uses; the -bad run ties that input to 0 and passes only on a
+# counterexample
+FORMAL_DIR := $(BUILD_DIR)/formal
+.PHONY: proof-lane-valid proof-lane-valid-bad
+
+proof-lane-valid: TASK := proof
+proof-lane-valid: VERDICT := PASS
+proof-lane-valid-bad: TASK := bad
+proof-lane-valid-bad: VERDICT := FAIL
+
+proof-lane-valid proof-lane-valid-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/lane_valid_$(TASK) lane_valid.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/lane_valid_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/lane_valid_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/lane_valid_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/lane_valid_$(TASK)/status)" = $(VERDICT)
+
 # full rebuild to the finished layout, then every sign-off check
 signoff: synth finish views
 	status=0; \
