@@ -45,6 +45,8 @@ Record                    Run
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
 ``eco.rst``               eco-1, the first run of the ECO stage on the route-2 layout (not installed)
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
+``proof-lane-valid.rst``  lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
+                          output that the staging uses
 ========================= =====================================================================
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the last sign-off run.
