@@ -47,6 +47,8 @@ Record                    Run
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
+``proof-lane-valid.rst``  lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
+                          output that the staging uses
 ========================= =====================================================================
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the last sign-off run.
