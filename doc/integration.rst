@@ -7,7 +7,8 @@ vector register file and sends wave-complete messages to the sequencer on the ea
 configured over AHB-Lite on the south edge. Its ports, registers and behaviour are defined in
 the Galjoen-PIS interface, and its design, floorplan and clocking in the Galjoen-PIS
 specification. The figures below come from the signed-off layout of run route-2, built from the
-RTL of commit 99e66d6.
+RTL of commit 99e66d6. The release layout of run release-1 (commit b54c2a2) repeats it, and its
+sign-off and checks gave the same figures.
 
 Hand-off views
 --------------
@@ -321,7 +322,7 @@ one (``make check-model-correlation-bad``).
 The table gives the worst port of each interface as view / block, in ps, with the largest
 difference of any one port of the interface. It was made by ``make check-model-correlation`` on
 the finished layout of run route-2, rebuilt at commit 03b5e91 with the same figures, and that
-commit's views.
+commit's views, and the same check in run release-1 (commit b54c2a2) gave the same table.
 
 =========  ======  ===============  =============  =====================  ======================  ==========
 Interface  Corner  Setup            Hold           Clock to output, late  Clock to output, early  Difference

@@ -27,6 +27,8 @@ route-2   repaired route   054eb16      +21.5   0     +10.0  0        -         
 route-2   finish           054eb16      +26.8   0     +7.6   0        0          -             -
 route-2   sign-off         054eb16      +37.0   0     +7.1   0        0 / 0      10,394        FAIL [2]_
 route-2   sign-off         db73e66      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+route-3   sign-off         93c6d25      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+release-1 sign-off         b54c2a2      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -43,7 +45,8 @@ Record                    Run
 ``synth_lanes.rst``       synth-1, the lane-count trials at first synthesis
 ``route-1.rst``           route-1, the first full pass and its sign-off misses
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
-``eco.rst``               eco-1, the first run of the ECO stage on the route-2 layout (not installed)
+``release-1.rst``         route-3 and release-1, clean-checkout sign-off under the corrected limits
+``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
@@ -51,4 +54,5 @@ Record                    Run
                           output that the staging uses
 ========================= =====================================================================
 
-``signoff_excerpt.txt`` holds the verdict lines and the main items of the last sign-off run.
+``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
+release-1, written from its report by ``make signoff_excerpt``.

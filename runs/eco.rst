@@ -1,5 +1,5 @@
-eco-1, first run of the ECO stage
-=================================
+eco-1 and eco-2, the ECO stage on the routed layout
+===================================================
 
 The ECO stage (``flow/eco.tcl``) had not run before. It was run once on the finished database of
 run route-2, rebuilt from synthesis at commit 883e864 with the same figures, by making the
@@ -55,5 +55,16 @@ is computed from the cells' LEF sizes.
 The ECO changed the layout although no check of the finished layout had failed, so it was not
 installed, and the release layout stays that of the finished stage. Not checked on the ECO's
 layout: its GDS (not streamed), the DRC and LVS decks, equivalence of its netlist, the scan shift
-and four-state simulations, power and IR drop, the clock checks and the rest of sign-off. Whether
-a second run gives the same layout was not tried.
+and four-state simulations, power and IR drop, the clock checks and the rest of sign-off. Run
+eco-2 below repeated the stage.
+
+eco-2 repeated the stage on the finished database of run release-1 (commit b54c2a2), the
+release layout, again by making the stage's own database only. It gave the same result in 62 s:
+no setup or hold violation found by the repair (RSZ-0098, RSZ-0033), 967 hold buffers inserted
+and 248 instances resized (RSZ-0032, RSZ-0132), 2,416 nets touched, router violations 22, 4 and
+then 0, and no antenna violation. Its timing summaries before and after match those above to
+0.01 ps, so the stage made the same edits again; the two layouts were not compared file by
+file. Its layout was not installed
+either, and the release layout is that of the finished stage. A margin that turns off the
+padding of endpoints that already meet hold was not tried.
+
