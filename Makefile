@@ -122,6 +122,23 @@ proof-lane-valid proof-lane-valid-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/lane_valid_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/lane_valid_$(TASK)/status)" = $(VERDICT)
 
+# formal proof that the completion unit's head_buffer never reaches 3 after a reset, so that the
+# message's read of buffer_quads never passes its three entries; the -bad run leaves out the
+# reset and passes only on a counterexample
+.PHONY: proof-head-buffer proof-head-buffer-bad
+
+proof-head-buffer: TASK := proof
+proof-head-buffer: VERDICT := PASS
+proof-head-buffer-bad: TASK := bad
+proof-head-buffer-bad: VERDICT := FAIL
+
+proof-head-buffer proof-head-buffer-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/head_buffer_$(TASK) head_buffer.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/head_buffer_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/head_buffer_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
+
 # full rebuild to the finished layout, then every sign-off check
 signoff: synth finish views
 	status=0; \
