@@ -146,6 +146,7 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory floorplan_check || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
+	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
