@@ -52,6 +52,9 @@ Record                    Run
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
 ``proof-lane-valid.rst``  lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
                           output that the staging uses
+``proof-head-buffer.rst`` the completion unit's head_buffer proved never to hold 3 after a
+                          reset, so that the read of buffer_quads that synthesis warns of is
+                          unreachable
 ========================= =====================================================================
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
