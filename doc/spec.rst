@@ -425,7 +425,8 @@ M8, M9   mesh, whose M9 straps are the block's supply pins VDD and VSS
 
 Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW assumed for each
 macro and the grid fed at the block's M9 pins. The drop of the shader-engine top's grid above
-these pins adds to it, and the two levels share the 3% (see `IR drop`_).
+these pins adds to it, and the two levels share the 3%. Sign-off charges each macro more than
+1.5 mW, so the measured power and drop are pessimistic against that assumption (see `IR drop`_).
 
 Scan
 ----
@@ -717,8 +718,31 @@ typical corner at which sign-off computes power. The limit holds at a cell, fed 
 engine's supply. The top's grid and the block's grid both lie on that path and their drops add,
 so the 3% is shared between the two levels. The block's sign-off check holds the block's own drop,
 with ideal supplies at its M9 pins, within the whole 3%, and the top takes what the block leaves.
-The macros are assumed at 1.5 mW each, 13.5 mW in all, and the cells at the power of the workload
-run.
+
+The requirements assume 1.5 mW for each macro. Sign-off charges each macro more than that, from
+two sources that add. The kit's Liberty view of fakeregfile_128x64, a typical-corner view, gives
+1.345 pJ of internal energy on every rising and every falling edge of rclk and of wclk. Both
+clock pins toggle twice in every cycle of the workload, so they alone draw
+4 x 1.345 pJ / 1.042 ns = 5.16 mW, and with leakage and data pins each instance comes to 5.31 to
+5.37 mW. The sign-off limits then add 1.5 mW to each instance (power.macro_mw) on top of the
+Liberty figure, not in place of it. The cells are at the power of the workload run.
+
+=============================== ================= =======================
+Power at TT (mW)                Run release-1     Macros at 1.5 mW each
+=============================== ================= =======================
+sequential cells                15.0              15.0
+combinational cells             9.9               9.9
+clock network                   5.7               5.7
+nine macros                     61.4              13.5
+total                           92.0              44.1
+=============================== ================= =======================
+
+The first column is the sign-off power check of run release-1 (commit b54c2a2). Of the macros'
+61.4 mW, 47.9 mW comes from the Liberty view and 13.5 mW is the 1.5 mW that the limits add to each
+of the nine. The second column replaces the macros' 61.4 mW by the 13.5 mW that the requirements
+assume and keeps the cells' 30.6 mW. The block's power is therefore pessimistic by a factor of
+92.0 / 44.1 = 2.1 against the requirements' assumption, and each macro is charged 6.8 to 6.9 mW
+instead of 1.5 mW.
 
 ============================= ================ ================ =================
 Figure                        Limit            Block            Left to the top
@@ -728,12 +752,19 @@ VDD drop                      3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
 VSS drop                      3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
 ============================= ================ ================ =================
 
-Measured by the sign-off power and ir checks on the layout of run route-2, as a static drop with
-ideal supplies on the 11 VDD and 12 VSS straps on M9, which are the block's supply pins and its
-feed points, each held at the supply along its whole length. Both worst points lie at staging
-macros of group 1. The top's grid must therefore hold every M9 strap of the block within about 2%
-of the supply. A shader-engine grid on this kit was measured elsewhere at 1.3 to 2.7% of drop, so
-the top's share needs its own design (Galjoen-PIS design review, finding 12).
+Measured by the sign-off power and ir checks of run release-1 (commit b54c2a2), on the layout
+that route-2 first built, as a static drop with ideal supplies on the 11 VDD and 12 VSS straps on
+M9, which are the block's supply pins and its feed points, each held at the supply along its
+whole length. Both worst points lie at staging macros of group 1. The drop is pessimistic on the
+same account as the power. Static drop is a sum of the currents drawn, each with a positive
+weight, so with the macros at 1.5 mW each it can only be lower. If it fell in proportion to the
+power (44.1 / 92.0), it would read about 0.46% (3.2 mV) on VDD and 0.44% (3.1 mV) on VSS. These
+two figures are derived, not measured, because the ir check was not run with the macros at
+1.5 mW. Every figure here rests on the typical-only macro view and is an estimate.
+
+The top's grid must therefore hold every M9 strap of the block within about 2% of the supply. A
+shader-engine grid on this kit was measured elsewhere at 1.3 to 2.7% of drop, so the top's share
+needs its own design (Galjoen-PIS design review, finding 12).
 
 RTL freeze
 ~~~~~~~~~~
