@@ -113,14 +113,22 @@ must hold every strap within the rest of the budget at its worst point.
 Figure                          Limit            Block            Left to the top
 =============================== ================ ================ =================
 block power, typical corner     -                92.0 mW          -
-macro power                     1.5 mW each      assumed          -
+macro power                     1.5 mW each      6.8 to 6.9 mW    -
+                                (assumed)        each
 VDD drop                        3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
 VSS drop                        3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
 =============================== ================ ================ =================
 
-Power and drop come from the sign-off power and ir checks of run route-2, at 0.7 V with the
-activity of the workload run. The worst drop of both rails lies at the staging macros of lane
-group 1.
+Power and drop come from the sign-off power and ir checks of run release-1 (commit b54c2a2), at
+0.7 V with the activity of the workload run. The worst drop of both rails lies at the staging
+macros of lane group 1. Of the 92.0 mW, the sequential cells draw 15.0 mW, the combinational cells
+9.9 mW, the clock network 5.7 mW and the nine macros 61.4 mW. Sign-off charges each macro the
+kit's Liberty figure, 1.345 pJ on every edge of rclk and of wclk, 5.31 to 5.37 mW an instance at
+this clock, and the sign-off limits add the requirements' 1.5 mW to each instance on top of it,
+13.5 mW of the 61.4. With the macros at 1.5 mW each, as the requirements assume, the block would
+draw 44.1 mW, so the power above is pessimistic by a factor of 2.1 and the drop is higher than
+the requirements' assumption would give. The drop with the macros at 1.5 mW was not computed
+(Galjoen-PIS specification, section IR drop).
 
 Clocks
 ------
@@ -272,7 +280,9 @@ therefore estimates:
   pins and the read data that leaves them, at every corner,
 - the hold repair at the macro inputs, made against the 50 ps of hold that the typical view asks
   for,
-- the block power and the IR drop, which assume 1.5 mW for each macro.
+- the block power and the IR drop, which charge each macro its Liberty figure (5.31 to 5.37 mW
+  in run release-1) plus 1.5 mW, and are pessimistic against the requirements' 1.5 mW for each
+  macro.
 
 The GDS holds an empty cell for each macro, so no DRC or LVS of the block or the top reaches
 inside them.
