@@ -111,8 +111,10 @@ and are held to the same standard. Test names are runs of the top-level testbenc
        strong clock buffers) or balanced by hand. The first tree records skew and insertion.
      - clock check (make checks) on run route-2: insertion 313.5 to 343.2 ps, skew 29.7 ps at SS
    * - 12
-     - The 3% drop limit is given for the block, while the shader-engine grid above it adds 1.3 to
-       2.7% of its own (measured elsewhere on this kit).
+     - The 3% drop limit is given for the block, while the shader-engine grid above it adds a drop
+       of its own. The sign-off command's notes on closing, section "asap7, at 20,000 cells and
+       more", give 2.7% for an M9 grid on this kit at 1.6 W/mm2 with bumps 50 um apart, fed at
+       one point a bump, and 1.3% fed along the straps under a 16 um pad.
      - low
      - No change to the limit. The block's sign-off check holds its own drop within the 3%, and
        the drop is reported with its feed points (the M9 pins). The two levels share the 3%, so

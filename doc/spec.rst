@@ -762,9 +762,13 @@ power (44.1 / 92.0), it would read about 0.46% (3.2 mV) on VDD and 0.44% (3.1 mV
 two figures are derived, not measured, because the ir check was not run with the macros at
 1.5 mW. Every figure here rests on the typical-only macro view and is an estimate.
 
-The top's grid must therefore hold every M9 strap of the block within about 2% of the supply. A
-shader-engine grid on this kit was measured elsewhere at 1.3 to 2.7% of drop, so the top's share
-needs its own design (Galjoen-PIS design review, finding 12).
+The top's grid must hold every M9 strap of the block within about 2% of the supply, the share
+that the measured drop leaves. The sign-off command's notes on closing (``signoff help
+closing``), section "asap7, at 20,000 cells and more", give the drop of an M9 grid on this kit at
+1.6 W/mm2 with each rail's bumps 50 um apart: 2.7% when each bump feeds the grid at one source
+point, and 1.3% when the feed points lie along the straps under a 16 um pad. The block draws
+3.9 W/mm2 over its die in run release-1, and 1.9 W/mm2 with the macros at 1.5 mW each, so the
+top's share needs its own design (Galjoen-PIS design review, finding 12).
 
 RTL freeze
 ~~~~~~~~~~
