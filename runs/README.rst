@@ -55,4 +55,7 @@ Record                    Run
 ========================= =====================================================================
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-1, written from its report by ``make signoff_excerpt``.
+release-1, written from its report by ``make signoff_excerpt``. Its control-draw mutants figure,
+19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
+reported 20 of 20 because the sign-off command set the survivor aside without proof
+(``release-1.rst``).

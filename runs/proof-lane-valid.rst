@@ -7,7 +7,9 @@ With that input held high, lane 5's valid pipeline fills with ones, so ``fresh_v
 5 write the assembly word of job (rotation + 5) mod 8 in every cycle, also in cycles in which the
 lane carried no job. No bench run fails on it. The run recorded here proves that the change
 reaches no output that the staging uses, so that no test of the block can catch it. It ran on the
-files of commit 520e280.
+files of commit 520e280. The mutant survived in run release-1 (19 of 20 in the control draw). A
+later clean-checkout sign-off of commit cbab5ea set it aside by the sign-off command's own rule,
+without proof, and reported 20 of 20 (``release-1.rst``), so this proof is what covers it.
 
 What was proved
 ---------------

@@ -42,16 +42,30 @@ rebuilt views                       none listed        6 of 6
 setup slack at SS, func (ps)        +37.0              +37.0
 hold slack at FF, func (ps)         +7.1               +7.1
 mutants, all-modules draw           26 of 30           29 of 30
-mutants, control draw               17 of 20           19 of 20
+mutants, control draw               17 of 20           19 of 20 [1]_
 project checks                      5                  8, the floorplan check and 2 proofs
 workload, final netlist             not run            827 quads / kcycle
 =================================== ================== ===================
+
+.. [1] Release-1's figure. A later clean-checkout run of the same sources reported 20 of 20, as
+   described below.
 
 The two mutants left are shown uncatchable by runs, not by reasoning: the lane-1 pair count by
 ``make mutant-proof`` (run bench-2) and lane 5's input valid stuck at 1 by ``make
 proof-lane-valid`` (record ``proof-lane-valid.rst``). The second proof covers the evaluation
 array's outputs where the staging reads them, and the step to the block's ports and the premise
 that a lane's valid result does not depend on its idle cycles rest on reading the RTL.
+
+The control-draw figure of 19 of 20 is that of release-1, and it did not repeat. A later
+``make signoff`` in a fresh clone of commit cbab5ea, which changed only README.rst, doc/ and
+runs/ after b54c2a2, reported 20 of 20 caught in the control draw. There the sign-off command set
+mutant 107 (lane 5's input valid stuck at 1) aside by its own rule for survivors and drew another
+in its place, without a proof. In release-1 mutant 107 stayed a survivor, as the excerpt above
+shows, and ``make proof-lane-valid`` is what covers it. The command's notes on mutants say that
+the analysis behind that rule may not finish on a large design, and that the mutant then stays a
+survivor. That is the likely cause of the difference, which was not examined further. The
+figures of this record and of ``signoff_excerpt.txt``, which is written from the report of
+release-1, are left as that run gave them.
 
 After the run, on the same build: ``make check-bad-inputs`` saw each of the eight checks and the
 grant-path table fail on its bad input, the floorplan check failed on the moved pin and on the
