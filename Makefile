@@ -37,6 +37,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
 
 # the project's own measurements on the finished layout
 include scripts/checks.mk
+include mk/eco1.mk
 
 place: detail_place
 
@@ -139,7 +140,8 @@ proof-head-buffer proof-head-buffer-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild to the finished layout, then every sign-off check
+# full rebuild to the finished layout, then every sign-off check, and then revision 1.1's ECO
+# on that layout with its own checks and sign-off
 signoff: synth finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -148,6 +150,7 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco1_signoff || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
@@ -160,7 +163,7 @@ signoff_excerpt:
 	mv runs/signoff_excerpt.txt.new runs/signoff_excerpt.txt
 
 # what CI runs on every landing
-CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
+CI_STEPS := check_tools ci_signoff ci_eco1 synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
 
 ci:
 	@passed=0; failed=0; \

@@ -249,7 +249,7 @@ Registers
 ====== ============ ====== ============ =====================================================
 Offset Name         Access Reset        Fields
 ====== ============ ====== ============ =====================================================
-0x000  ID           RO     0x50495301   block identifier
+0x000  ID           RO     see fields   block identifier: 0x50495301 in revision 1.0, 0x50495302 in 1.1
 0x004  STATUS       RO     see fields   [0] COMMIT_PENDING: a commit has not yet been captured
                                         by the pix side (1 after fab reset until the reset
                                         configuration lands). [1] CONFIG_VALID: the pix side
@@ -257,11 +257,17 @@ Offset Name         Access Reset        Fields
 0x008  ERROR        RW1C   0            [0] OPEN_REPAIR, [1] CLOSE_REPAIR, [2] RESERVED_MODE.
                                         Writing 1 clears a bit. Other bits read 0.
 0x00C  COMMIT       WO     -            writing 1 to bit 0 starts a transfer of SAMPLE_POS0,
-                                        SAMPLE_POS1 and PRIORITY to the pix side. Reads 0.
+                                        SAMPLE_POS1, PRIORITY and (1.1) CONTROL to the pix
+                                        side. Reads 0.
 0x010  SAMPLE_POS0  RW     0xBD153FD1   sample i = 0..3: sx at [8i+3:8i], sy at [8i+7:8i+4]
 0x014  SAMPLE_POS1  RW     0x9773F95B   sample i = 4..7: sx at [8(i-4)+3:8(i-4)], sy above it
 0x018  PRIORITY     RW     0x00FAC688   entry j = 0..7 at [3j+2:3j]: sample index of priority j
                                         (j = 0 first). Bits 31:24 read 0 and ignore writes.
+0x01C  CONTROL      RW     0            revision 1.1 only. [0] FORCE_CENTER: every pixel of a
+                                        wave whose configuration copy has this bit set uses its
+                                        center in centroid and both modes. Other bits read 0
+                                        and ignore writes. In revision 1.0 the offset is outside
+                                        the map.
 ====== ============ ====== ============ =====================================================
 
 The reset positions are the standard 8-sample pattern, in 1/16 pixel: (1, -3), (-1, 3), (5, 1),
@@ -270,9 +276,10 @@ The reset positions are the standard 8-sample pattern, in 1/16 pixel: (1, -3), (
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Writes to SAMPLE_POS0, SAMPLE_POS1 and PRIORITY change only the fab side registers. Waves use the
+Writes to SAMPLE_POS0, SAMPLE_POS1 and PRIORITY, and in revision 1.1 to CONTROL, change only the
+fab side registers. Waves use the
 pix side copy, which changes only by a transfer. A write of 1 to COMMIT bit 0 takes a snapshot of
-the three registers and sends it. The snapshot is taken as soon as no earlier transfer is in
+these registers and sends it. The snapshot is taken as soon as no earlier transfer is in
 progress: a COMMIT written during a transfer waits, and several such commits are sent as one
 snapshot of the registers at the time it is taken. STATUS.COMMIT_PENDING is 1 from the COMMIT
 write until the pix side has captured the snapshot, and stays 1 while a later COMMIT waits. After

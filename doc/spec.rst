@@ -139,7 +139,9 @@ Position selection and evaluation
 In centroid and both modes, pis_select classifies each pixel's coverage mask. A pixel with a
 mask of 0x00 or 0xFF uses its center, and its derivatives are not read. Any other pixel visits
 the eight PRIORITY entries in order and uses the first sample whose mask bit is set. If no entry names a covered sample,
-which an order with repeated indices allows, the pixel uses its center. The chosen sample's sx
+which an order with repeated indices allows, the pixel uses its center. In revision 1.1 a wave
+whose configuration copy has CONTROL.FORCE_CENTER set treats every pixel as one with a mask of
+0x00 or 0xFF. The chosen sample's sx
 and sy are read from the pix side copy of SAMPLE_POS.
 
 Each lane evaluates one coordinate, X' = X + dX/dx * sx / 16 + dX/dy * sy / 16, with a single
@@ -251,7 +253,8 @@ The AHB registers on fab_clk hold the eight sample positions, the priority order
 and STATUS. A wave uses the pix side copy of SAMPLE_POS0, SAMPLE_POS1 and PRIORITY (88 bits),
 which changes only by a transfer. Writing 1 to COMMIT sets STATUS.COMMIT_PENDING and asks for a
 transfer. As soon as no earlier transfer is in progress, the three registers are copied into an
-88-bit holding register, which fab_rst_n does not clear, and the transfer starts. Commits that
+88-bit holding register, which fab_rst_n does not clear, and the transfer starts. Revision 1.1
+adds CONTROL to the snapshot, which is then 89 bits (see Revision 1.1). Commits that
 arrive during a transfer wait and are sent as one snapshot.
 
 The transfer is a four-phase handshake through pis_sync, with the data taken from the holding
@@ -775,6 +778,35 @@ RTL freeze
 
 The RTL is frozen at commit 99e66d6, from which the route-2 layout that passed sign-off was
 built.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the CONTROL register at offset 0x01C (RW, reset 0) and changes ID to
+0x50495302. CONTROL bit 0 is FORCE_CENTER, and the other bits read 0 and ignore writes. It gives
+the shader-engine driver a compatibility mode, and a way to isolate centroid artifacts, in which
+every pixel uses its center without a change of the priority order.
+
+CONTROL is part of the configuration snapshot. COMMIT sends SAMPLE_POS0, SAMPLE_POS1, PRIORITY
+and CONTROL together, by the capture rule, the resend after a pix reset and the STATUS bits of
+Configuration and crossing. The crossing gains one holding bit (u_cdc.holding_control) and one
+pix side copy bit (u_cdc.pix_force_center). In a wave whose copy has FORCE_CENTER set, every
+pixel of a centroid or both mode quad takes the center for its centroid values, exactly as a
+pixel with a mask of 0x00 or 0xFF, and its chosen-sample code in wc_sample is 0. The center
+values, the masks and every other output are as in revision 1.0.
+
+No port, pin, outline, clock or timing target changes. The change is made as an ECO on the
+finished layout of 1.0, whose RTL and scripts stay as they are so that make still rebuilds 1.0.
+The RTL, reference model and testbench changes are the patch eco/rev1_1.patch, which make applies
+to a copy under build/eco1/src. Synthesis of that copy, with the frozen settings, is the ECO's
+equivalence reference, and flow/eco1.tcl edits the finished database of 1.0. It adds the three
+registers and the gates that feed them, ties off the term that made word 7 an error, adds the
+read path of CONTROL and the new ID bits, and ORs FORCE_CENTER into the inverse of the centroid
+mode where that reaches the use_center, offset and sample registers of pis_select. The new
+registers join the scan chains beside registers of their own clock, on the clock leaves of those
+registers. The ECO has its own sign-off configuration, signoff/galjoen_pis_eco1.toml, with the
+limits of 1.0, a frozen table that starts at the finished layout of 1.0, and goals on the counts
+of added, removed and moved cells.
 
 Verification
 ------------
