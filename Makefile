@@ -155,12 +155,17 @@ signoff: synth finish views
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
 SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
-.PHONY: signoff_excerpt
+SIGNOFF_EXCERPT ?= runs/signoff_excerpt.txt
+.PHONY: signoff_excerpt eco1_signoff_excerpt
 signoff_excerpt:
 	@test -n "$(RUN)" || { echo "give the run's name: make signoff_excerpt RUN=..."; exit 1; }
 	python3 scripts/signoff_excerpt.py $(SIGNOFF_REPORT) --run $(RUN) --commit $$(git rev-parse --short HEAD) \
-	    > runs/signoff_excerpt.txt.new
-	mv runs/signoff_excerpt.txt.new runs/signoff_excerpt.txt
+	    $(EXCERPT_OPTS) > $(SIGNOFF_EXCERPT).new
+	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
+
+eco1_signoff_excerpt:
+	$(MAKE) --no-print-directory signoff_excerpt SIGNOFF_REPORT=$(BUILD_DIR)/signoff/$(TOP)-eco1/report.json \
+	    SIGNOFF_EXCERPT=runs/signoff_excerpt_eco1.txt EXCERPT_OPTS="--full frozen --full equiv"
 
 # what CI runs on every landing
 CI_STEPS := check_tools ci_signoff ci_eco1 synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check

@@ -397,7 +397,7 @@ stitch $pix_force pix_clk
 set renumbered {}
 set previous_chain ""
 foreach line $chains {
-  lassign $line chain position name master domain
+  lassign $line chain old_position name master domain
   if {$chain ne $previous_chain} {
     set position 0
     set previous_chain $chain

@@ -70,7 +70,7 @@ $(ECO1_VIEWS)/done: $(STAMP_DIR)/eco1_views.stamp
 	PREVIOUS_DB=$(ECO1_DB) SDC=$(FLOW_SDC) VIEWS_DIR=$(ECO1_VIEWS) VIEW_HEADER="$(ECO1_VIEW_HEADER)" \
 	  $(PNR) $(PNR_OPTS) flow/abstract.tcl > $(ECO1_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(ECO1_VIEWS)/abstract.log; exit 1; }
-	cp $(ECO1_LAYOUT)/$(TOP).gds $(ECO1_LAYOUT)/$(TOP).v $(ECO1_LAYOUT)/$(TOP).spef $(ECO1_VIEWS)/
+	cp $(ECO1_LAYOUT)/$(TOP).gds $(ECO1_LAYOUT)/$(TOP).v $(ECO1_VIEWS)/
 	touch $@
 
 eco1_views: $(ECO1_VIEWS)/done
@@ -79,6 +79,11 @@ eco1_views: $(ECO1_VIEWS)/done
 eco1_views_commit: $(ECO1_VIEWS)/done
 	mkdir -p views/rev1.1
 	cp $(addprefix $(ECO1_VIEWS)/,$(COMMITTED_VIEWS)) views/rev1.1/
+
+# reference model of revision 1.1, with its self-test
+.PHONY: eco1_model
+eco1_model: $(ECO1_DESIGN)
+	cd $(ECO1_SOURCE) && python3 model/test_model.py
 
 # revision 1.1 keeps the pins of 1.0, and a view with one pin moved by two tracks must fail that
 .PHONY: check-eco1-pins check-eco1-pins-bad
@@ -99,12 +104,14 @@ ECO1_CHECKS := CHECK_STAGE=layout CHECK_CHAINS=$(ECO1_LAYOUT)/chains.txt \
 eco1_checks:
 	$(ECO1_MAKE) $(ECO1_CHECKS) checks
 
+# The outline is that of 1.0, so its starting utilization is taken from the netlist of 1.0.
 eco1_floorplan_check: $(ECO1_DB)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(ECO1_NETLIST) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) \
 	  --def $(ECO1_LAYOUT)/$(TOP).def --chains $(ECO1_LAYOUT)/chains.txt
 
 eco1_signoff: eco1_layout eco1_views
 	status=0; \
+	$(MAKE) --no-print-directory eco1_model || status=1; \
 	$(MAKE) --no-print-directory eco1_checks || status=1; \
 	$(MAKE) --no-print-directory check-eco1-pins || status=1; \
 	$(MAKE) --no-print-directory eco1_floorplan_check || status=1; \

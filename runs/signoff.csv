@@ -14,3 +14,18 @@ galjoen_pis,setup_slack_ns,0.036983
 galjoen_pis,synth_cells,63058
 galjoen_pis,timed_endpoints,53336
 galjoen_pis,wire_length_um,423155
+galjoen_pis-eco1,bench_center_quads_per_kcycle,1000
+galjoen_pis-eco1,bench_quads_per_kcycle,827
+galjoen_pis-eco1,cell_area_um2,10397.2
+galjoen_pis-eco1,core_area_um2,22353.1
+galjoen_pis-eco1,die_area_um2,23705.3
+galjoen_pis-eco1,excepted_endpoints,228
+galjoen_pis-eco1,exceptions,10
+galjoen_pis-eco1,hold_slack_ns,0.007128
+galjoen_pis-eco1,max_delays_ns,1.042
+galjoen_pis-eco1,period_ns,1.042
+galjoen_pis-eco1,power_mw,92.0297
+galjoen_pis-eco1,setup_slack_ns,0.036998
+galjoen_pis-eco1,synth_cells,60665
+galjoen_pis-eco1,timed_endpoints,53348
+galjoen_pis-eco1,wire_length_um,423371

@@ -22,7 +22,9 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--full", action="append", default=[], help="another check to list in full")
     arguments = parser.parse_args()
+    full_checks = FULL_CHECKS + arguments.full
 
     try:
         report = json.load(open(arguments.report))
@@ -32,7 +34,7 @@ def main():
         print(f"FAIL  sign-off excerpt: {arguments.report} cannot be read ({error})", file=sys.stderr)
         return 1
 
-    missing = [name for name in FULL_CHECKS + list(SELECTED_ITEMS) if name not in checks]
+    missing = [name for name in full_checks + list(SELECTED_ITEMS) if name not in checks]
     if missing:
         print(f"FAIL  sign-off excerpt: the report has no {', '.join(missing)} check", file=sys.stderr)
         return 1
@@ -54,7 +56,7 @@ def main():
     lines.append("figures: " + " ".join(f"{key}={value}" for key, value in figures.items()))
     lines.append(f"SIGNOFF {verdict}")
 
-    for name in FULL_CHECKS:
+    for name in full_checks:
         for item in checks[name].get("items", []):
             lines.append(item_line(name, item))
     for name, prefixes in SELECTED_ITEMS.items():
