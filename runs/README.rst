@@ -29,12 +29,18 @@ route-2   sign-off         054eb16      +37.0   0     +7.1   0        0 / 0     
 route-2   sign-off         db73e66      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 route-3   sign-off         93c6d25      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 release-1 sign-off         b54c2a2      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+eco1      sign-off         db9c6d0 [3]_ +37.0   0     +7.1   0        0 / 0      10,397        FAIL [4]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
    they were committed unchanged but for the M8 strap width in 054eb16.
 .. [2] Only the mutants check failed (25 of 30 caught against a bar of 26), on the bench of
    commit 054eb16.
+.. [3] The revision 1.1 ECO on the release layout, signed off as galjoen_pis-eco1; slack and
+   area are those of the ECO layout. The patch of that commit held only the first of the bench
+   changes.
+.. [4] bench, coverage, mutants and gatesim failed, all on the ahb run, which still expected the
+   1.0 register map (record eco1).
 
 Records
 -------
@@ -47,6 +53,8 @@ Record                    Run
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
 ``release-1.rst``         route-3 and release-1, clean-checkout sign-off under the corrected limits
 ``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
+``eco1.rst``              eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
+                          layout, with the hold repair that pads no endpoint that meets its margin
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)

@@ -68,3 +68,10 @@ file. Its layout was not installed
 either, and the release layout is that of the finished stage. A margin that turns off the
 padding of endpoints that already meet hold was not tried.
 
+
+The padding comes from the repair itself. Besides the endpoints that miss the hold margin, it
+pads those that meet it narrowly by an allowance of its own for coupling and variation
+(RSZ-9495 in the stage's log), which the margin does not bound. The ECO stage of revision 1.1
+(flow/eco1.tcl, record eco1) turns that allowance off and holds every cell of the frozen layout,
+and on the same release layout its repair padded no endpoint. This stage is left as it was,
+since it belongs to the flow of 1.0 and no release installs its layout.
