@@ -121,3 +121,25 @@ eco1_signoff: eco1_layout eco1_views
 # what CI runs of revision 1.1: the patched sources' design and bench
 ci_eco1: $(ECO1_DESIGN)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_eco1_ci
+
+# picture of the ECO layout with the added cells circled
+$(ECO1_LAYOUT)/routed.png: $(ECO1_DB) flow/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_LAYOUT)/$(TOP).def PICTURE=$(ECO1_LAYOUT)/routed_full.png \
+	  PICTURE_WIDTH=1000 $(PICTURE_TOOL) -no_init -no_splash -exit flow/eco1_picture.tcl \
+	  > $(ECO1_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO1_LAYOUT)/picture.log; exit 1; }
+	size=$$(magick identify -format '%w %h' $(ECO1_LAYOUT)/routed_full.png); \
+	marks=$$(python3 -c 'import re, sys; \
+	    die = re.search(r"die_size \{([\d.]+) ([\d.]+)\}", open("flow/settings.tcl").read()); \
+	    width, height = map(int, sys.argv[1:3]); die_x, die_y = map(float, die.groups()); \
+	    cells = re.findall(r"^\s+- (?:eco1_\S+|u_ahb\.control\$$\S+|u_cdc\.(?:holding_control|pix_force_center)\$$\S+) \S+ \+ PLACED \( (\d+) (\d+) \)", \
+	        open("$(ECO1_LAYOUT)/$(TOP).def").read(), re.M); \
+	    assert len(cells) == 23, len(cells); \
+	    print(" ".join("circle %d,%d %d,%d" % (int(x) / 1000 / die_x * width, height - int(y) / 1000 / die_y * height, \
+	        int(x) / 1000 / die_x * width + 16, height - int(y) / 1000 / die_y * height) for x, y in cells))' $$size); \
+	magick $(ECO1_LAYOUT)/routed_full.png -fill none -stroke white -strokewidth 5 -draw "$$marks" \
+	  -resize 480x -colors 64 $@
+
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_LAYOUT)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/routed_eco1.png

@@ -112,3 +112,11 @@ changes, failed on bench, coverage, mutants and gatesim, all on the ahb run, whi
 ID 0x50495301 and an ERROR at 0x01C. Every other check passed, and that run recorded the
 figures of runs/signoff.csv for galjoen_pis-eco1. The patch with the whole bench passed the
 design and bench checks.
+
+A second whole sign-off from the working checkout at commit 089c25d, with the whole patch, gave
+SIGNOFF PASS: 31 checks passed, and antenna, levels and faults had nothing to judge. The record
+check passed 17 of 17 against the figures of the first run. Mutants caught 29 of 30 and 19 of 20;
+the survivors are lane 1's pair count and lane 5's input valid stuck at 1, as in 1.0, and no
+mutant drawn in the new logic survived. Coverage reached all 853 lines and 325 branches. The
+project's eight checks on the ECO layout, the LEF pin check and the floorplan and scan check
+passed. Run release-2 (record release-1) repeated it from a clean checkout.
