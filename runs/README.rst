@@ -30,6 +30,9 @@ route-2   sign-off         db73e66      +37.0   0     +7.1   0        0 / 0     
 route-3   sign-off         93c6d25      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 release-1 sign-off         b54c2a2      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 eco1      sign-off         db9c6d0 [3]_ +37.0   0     +7.1   0        0 / 0      10,397        FAIL [4]_
+eco1      sign-off         089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
+release-2 sign-off 1.0     089c25d      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+release-2 sign-off 1.1     089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -53,6 +56,7 @@ Record                    Run
 ``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
 ``release-1.rst``         route-3 and release-1, clean-checkout sign-off under the corrected limits
 ``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
+``release-2.rst``         release-2, clean-checkout sign-off of 1.0 and of revision 1.1
 ``eco1.rst``              eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
                           layout, with the hold repair that pads no endpoint that meets its margin
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
@@ -64,6 +68,9 @@ Record                    Run
                           reset, so that the read of buffer_quads that synthesis warns of is
                           unreachable
 ========================= =====================================================================
+
+``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
+frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
 release-1, written from its report by ``make signoff_excerpt``. Its control-draw mutants figure,
