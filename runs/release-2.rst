@@ -10,8 +10,8 @@ layout, the LEF pin check and the floorplan and scan check, and signed off galjo
 whole run took about two hours on this machine, and make ended with status 0.
 
 Both sign-offs gave SIGNOFF PASS: galjoen_pis with 29 checks passed, galjoen_pis-eco1 with 30.
-The lock check was N/A in both, because no ../shared/lock lies beside the clone, so it had
-nothing to compare. It passed in the whole sign-off of galjoen_pis-eco1 from the working
+The lock check was N/A in both, because no copy of the locked limits lies beside the clone, so it
+had nothing to compare. It passed in the whole sign-off of galjoen_pis-eco1 from the working
 checkout on the same sources (record eco1). Every figure of galjoen_pis equals that of
 release-1 but the simulation time, and the finished DEF of 1.0 and the ECO's DEF are
 byte-identical to those built in the working checkout. The record check passed 17 of 17 for

@@ -49,6 +49,9 @@ def main():
         status = check["status"].upper()
         summary = check.get("reason") or f"{passed} of {len(items)} items passed"
         lines.append(f"{status:<5} {name:<12} {summary}")
+        # the lock check's note names the folder outside the project that holds the locked files
+        if name == "lock":
+            continue
         for note in check.get("notes", []):
             lines.append(f"        note: {note}")
 
