@@ -808,6 +808,19 @@ registers. The ECO has its own sign-off configuration, signoff/galjoen_pis_eco1.
 limits of 1.0, a frozen table that starts at the finished layout of 1.0, and goals on the counts
 of added, removed and moved cells.
 
+The bench of revision 1.1 keeps the twelve runs and extends five of them. The ahb run checks the
+reset values (ID 0x50495302, CONTROL 0), each bit of CONTROL written and cleared alone, a read
+after a write, a burst through 0x01C, and the ERROR response to every unsupported size, unaligned
+address and alias of word 7. The config run commits FORCE_CENTER and then clears it while
+partly covered centroid and both waves stream in, with positions that make every covered pixel
+pick a sample other than its center, and checks each wave against the copy it opened with. The
+pix_reset run checks that the resend after each pix reset carries CONTROL from the snapshot and
+not from the register, with CONTROL written and read in the first cycle after the release. The
+fab_reset run clears FORCE_CENTER by fab reset in mid-transfer and accesses CONTROL in the first
+cycle after each release. The arith run repeats its vectors in centroid and both mode under
+FORCE_CENTER, with the special center values. The reference model gains the bit and checks every
+written word and message.
+
 Verification
 ------------
 
