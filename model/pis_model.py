@@ -18,6 +18,8 @@ BANK_COUNT = 4
 DEFAULT_SAMPLE_POS0 = 0xBD153FD1
 DEFAULT_SAMPLE_POS1 = 0x9773F95B
 DEFAULT_PRIORITY = 0x00FAC688
+DEFAULT_CONTROL = 0x00000000
+CONTROL_FORCE_CENTER = 0x00000001
 STANDARD_POSITIONS = ((1, -3), (-1, 3), (5, 1), (-3, -5), (-5, 5), (-7, -1), (3, 7), (7, -7))
 
 
@@ -148,14 +150,20 @@ def encode_priority(order):
     return register
 
 
+def decode_control(register):
+    """FORCE_CENTER of a CONTROL value; the other bits are not stored."""
+    return bool(register & CONTROL_FORCE_CENTER)
+
+
 @dataclass(frozen=True)
 class Config:
     positions: tuple = STANDARD_POSITIONS
     priority: tuple = tuple(range(8))
+    force_center: bool = False
 
     @classmethod
-    def from_registers(cls, sample_pos0, sample_pos1, priority):
-        return cls(decode_positions(sample_pos0, sample_pos1), decode_priority(priority))
+    def from_registers(cls, sample_pos0, sample_pos1, priority, control=DEFAULT_CONTROL):
+        return cls(decode_positions(sample_pos0, sample_pos1), decode_priority(priority), decode_control(control))
 
 
 # position selection
@@ -229,7 +237,7 @@ def offsets_of_mode(mode):
 
 def quad_samples(quad, mode, config=Config()):
     """Sample index per pixel, None where the pixel uses its center."""
-    if effective_mode(mode) == CENTER:
+    if effective_mode(mode) == CENTER or config.force_center:
         return (None,) * 4
     return tuple(select_sample(quad.mask[pixel], config.priority) for pixel in range(4))
 

@@ -199,6 +199,54 @@ def test_selection():
     check(model.quad_samples(quad, model.CENTER, config) == (None,) * 4, "center mode uses no sample")
 
 
+def test_force_center():
+    positions = ((3, -2), (-4, 5), (6, 1), (-7, -3), (2, 7), (-1, -6), (5, -5), (-8, 4))
+    priority = (6, 2, 7, 0, 5, 1, 3, 4)
+    plain = model.Config(positions, priority)
+    forced = model.Config(positions, priority, force_center=True)
+    derivatives = dict(di_dx=bits_of(Fraction(3, 4)), di_dy=bits_of(-2), dj_dx=bits_of(5),
+                       dj_dy=bits_of(Fraction(1, 8)))
+    quad = model.Quad(i=(ONE, TWO, HALF, bits_of(3)), j=(bits_of(7), HALF, ONE, TWO),
+                      mask=(0x44, 0x02, 0xC1, 0x30), **derivatives)
+    check(model.quad_samples(quad, model.CENTROID, plain) == (6, 1, 6, 5), "the order picks a sample in every pixel")
+    check(plain.force_center is False and model.Config().force_center is False, "FORCE_CENTER is clear by default")
+
+    # every pixel of a forced wave takes its center, as a pixel with mask 0xFF does
+    covered = model.Quad(i=quad.i, j=quad.j, mask=(0xFF,) * 4, **derivatives)
+    centers = model.quad_words(quad, model.CENTER, plain)
+    for mode in (model.CENTROID, model.BOTH):
+        samples = model.quad_samples(quad, mode, forced)
+        check(samples == (None,) * 4, f"forced samples in mode {mode}: {samples}")
+        words = model.quad_words(quad, mode, forced)
+        check(words == model.quad_words(covered, mode, plain), f"forced words in mode {mode} equal a covered quad's")
+        check(words[0] == centers[0] and words[1] == centers[1], f"forced centroid words in mode {mode} are centers")
+        check(words != model.quad_words(quad, mode, plain), f"the bit changes the words in mode {mode}")
+        message = model.wave_complete(model.Wave(base=0, mode=mode, quads=[quad] * 8), forced)
+        check(message.sample == 0, f"forced wc_sample is 0 in mode {mode}")
+        check(message.mask == model.pack_lanes(quad.mask * 8, 8), f"forced wc_mask keeps the masks in mode {mode}")
+    words = model.quad_words(quad, model.BOTH, forced)
+    check(words[2] == words[0] and words[3] == words[1], "both mode writes the centers twice when forced")
+    check(model.quad_words(quad, model.CENTER, forced) == centers, "center mode ignores the bit")
+    check(model.quad_words(quad, model.RESERVED, forced) == centers, "reserved mode ignores the bit")
+
+    # forced centers keep the input rules and never read the derivatives
+    special = model.Quad(i=(0x00000001, 0x7FA00000, 0x80000003, PINF), j=(0xFF800001, ONE, 0x807FFFFF, NINF),
+                         di_dx=QNAN, di_dy=PINF, dj_dx=NINF, dj_dy=0x7FA00000, mask=(0x01, 0x80, 0x5A, 0x3C))
+    words = model.quad_words(special, model.BOTH, forced)
+    check(words[2] == (0x00000000, QNAN, 0x80000000, PINF), f"forced special I values {words[2]}")
+    check(words[3] == (QNAN, ONE, 0x80000000, NINF), f"forced special J values {words[3]}")
+    check(model.quad_words(special, model.BOTH, plain)[2][0] == QNAN, "unforced, the NaN derivative reaches pixel 0")
+
+    # only bit 0 of CONTROL is stored
+    for control, expected in ((0x0, False), (0x1, True), (0xFFFFFFFE, False), (0xFFFFFFFF, True), (0x80000001, True)):
+        config = model.Config.from_registers(model.DEFAULT_SAMPLE_POS0, model.DEFAULT_SAMPLE_POS1,
+                                             model.DEFAULT_PRIORITY, control)
+        check(config.force_center is expected, f"CONTROL {control:#010x} gives FORCE_CENTER {expected}")
+    check(model.Config.from_registers(model.DEFAULT_SAMPLE_POS0, model.DEFAULT_SAMPLE_POS1, model.DEFAULT_PRIORITY)
+          == model.Config(), "the reset registers give the default configuration")
+    check(model.DEFAULT_CONTROL == 0, "CONTROL resets to 0")
+
+
 def test_configuration():
     check(model.decode_positions(model.DEFAULT_SAMPLE_POS0, model.DEFAULT_SAMPLE_POS1)
           == model.STANDARD_POSITIONS, "reset SAMPLE_POS decode to the standard pattern")

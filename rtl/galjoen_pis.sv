@@ -62,6 +62,7 @@ module galjoen_pis #(
   // configuration registers and crossing
   logic [63:0] fab_sample_pos;
   logic [23:0] fab_priority;
+  logic        fab_force_center;
   logic        fab_commit;
   logic        fab_commit_pending;
   logic        fab_config_valid;
@@ -69,6 +70,7 @@ module galjoen_pis #(
   logic [2:0]  fab_error_clear;
   logic [63:0] pix_sample_pos;
   logic [23:0] pix_priority;
+  logic        pix_force_center;
   logic        pix_config_valid;
   logic        pix_capture_waiting;
   logic        pix_capture_allow;
@@ -89,6 +91,7 @@ module galjoen_pis #(
     .ahb_hresp      (ahb_hresp),
     .sample_pos     (fab_sample_pos),
     .priority_order (fab_priority),
+    .force_center   (fab_force_center),
     .commit         (fab_commit),
     .commit_pending (fab_commit_pending),
     .config_valid   (fab_config_valid),
@@ -101,6 +104,7 @@ module galjoen_pis #(
     .fab_rst_n           (fab_reset_n),
     .fab_sample_pos      (fab_sample_pos),
     .fab_priority        (fab_priority),
+    .fab_force_center    (fab_force_center),
     .fab_commit          (fab_commit),
     .fab_commit_pending  (fab_commit_pending),
     .fab_config_valid    (fab_config_valid),
@@ -110,6 +114,7 @@ module galjoen_pis #(
     .pix_rst_n           (pix_reset_n),
     .pix_sample_pos      (pix_sample_pos),
     .pix_priority        (pix_priority),
+    .pix_force_center    (pix_force_center),
     .pix_config_valid    (pix_config_valid),
     .pix_capture_waiting (pix_capture_waiting),
     .pix_capture_allow   (pix_capture_allow),
@@ -204,6 +209,7 @@ module galjoen_pis #(
     .rst_n           (pix_reset_n),
     .sample_pos      (pix_sample_pos),
     .priority_order  (pix_priority),
+    .force_center    (pix_force_center),
     .token_ready     (token_ready),
     .token_valid     (token_valid),
     .token_quad      (token_quad),

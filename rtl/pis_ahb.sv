@@ -13,6 +13,7 @@ module pis_ahb (
   output logic        ahb_hresp,
   output logic [63:0] sample_pos,
   output logic [23:0] priority_order,
+  output logic        force_center,
   output logic        commit,
   input  logic        commit_pending,
   input  logic        config_valid,
@@ -27,8 +28,9 @@ module pis_ahb (
   localparam logic [2:0] INDEX_SAMPLE_POS0 = 3'd4;
   localparam logic [2:0] INDEX_SAMPLE_POS1 = 3'd5;
   localparam logic [2:0] INDEX_PRIORITY = 3'd6;
+  localparam logic [2:0] INDEX_CONTROL = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = 32'h5049_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5049_5302;
   localparam logic [31:0] SAMPLE_POS0_RESET = 32'hBD15_3FD1;
   localparam logic [31:0] SAMPLE_POS1_RESET = 32'h9773_F95B;
   localparam logic [23:0] PRIORITY_RESET = 24'hFA_C688;
@@ -43,6 +45,7 @@ module pis_ahb (
   logic [31:0] sample_pos0;
   logic [31:0] sample_pos1;
   logic [23:0] priority_value;
+  logic        control;
 
   // address phase
   logic       transfer;
@@ -57,7 +60,7 @@ module pis_ahb (
   assign unused_transfer_type = ahb_htrans[0];
   assign transfer = ahb_hsel && ahb_htrans[1];
   assign index = ahb_haddr[4:2];
-  assign mapped = ahb_haddr[11:5] == 7'd0 && index != 3'd7 && ahb_haddr[1:0] == 2'd0;
+  assign mapped = ahb_haddr[11:5] == 7'd0 && ahb_haddr[1:0] == 2'd0;
   assign read_only = index == INDEX_ID || index == INDEX_STATUS;
   assign legal = mapped && ahb_hsize == 3'd2 && !(ahb_hwrite && read_only);
 
@@ -66,6 +69,7 @@ module pis_ahb (
   logic [31:0] sample_pos0_next;
   logic [31:0] sample_pos1_next;
   logic [23:0] priority_next;
+  logic        control_next;
 
   assign write_now = write_pending && ahb_hready;
   assign commit = write_now && write_index == INDEX_COMMIT && ahb_hwdata[0];
@@ -73,6 +77,7 @@ module pis_ahb (
   assign sample_pos0_next = (write_now && write_index == INDEX_SAMPLE_POS0) ? ahb_hwdata : sample_pos0;
   assign sample_pos1_next = (write_now && write_index == INDEX_SAMPLE_POS1) ? ahb_hwdata : sample_pos1;
   assign priority_next = (write_now && write_index == INDEX_PRIORITY) ? ahb_hwdata[23:0] : priority_value;
+  assign control_next = (write_now && write_index == INDEX_CONTROL) ? ahb_hwdata[0] : control;
 
   // read mux
   // A read whose address phase meets the end of a write data phase is given the written value,
@@ -87,6 +92,7 @@ module pis_ahb (
       INDEX_SAMPLE_POS0: read_value = sample_pos0_next;
       INDEX_SAMPLE_POS1: read_value = sample_pos1_next;
       INDEX_PRIORITY: read_value = {8'd0, priority_next};
+      INDEX_CONTROL: read_value = {31'd0, control_next};
       default: read_value = 32'd0;
     endcase
   end
@@ -129,10 +135,12 @@ module pis_ahb (
       sample_pos0 <= SAMPLE_POS0_RESET;
       sample_pos1 <= SAMPLE_POS1_RESET;
       priority_value <= PRIORITY_RESET;
+      control <= 1'b0;
     end else begin
       sample_pos0 <= sample_pos0_next;
       sample_pos1 <= sample_pos1_next;
       priority_value <= priority_next;
+      control <= control_next;
     end
   end
 
@@ -141,5 +149,6 @@ module pis_ahb (
   assign ahb_hresp = response && fab_rst_n;
   assign sample_pos = {sample_pos1, sample_pos0};
   assign priority_order = priority_value;
+  assign force_center = control;
 
 endmodule

@@ -3,6 +3,7 @@ module pis_cfg_cdc (
   input  logic        fab_rst_n,
   input  logic [63:0] fab_sample_pos,
   input  logic [23:0] fab_priority,
+  input  logic        fab_force_center,
   input  logic        fab_commit,
   output logic        fab_commit_pending,
   output logic        fab_config_valid,
@@ -12,6 +13,7 @@ module pis_cfg_cdc (
   input  logic        pix_rst_n,
   output logic [63:0] pix_sample_pos,
   output logic [23:0] pix_priority,
+  output logic        pix_force_center,
   output logic        pix_config_valid,
   output logic        pix_capture_waiting,
   input  logic        pix_capture_allow,
@@ -34,6 +36,7 @@ module pis_cfg_cdc (
   logic [2:0]  config_hold_off;
   logic [63:0] holding_sample_pos;
   logic [23:0] holding_priority;
+  logic        holding_control;
   logic        config_idle;
   logic        load;
   logic        resend;
@@ -78,6 +81,7 @@ module pis_cfg_cdc (
     if (load) begin
       holding_sample_pos <= fab_sample_pos;
       holding_priority <= fab_priority;
+      holding_control <= fab_force_center;
     end
   end
 
@@ -124,6 +128,7 @@ module pis_cfg_cdc (
     if (capture) begin
       pix_sample_pos <= holding_sample_pos;
       pix_priority <= holding_priority;
+      pix_force_center <= holding_control;
     end
   end
 

@@ -6,6 +6,7 @@ module pis_select #(
 
   input  logic [63:0]          sample_pos,
   input  logic [23:0]          priority_order,
+  input  logic                 force_center,
 
   output logic                 token_ready,
   input  logic                 token_valid,
@@ -67,7 +68,7 @@ module pis_select #(
         position[p] = position[p] | ({8{first[p][j]}} & entry_position[j]);
         sample[p] = sample[p] | ({3{first[p][j]}} & priority_order[3*j +: 3]);
       end
-      use_center[p] = !centroid_mode || mask[p] == 8'hff || mask[p] == 8'h00 || hit[p] == 8'd0;
+      use_center[p] = !centroid_mode || force_center || mask[p] == 8'hff || mask[p] == 8'h00 || hit[p] == 8'd0;
       offset[8*p +: 8] = use_center[p] ? 8'd0 : position[p];
       samples[3*p +: 3] = use_center[p] ? 3'd0 : sample[p];
     end

@@ -238,6 +238,7 @@ end
 
 always @(negedge pix_rst_n) begin
   pix_assert_cycle = pix_cycle;
+  first_accept_time = 0;
   model_reset();
   message_waiting = 0;
   message_checked = -1;
@@ -286,7 +287,7 @@ localparam int OWNER_NONE = 0;
 localparam int OWNER_THIS = 1;
 localparam int OWNER_OTHER = 2;
 
-localparam logic [31:0] ID_VALUE = 32'h5049_5301;
+localparam logic [31:0] ID_VALUE = 32'h5049_5302;
 
 typedef struct packed {
   logic this_slave;
@@ -326,6 +327,7 @@ int caught_release_cycle = -1;
 logic [31:0] reg_pos0 = DEFAULT_SAMPLE_POS0;
 logic [31:0] reg_pos1 = DEFAULT_SAMPLE_POS1;
 logic [31:0] reg_priority = DEFAULT_PRIORITY;
+logic [31:0] reg_control = DEFAULT_CONTROL;
 bit commit_unsettled = 0;
 bit snapshot_floating = 0;
 int floating_first = 0;
@@ -333,7 +335,7 @@ int floating_first = 0;
 assign ahb_hready = data_owner == OWNER_THIS ? ahb_hreadyout : data_owner == OWNER_OTHER ? other_waits == 0 : 1'b1;
 
 function automatic bit ahb_supported(ahb_request_t request);
-  if (request.size != 3'd2 || request.addr[1:0] != 2'b00 || request.addr > 12'h018) return 0;
+  if (request.size != 3'd2 || request.addr[1:0] != 2'b00 || request.addr > 12'h01C) return 0;
   if (request.write && (request.addr == 12'h000 || request.addr == 12'h004)) return 0;
   return 1;
 endfunction
@@ -349,7 +351,7 @@ task automatic commit_snapshot();
     snapshot_floating = 1;
   end
   commit_unsettled = 1;
-  epoch_push(reg_pos0, reg_pos1, reg_priority);
+  epoch_push(reg_pos0, reg_pos1, reg_priority, reg_control);
 endtask
 
 task automatic ahb_complete(int item, bit response, logic [31:0] data);
@@ -377,9 +379,10 @@ task automatic ahb_complete(int item, bit response, logic [31:0] data);
       12'h010: reg_pos0 = request.wdata;
       12'h014: reg_pos1 = request.wdata;
       12'h018: reg_priority = {8'h00, request.wdata[23:0]};
+      12'h01C: reg_control = {31'h0, request.wdata[0]};
       default: ;
     endcase
-    if (snapshot_floating && request.addr >= 12'h010) epoch_push(reg_pos0, reg_pos1, reg_priority);
+    if (snapshot_floating && request.addr >= 12'h010) epoch_push(reg_pos0, reg_pos1, reg_priority, reg_control);
     return;
   end
 
@@ -395,7 +398,8 @@ task automatic ahb_complete(int item, bit response, logic [31:0] data);
     12'h00C: expected = 32'h0;
     12'h010: expected = reg_pos0;
     12'h014: expected = reg_pos1;
-    default: expected = reg_priority;
+    12'h018: expected = reg_priority;
+    default: expected = reg_control;
   endcase
   if (data !== expected) fail($sformatf("%s: expected %08h, seen %08h", ahb_text(request), expected, data));
 
@@ -528,12 +532,13 @@ always @(negedge fab_rst_n) begin
   reg_pos0 = DEFAULT_SAMPLE_POS0;
   reg_pos1 = DEFAULT_SAMPLE_POS1;
   reg_priority = DEFAULT_PRIORITY;
+  reg_control = DEFAULT_CONTROL;
 
   // a transfer follows the release as if committed, with its snapshot taken like a waiting commit's
   commit_unsettled = 1;
   snapshot_floating = 1;
   floating_first = epoch_count;
-  epoch_push(DEFAULT_SAMPLE_POS0, DEFAULT_SAMPLE_POS1, DEFAULT_PRIORITY);
+  epoch_push(DEFAULT_SAMPLE_POS0, DEFAULT_SAMPLE_POS1, DEFAULT_PRIORITY, DEFAULT_CONTROL);
   caught_release_cycle = -1;
 
   #(0.001);

@@ -13,6 +13,7 @@ localparam int EPOCHS = 512;
 localparam logic [31:0] DEFAULT_SAMPLE_POS0 = 32'hBD15_3FD1;
 localparam logic [31:0] DEFAULT_SAMPLE_POS1 = 32'h9773_F95B;
 localparam logic [31:0] DEFAULT_PRIORITY = 32'h00FA_C688;
+localparam logic [31:0] DEFAULT_CONTROL = 32'h0000_0000;
 
 localparam int ERROR_OPEN_REPAIR = 1;
 localparam int ERROR_CLOSE_REPAIR = 2;
@@ -22,6 +23,7 @@ localparam int ERROR_RESERVED_MODE = 4;
 logic [31:0] epoch_pos0 [EPOCHS];
 logic [31:0] epoch_pos1 [EPOCHS];
 logic [31:0] epoch_priority [EPOCHS];
+logic [31:0] epoch_control [EPOCHS];
 int epoch_count = 0;
 int epoch_floor = 0;
 int epoch_resolved = 0;
@@ -44,6 +46,7 @@ int wave_writes_expected [RING];
 int wave_writes_seen [RING];
 int wave_last_write [RING];
 int wave_candidate_low [RING];
+int wave_epoch [RING];
 int wave_candidate_count [RING];
 logic [CANDIDATES-1:0] wave_candidates [RING];
 logic [31:0] wave_value [RING][CANDIDATES][8][4][4];
@@ -91,10 +94,10 @@ function automatic int sample_offset(logic [31:0] pos0, logic [31:0] pos1, int s
   return y ? int'($signed(entry[7:4])) : int'($signed(entry[3:0]));
 endfunction
 
-// chosen sample of one pixel, or -1 for its center
-function automatic int chosen_sample(int mode, logic [7:0] mask, logic [31:0] order);
+// chosen sample of one pixel, or -1 for its center; CONTROL bit 0 forces the center
+function automatic int chosen_sample(int mode, logic [7:0] mask, logic [31:0] order, logic [31:0] control);
   int sample;
-  if (mode == MODE_CENTER || mask == 8'h00 || mask == 8'hFF) return -1;
+  if (mode == MODE_CENTER || control[0] || mask == 8'h00 || mask == 8'hFF) return -1;
   for (int j = 0; j < 8; j++) begin
     sample = int'(order[3*j +: 3]);
     if (mask[sample]) return sample;
@@ -103,8 +106,8 @@ function automatic int chosen_sample(int mode, logic [7:0] mask, logic [31:0] or
 endfunction
 
 // words of one pixel for offsets 0..3, with the chosen sample index on top
-function automatic logic [130:0] pixel_words(logic [431:0] quad, int pixel, int mode,
-                                             logic [31:0] pos0, logic [31:0] pos1, logic [31:0] order);
+function automatic logic [130:0] pixel_words(logic [431:0] quad, int pixel, int mode, logic [31:0] pos0,
+                                             logic [31:0] pos1, logic [31:0] order, logic [31:0] control);
   logic [31:0] i_center;
   logic [31:0] j_center;
   logic [31:0] i_sample;
@@ -114,7 +117,7 @@ function automatic logic [130:0] pixel_words(logic [431:0] quad, int pixel, int 
   int sy;
   i_center = center_value(quad[64*pixel +: 32]);
   j_center = center_value(quad[64*pixel+32 +: 32]);
-  sample = chosen_sample(mode, quad[384+8*pixel +: 8], order);
+  sample = chosen_sample(mode, quad[384+8*pixel +: 8], order, control);
   if (sample < 0) begin
     i_sample = i_center;
     j_sample = j_center;
@@ -133,7 +136,7 @@ endfunction
 
 // configurations
 
-task automatic epoch_push(logic [31:0] pos0, logic [31:0] pos1, logic [31:0] order);
+task automatic epoch_push(logic [31:0] pos0, logic [31:0] pos1, logic [31:0] order, logic [31:0] control);
   if (epoch_count >= EPOCHS) begin
     bench_fault("too many configurations in one run");
     return;
@@ -141,6 +144,7 @@ task automatic epoch_push(logic [31:0] pos0, logic [31:0] pos1, logic [31:0] ord
   epoch_pos0[epoch_count] = pos0;
   epoch_pos1[epoch_count] = pos1;
   epoch_priority[epoch_count] = {8'h00, order[23:0]};
+  epoch_control[epoch_count] = {31'h0, control[0]};
   epoch_count++;
 endtask
 
@@ -222,6 +226,7 @@ task automatic open_wave(logic [431:0] quad, int edge_index, bit repaired_close)
   end
   wave_candidates[ring] = '0;
   for (int c = 0; c < wave_candidate_count[ring]; c++) wave_candidates[ring][c] = 1'b1;
+  wave_epoch[ring] = -1;
   wave_open = wave_next;
   wave_next++;
   in_flight++;
@@ -264,7 +269,7 @@ task automatic model_accept(logic [431:0] quad, int edge_index);
     epoch = wave_candidate_low[ring] + c;
     for (int pixel = 0; pixel < 4; pixel++) begin
       words = pixel_words(quad, pixel, wave_mode[ring], epoch_pos0[epoch], epoch_pos1[epoch],
-                          epoch_priority[epoch]);
+                          epoch_priority[epoch], epoch_control[epoch]);
       for (int offset = 0; offset < 4; offset++) wave_value[ring][c][k][pixel][offset] = words[32*offset +: 32];
       wave_sample[ring][c][k][pixel] = words[130:128];
     end
@@ -482,7 +487,10 @@ task automatic check_message(int cycle);
     if (lowest < 0)
       fail($sformatf("wave %0d used no configuration at or after the one of an earlier wave (%0d)", wave,
                      epoch_resolved));
-    else epoch_resolved = lowest;
+    else begin
+      epoch_resolved = lowest;
+      wave_epoch[ring] = lowest;
+    end
   end
 
   if (wc_ready === 1'b1) begin

@@ -178,10 +178,24 @@ task automatic wait_captured();
   wait_status(2'b00, 2'b01, "commit capture");
 endtask
 
-task automatic write_config(logic [31:0] pos0, logic [31:0] pos1, logic [31:0] order);
+// CONTROL with FORCE_CENTER as given and random upper bits, which are not stored
+task automatic write_control(bit force_center);
+  ahb_write(12'h01C, {31'(random32()), force_center});
+endtask
+
+task automatic check_control(bit expected, string what);
+  logic [31:0] value;
+  ahb_read(12'h01C, value);
+  count_config_checks++;
+  if (value !== {31'h0, expected}) fail($sformatf("%s: CONTROL reads %08h, expected %0d", what, value, expected));
+endtask
+
+// a control of -1 leaves CONTROL as it is
+task automatic write_config(logic [31:0] pos0, logic [31:0] pos1, logic [31:0] order, int control = -1);
   ahb_write(12'h010, pos0);
   ahb_write(12'h014, pos1);
   ahb_write(12'h018, order);
+  if (control >= 0) write_control(control[0]);
 endtask
 
 task automatic commit_and_wait();
@@ -369,13 +383,40 @@ task automatic send_model_vectors();
   end
 endtask
 
+// A wave of six quads of denormal, NaN and infinite centers under NaN and infinite derivatives.
+// Partial masks leave the centers to center mode or FORCE_CENTER, the others use 0x00 and 0xFF.
+task automatic send_special_centers(int mode, bit partial);
+  logic [31:0] specials [12];
+  logic [431:0] quad;
+  logic [11:0] base;
+  specials = '{32'h0000_0001, 32'h8000_0001, 32'h007F_FFFF, 32'h7FA0_0000, 32'hFFC0_0001, 32'h7F80_0000,
+               32'hFF80_0000, 32'h8000_0000, 32'h0000_0000, 32'h3F80_0000, 32'h7F7F_FFFF, 32'h0080_0000};
+  base = 12'(random32());
+  for (int k = 0; k < 6; k++) begin
+    quad = '0;
+    for (int p = 0; p < 4; p++) begin
+      quad[64*p +: 32] = specials[(2 * k + p) % 12];
+      quad[64*p+32 +: 32] = specials[(2 * k + p + 5) % 12];
+      quad[384+8*p +: 8] = partial ? 8'(8'h35 * (k + p)) : (p % 2 == 1 ? 8'h00 : 8'hFF);
+    end
+    quad[427:416] = base;
+    quad[429:428] = 2'(mode);
+    quad[430] = k == 0;
+    quad[431] = k == 5;
+    quad[256 +: 32] = 32'h7FA0_0000;
+    quad[288 +: 32] = 32'hFF80_0000;
+    quad[320 +: 32] = 32'hFFC0_0000;
+    quad[352 +: 32] = 32'h7F80_0000;
+    push_quad(quad, 0);
+  end
+endtask
+
 task automatic test_arith();
   int vectors;
   int at;
   logic [431:0] quad;
   logic [130:0] words;
   logic [11:0] base;
-  logic [31:0] specials [12];
   watchdog_cycles = 14000;
 
   // the bench's arithmetic against the vector file's
@@ -386,7 +427,7 @@ task automatic test_arith();
     at = 3 + 24 * v;
     quad = vector_quad(at, MODE_CENTROID, 12'h0, 1, 1);
     for (int p = 0; p < 4; p++) begin
-      words = pixel_words(quad, p, MODE_CENTROID, arith_words[0], arith_words[1], DEFAULT_PRIORITY);
+      words = pixel_words(quad, p, MODE_CENTROID, arith_words[0], arith_words[1], DEFAULT_PRIORITY, DEFAULT_CONTROL);
       if (words[31:0] !== arith_words[at+10+p] || words[63:32] !== arith_words[at+20+p])
         fail($sformatf("reference model and vector file differ, quad %0d pixel %0d: I %08h/%08h J %08h/%08h", v, p,
                        words[31:0], arith_words[at+10+p], words[63:32], arith_words[at+20+p]));
@@ -414,29 +455,69 @@ task automatic test_arith();
   send_model_vectors();
 
   // center values, and pixels that bypass to them, never read the derivatives
-  specials = '{32'h0000_0001, 32'h8000_0001, 32'h007F_FFFF, 32'h7FA0_0000, 32'hFFC0_0001, 32'h7F80_0000,
-               32'hFF80_0000, 32'h8000_0000, 32'h0000_0000, 32'h3F80_0000, 32'h7F7F_FFFF, 32'h0080_0000};
-  for (int mode = MODE_CENTER; mode <= MODE_BOTH; mode++) begin
-    base = 12'(random32());
-    for (int k = 0; k < 6; k++) begin
-      quad = '0;
-      for (int p = 0; p < 4; p++) begin
-        quad[64*p +: 32] = specials[(2 * k + p) % 12];
-        quad[64*p+32 +: 32] = specials[(2 * k + p + 5) % 12];
-        quad[384+8*p +: 8] = mode == MODE_CENTER ? 8'(8'h35 * (k + p)) : (p % 2 == 1 ? 8'h00 : 8'hFF);
-      end
-      quad[427:416] = base;
-      quad[429:428] = 2'(mode);
-      quad[430] = k == 0;
-      quad[431] = k == 5;
-      quad[256 +: 32] = 32'h7FA0_0000;
-      quad[288 +: 32] = 32'hFF80_0000;
-      quad[320 +: 32] = 32'hFFC0_0000;
-      quad[352 +: 32] = 32'h7F80_0000;
-      push_quad(quad, 0);
+  for (int mode = MODE_CENTER; mode <= MODE_BOTH; mode++) send_special_centers(mode, mode == MODE_CENTER);
+
+  // with FORCE_CENTER the vector quads again, and the special centers with partial masks, all at
+  // their centers
+  wait_source_idle();
+  write_config(arith_words[0], arith_words[1], DEFAULT_PRIORITY, 1);
+  commit_and_wait();
+  for (int mode = MODE_CENTROID; mode <= MODE_BOTH; mode++) begin
+    for (int v = 0; v < vectors; v++) begin
+      if (v % 8 == 0) base = 12'(random32());
+      push_quad(vector_quad(3 + 24 * v, mode, base, v % 8 == 0, v % 8 == 7 || v == vectors - 1), 0);
     end
+    send_special_centers(mode, 1);
   end
   finish_test();
+endtask
+
+// A pix reset of at least the given cycles, with a write of CONTROL, a read of it and a COMMIT if
+// asked queued during it. The release is placed so that the write's address phase is taken at
+// the first fab edge in the first pix cycle after the release takes effect.
+task automatic pix_reset_with_control_access(int cycles, logic [31:0] data, bit commit);
+  int written;
+  int read;
+  int committed;
+  realtime fab_edge;
+  #(pix_period * 0.2);
+  pix_rst_n = 0;
+  repeat (cycles) pix_step();
+  fab_step();
+  fab_edge = $realtime - fab_period * 0.1;
+  ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, data, 0, written);
+  ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, read);
+  if (commit) ahb_queue(1, 2'b10, 1, 12'h00C, 3'd2, 32'h1, 0, committed);
+
+  // the write is taken two fab edges on, and the release takes effect at the second pix edge
+  // after pix_rst_n rises
+  do @(posedge pix_clk); while ($realtime <= fab_edge + 2 * fab_period - 3 * pix_period);
+  #(pix_period * 0.2);
+  pix_rst_n = 1;
+  while (item_taken_edge[written % AHB_ITEMS] < 0 || fab_cycle < item_taken_edge[written % AHB_ITEMS]) begin
+    @(posedge fab_clk);
+    #(0.01);
+  end
+  if (pix_since_release != 2)
+    bench_fault($sformatf("CONTROL write taken %0d pix edges after the pix release", pix_since_release - 2));
+
+  ahb_wait(commit ? committed : read);
+  count_config_checks++;
+  if (item_rdata[read % AHB_ITEMS] !== {31'h0, data[0]})
+    fail($sformatf("CONTROL reads %08h right after the pix release, %08h was written", item_rdata[read % AHB_ITEMS],
+                   data));
+endtask
+
+// After a pix reset with no COMMIT near it, the fresh copy must come by itself, and quads must
+// flow again once it has arrived.
+task automatic check_fresh_copy(string what);
+  count_reset_checks++;
+  if (first_accept_time == 0)
+    fail($sformatf("no quad accepted after the %s", what));
+  else if (first_accept_time < pix_release_time + 2 * fab_period)
+    fail($sformatf("quad accepted %0.3f ns after the pix release, before a fresh configuration copy",
+                   first_accept_time - pix_release_time));
+  wait_config_ready();
 endtask
 
 task automatic test_pix_reset();
@@ -466,8 +547,9 @@ task automatic test_pix_reset();
                    first_accept_time - fab_release_time));
   wait_config_ready();
 
-  // a configuration of its own, which the fresh copy after a pix reset must bring back
-  write_config(32'h5B3E_917D, 32'hA2C4_07F6, random_order());
+  // a configuration of its own, with FORCE_CENTER, which the fresh copy after a pix reset must
+  // bring back
+  write_config(32'h5B3E_917D, 32'hA2C4_07F6, random_order(), 1);
   commit_and_wait();
 
   traffic_start();
@@ -503,36 +585,47 @@ task automatic test_pix_reset();
       if (value[2:0] !== 3'b000) fail($sformatf("ERROR reads %08h during pix reset", value));
       ahb_read(12'h010, value);
       ahb_read(12'h018, value);
+      ahb_read(12'h01C, value);
     end
   join
-  first_accept_time = 0;
   ready_mode = READY_RANDOM;
   busy_forced = 4'b0000;
   pix_wait(200);
-  count_reset_checks++;
-  if (first_accept_time != 0 && first_accept_time < pix_release_time + 2 * fab_period)
-    fail($sformatf("quad accepted %0.3f ns after the pix release, before a fresh configuration copy",
-                   first_accept_time - pix_release_time));
+  check_fresh_copy("reset in mid-traffic");
   pix_wait(150);
 
-  // reset with all banks busy, so that every half-row is still queued
+  // reset with all banks busy, so that every half-row is still queued. CONTROL is cleared before
+  // it with no COMMIT, and written and read in the first fab cycle after the release, and the
+  // fresh copy is still the snapshot with FORCE_CENTER set.
+  write_control(0);
   busy_forced = 4'b1111;
   pix_wait(60);
-  pix_reset_pulse(5);
+  pix_reset_with_control_access(5, 32'hFFFF_FFFE, 0);
   pix_wait(20);
   busy_forced = 4'b0000;
   pix_wait(250);
+  check_fresh_copy("reset with every bank busy");
+  check_control(0, "after a write at the pix release");
 
-  // the shortest reset, with wc_ready toggling
+  // the shortest reset, with wc_ready toggling, after a COMMIT that clears FORCE_CENTER
+  commit_and_wait();
   ready_mode = READY_TOGGLE;
   pix_wait(80);
   pix_reset_pulse(1);
+  pix_wait(250);
+  check_fresh_copy("shortest reset");
+
+  // a COMMIT that sets FORCE_CENTER again at the release, whose snapshot follows the fresh copy
+  ready_mode = READY_RANDOM;
+  pix_reset_with_control_access(3, 32'h0000_0001, 1);
   pix_wait(250);
   traffic_stop();
   wait_config_ready();
   ahb_read(12'h010, value);
   ahb_read(12'h014, value);
   ahb_read(12'h018, value);
+  check_control(1, "after the COMMIT at the pix release");
+  for (int i = 0; i < 4; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
   finish_test();
 endtask
 
@@ -540,9 +633,11 @@ endtask
 localparam realtime SLOW_PIX_RATIO = 2.5;
 localparam realtime SLOW_FAB_PERIOD = 25.0;
 
+// The transfer that a reset meets has FORCE_CENTER set and the defaults have it clear, so a copy
+// that mixes the two shows in the centroid values.
 task automatic reset_during_transfers(int phases);
   for (int phase = 0; phase < phases; phase++) begin
-    write_config(random32(), random32(), random_order());
+    write_config(random32(), random32(), random_order(), 1);
     ahb_write(12'h00C, 32'h1);
     repeat (phase) fab_step();
     fab_reset_pulse(1 + phase % 3);
@@ -550,7 +645,7 @@ task automatic reset_during_transfers(int phases);
     pix_wait(40);
 
     // the transfer after a reset is not lost to a stale acknowledge
-    write_config(random32(), random32(), random_order());
+    write_config(random32(), random32(), random_order(), phase % 2);
     commit_and_wait();
     pix_wait(40);
   end
@@ -613,6 +708,26 @@ task automatic clear_across_fab_reset(int trials);
   end
 endtask
 
+// a fab reset, then one access to CONTROL in the first cycle after the release
+task automatic first_control_after_fab_reset(bit write, logic [31:0] data);
+  int item;
+  int index;
+  fab_step();
+  fab_reset_pulse(3);
+  fab_step();
+  ahb_queue(1, 2'b10, write, 12'h01C, 3'd2, data, 0, item);
+  ahb_wait(item);
+  index = item % AHB_ITEMS;
+  if (item_taken_edge[index] != caught_release_cycle + 1)
+    bench_fault($sformatf("first access after the release taken at edge %0d, release at %0d",
+                          item_taken_edge[index], caught_release_cycle));
+  count_config_checks++;
+  if (item_resp[index]) fail({ahb_text(item_request[index]), ": ERROR in the first cycle after the release"});
+  if (write) check_control(data[0], "written in the first cycle after a fab release");
+  else if (item_rdata[index] !== DEFAULT_CONTROL)
+    fail($sformatf("CONTROL reads %08h in the first cycle after a fab release", item_rdata[index]));
+endtask
+
 task automatic test_fab_reset();
   logic [31:0] value;
   int item;
@@ -620,7 +735,7 @@ task automatic test_fab_reset();
   int other;
   watchdog_cycles = 18000;
   start_test();
-  write_config(32'h2C71_E5A3, 32'h6D09_F4B8, random_order());
+  write_config(32'h2C71_E5A3, 32'h6D09_F4B8, random_order(), 1);
   commit_and_wait();
 
   // centroid work throughout, so that each wave shows which configuration it used
@@ -637,13 +752,28 @@ task automatic test_fab_reset();
   traffic_start();
   pix_wait(60);
 
-  // a zero-wait write whose data phase meets the reset
+  // a zero-wait write whose data phase meets the reset; the reset clears FORCE_CENTER, and the
+  // transfer that follows takes it to the pix side
   ahb_queue(1, 2'b10, 1, 12'h010, 3'd2, 32'h1234_5678, 0, item);
   index = item % AHB_ITEMS;
   do fab_step(); while (item_taken_edge[index] != fab_cycle);
   fab_reset_pulse(3);
   ahb_wait(item);
   ahb_read(12'h010, value);
+  check_control(0, "after a fab reset");
+  wait_captured();
+  pix_wait(100);
+
+  // the same for a write of CONTROL, set again beforehand
+  write_control(1);
+  commit_and_wait();
+  pix_wait(60);
+  ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, 32'h0000_0001, 0, item);
+  index = item % AHB_ITEMS;
+  do fab_step(); while (item_taken_edge[index] != fab_cycle);
+  fab_reset_pulse(2);
+  ahb_wait(item);
+  check_control(0, "after a fab reset met a write of CONTROL");
   wait_captured();
   pix_wait(100);
 
@@ -674,6 +804,16 @@ task automatic test_fab_reset();
     bench_fault($sformatf("first access after the release taken at edge %0d, release at %0d",
                           item_taken_edge[index], caught_release_cycle));
   ahb_read(12'h014, value);
+  wait_captured();
+  pix_wait(80);
+
+  // CONTROL written in the first cycle after the release, then read in the first cycle after the
+  // next one, which gives the reset value
+  first_control_after_fab_reset(1, 32'h8000_0001);
+  wait_captured();
+  commit_and_wait();
+  pix_wait(80);
+  first_control_after_fab_reset(0, 32'h0);
   wait_captured();
   pix_wait(80);
 
@@ -710,12 +850,13 @@ task automatic commits_in_traffic(int commits);
   ready_mode = READY_RANDOM;
   traffic_start();
   for (int i = 0; i < commits; i++) begin
-    write_config(random32(), random32(), random_order());
+    write_config(random32(), random32(), random_order(), i % 2);
     ahb_write(12'h00C, 32'h1);
 
-    // every other transfer meets a register write and a second COMMIT
+    // every other transfer meets register writes and a second COMMIT
     if (i % 2 == 1) begin
       ahb_write(12'h018, random_order());
+      write_control(random_range(0, 1));
       ahb_write(12'h00C, 32'h1);
     end
     wait_captured();
@@ -727,18 +868,60 @@ endtask
 // The second COMMIT waits out the hold-off behind the first transfer, and pix_rst_n falls while it
 // waits. The copy that the pix side gets after the reset must be that second snapshot. fab_clk
 // must be slow for this, so that the reset and the synchronized CONFIG_VALID land inside the
-// hold-off.
-task automatic pix_reset_with_commit_waiting();
+// hold-off. The two snapshots differ in PRIORITY or in CONTROL alone, each written between the
+// commits by a single AHB write, so that the reset lands at the same point of the hold-off.
+task automatic pix_reset_with_commit_waiting(bit control_only);
   traffic_stop();
-  write_config(random32(), random32(), random_order());
+  write_config(random32(), random32(), random_order(), 0);
   ahb_write(12'h00C, 32'h1);
-  ahb_write(12'h018, random_order());
+  if (control_only) write_control(1);
+  else ahb_write(12'h018, random_order());
   ahb_write(12'h00C, 32'h1);
   pix_step();
   pix_reset_pulse(3);
   for (int i = 0; i < 12; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
   wait_source_idle();
   wait_captured();
+endtask
+
+// sample positions with no zero offset, so that a pixel at a sample differs from its center
+localparam logic [31:0] SPREAD_SAMPLE_POS0 = 32'hD916_5CE3;
+localparam logic [31:0] SPREAD_SAMPLE_POS1 = 32'h48B5_AF72;
+localparam logic [31:0] SPREAD_PRIORITY = 32'h008C_D1D6;
+
+// A COMMIT that changes FORCE_CENTER while partly covered centroid and both waves stream in. The
+// waves opened before the COMMIT keep the old setting in full, every wave opened after the
+// capture has the new one, and the copy only moves forward in between.
+task automatic force_center_in_stream(bit force_center, int waves);
+  int first_wave;
+  int commit_wave;
+  int capture_wave;
+  int epoch;
+  int changed;
+  first_wave = wave_next;
+  for (int i = 0; i < waves; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
+  while (wave_next < first_wave + 3) pix_step();
+  write_control(force_center);
+  ahb_write(12'h00C, 32'h1);
+  commit_wave = wave_next;
+  wait_captured();
+  capture_wave = wave_next;
+  if (capture_wave >= first_wave + waves - 2) bench_fault("the stream ended before the capture was seen");
+  wait_source_idle();
+  while (wave_done_next < wave_next) pix_step();
+
+  changed = 0;
+  for (int wave = first_wave; wave < first_wave + waves; wave++) begin
+    epoch = wave_epoch[wave % RING];
+    if (epoch < 0) continue;
+    count_config_checks++;
+    if (wave < commit_wave && epoch_control[epoch][0] == force_center)
+      fail($sformatf("wave %0d opened before the COMMIT uses FORCE_CENTER %0d", wave, force_center));
+    if (wave >= capture_wave && epoch_control[epoch][0] != force_center)
+      fail($sformatf("wave %0d opened after the capture uses FORCE_CENTER %0d", wave, !force_center));
+    if (epoch_control[epoch][0] == force_center) changed++;
+  end
+  if (changed == 0) fail($sformatf("no wave took FORCE_CENTER %0d", force_center));
 endtask
 
 task automatic test_config();
@@ -756,7 +939,7 @@ task automatic test_config();
   pix_wait(80);
 
   // staged writes change nothing until COMMIT
-  write_config(32'h7A1F_3C95, 32'h0E6B_D248, random_order());
+  write_config(32'h7A1F_3C95, 32'h0E6B_D248, random_order(), 1);
   ahb_read(12'h004, value);
   if (value[0] !== 1'b0) fail($sformatf("STATUS reads %08h with no commit written", value));
   pix_wait(150);
@@ -768,9 +951,10 @@ task automatic test_config();
   pix_wait(150);
 
   // a write during the transfer stays out of the snapshot
-  write_config(32'h94E2_6B1D, 32'hC83F_5A07, random_order());
+  write_config(32'h94E2_6B1D, 32'hC83F_5A07, random_order(), 0);
   ahb_write(12'h00C, 32'h1);
   ahb_write(12'h018, random_order());
+  write_control(1);
   ahb_write(12'h010, 32'h1111_1111);
   wait_captured();
   pix_wait(150);
@@ -778,13 +962,15 @@ task automatic test_config();
   pix_wait(150);
 
   // commits during a transfer are sent as one later snapshot
-  write_config(32'h3DB5_08E7, 32'h61F9_2CA4, random_order());
+  write_config(32'h3DB5_08E7, 32'h61F9_2CA4, random_order(), 0);
   ahb_write(12'h00C, 32'h1);
   ahb_write(12'h014, 32'hF00D_5EED);
   ahb_write(12'h00C, 32'h1);
+  write_control(1);
   ahb_write(12'h00C, 32'h1);
   wait_captured();
   pix_wait(150);
+  write_control(0);
   commit_and_wait();
 
   // orders that are not permutations
@@ -800,6 +986,13 @@ task automatic test_config();
   ahb_read(12'h018, value);
   commit_and_wait();
   pix_wait(100);
+
+  // FORCE_CENTER set by a COMMIT between waves, then cleared the same way
+  traffic_stop();
+  write_config(SPREAD_SAMPLE_POS0, SPREAD_SAMPLE_POS1, SPREAD_PRIORITY, 0);
+  commit_and_wait();
+  force_center_in_stream(1, 16);
+  force_center_in_stream(0, 16);
 
   // a capture costs one input cycle at a wave boundary; center waves keep the lanes from stalling
   traffic_stop();
@@ -819,7 +1012,8 @@ task automatic test_config();
   // fab_clk far slower than pix_clk
   set_clock_periods(pix_design_period, SLOW_FAB_PERIOD);
   commits_in_traffic(6);
-  pix_reset_with_commit_waiting();
+  pix_reset_with_commit_waiting(0);
+  pix_reset_with_commit_waiting(1);
 
   // pix_clk at the slow end of the clock range
   set_clock_periods(SLOW_PIX_RATIO * fab_design_period, fab_design_period);
@@ -1063,18 +1257,27 @@ task automatic test_ahb();
   ahb_read(12'h004, value);
   if (value[0] !== 1'b1) fail($sformatf("STATUS reads %08h right after fab reset, COMMIT_PENDING should be 1", value));
   wait_config_ready();
-  for (address = 12'h000; address <= 12'h018; address += 4) ahb_read(address, value);
-  if (value !== DEFAULT_PRIORITY) fail("PRIORITY reset value");
+  for (address = 12'h000; address <= 12'h01C; address += 4) begin
+    ahb_read(address, value);
+    count_reset_checks++;
+    if (address == 12'h000 && value !== 32'h5049_5302)
+      fail($sformatf("ID reads %08h, revision 1.1 is 50495302", value));
+    if (address == 12'h018 && value !== DEFAULT_PRIORITY) fail("PRIORITY reset value");
+    if (address == 12'h01C && value !== DEFAULT_CONTROL) fail($sformatf("CONTROL reads %08h after reset", value));
+  end
 
-  // read and write registers
+  // read and write registers; CONTROL keeps bit 0 alone, here every bit set alone and every bit
+  // cleared alone
   for (int i = 0; i < 32; i++) begin
     pattern = i < 32 ? 32'h1 << i : random32();
     ahb_write(12'h010, pattern);
     ahb_write(12'h014, ~pattern);
     ahb_write(12'h018, random32());
+    ahb_write(12'h01C, i % 2 == 0 ? pattern : ~pattern);
     ahb_read(12'h010, value);
     ahb_read(12'h014, value);
     ahb_read(12'h018, value);
+    ahb_read(12'h01C, value);
   end
   ahb_write(12'h00C, 32'h0);
   ahb_read(12'h00C, value);
@@ -1101,13 +1304,36 @@ task automatic test_ahb();
     ahb_queue(1, 2'b11, 0, 12'h018 + 12'(offset), 3'd2, 32'h0, 0, item);
   end
   for (int i = 0; i < 12; i++) begin
-    address = i < 4 ? 12'h01C + 12'(4 * i) : {random_range(1, 3) == 1 ? 4'hF : 4'(random32()), 6'(random32()), 2'b00};
-    if (address <= 12'h018) address = 12'h800;
+    address = i < 4 ? 12'h020 + 12'(4 * i) : {random_range(1, 3) == 1 ? 4'hF : 4'(random32()), 6'(random32()), 2'b00};
+    if (address <= 12'h01C) address = 12'h800;
     ahb_queue(1, 2'b10, i % 2 == 0, address, 3'd2, random32(), 0, item);
   end
   ahb_wait(item);
   ahb_read(12'h010, value);
   ahb_read(12'h014, value);
+
+  // the same rules at CONTROL, with data that would flip FORCE_CENTER; every address whose word
+  // index is that of CONTROL but with a bit of 11:5 set is outside the map
+  for (int held = 1; held >= 0; held--) begin
+    ahb_write(12'h01C, {31'h0, held[0]});
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_queue(1, 2'b10, 1, 12'h01C, 3'(size), {31'(random32()), !held[0]}, 0, item);
+      ahb_queue(1, 2'b10, 0, 12'h01C, 3'(size), 32'h0, 0, item);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_queue(1, 2'b10, 1, 12'h01C + 12'(offset), 3'd2, {31'(random32()), !held[0]}, 0, item);
+      ahb_queue(1, 2'b11, 0, 12'h01C + 12'(offset), 3'd2, 32'h0, 0, item);
+    end
+    for (int bit_index = 5; bit_index < 12; bit_index++) begin
+      ahb_queue(1, 2'b10, 1, 12'h01C | 12'(1) << bit_index, 3'd2, {31'(random32()), !held[0]}, 0, item);
+      ahb_queue(1, 2'b10, 0, 12'h01C | 12'(1) << bit_index, 3'd2, 32'h0, 0, item);
+    end
+    ahb_queue(1, 2'b00, 1, 12'h01C, 3'd2, {31'h0, !held[0]}, 0, item);
+    ahb_queue(1, 2'b01, 1, 12'h01C, 3'd2, {31'h0, !held[0]}, 0, item);
+    ahb_wait(item);
+    check_control(held[0], "after accesses that must not change it");
+  end
 
   // IDLE and BUSY to this slave do nothing
   ahb_queue(1, 2'b00, 1, 12'h010, 3'd2, 32'hFFFF_0000, 0, item);
@@ -1122,21 +1348,32 @@ task automatic test_ahb();
   ahb_queue(1, 2'b10, 1, 12'h010, 3'd2, 32'h0123_4567, 0, item);
   ahb_queue(1, 2'b11, 1, 12'h014, 3'd2, 32'h89AB_CDEF, 0, item);
   ahb_queue(1, 2'b11, 1, 12'h018, 3'd2, 32'h0076_5432, 0, item);
+  ahb_queue(1, 2'b11, 1, 12'h01C, 3'd2, 32'h7FFF_FFFF, 0, item);
   ahb_queue(1, 2'b10, 0, 12'h010, 3'd2, 32'h0, 0, item);
   ahb_queue(1, 2'b11, 0, 12'h014, 3'd2, 32'h0, 0, item);
   ahb_queue(1, 2'b11, 0, 12'h018, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b11, 0, 12'h01C, 3'd2, 32'h0, 0, item);
   ahb_queue(1, 2'b10, 1, 12'h018, 3'd2, 32'h0011_2233, 0, item);
   ahb_queue(1, 2'b10, 0, 12'h018, 3'd2, 32'h0, 0, item);
   ahb_queue(1, 2'b10, 1, 12'h017, 3'd2, 32'h0, 0, item);
   ahb_queue(1, 2'b10, 0, 12'h018, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, 32'hFFFF_FFFE, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, 32'h0000_0001, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 1, 12'h01B, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, 32'h0000_0000, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h018, 3'd2, 32'h0, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, item);
   ahb_wait(item);
 
   // other slaves on the bus, with and without wait states
   for (int i = 0; i < 60; i++) begin
     case (random_range(0, 4))
       0: ahb_other(random_range(0, 3));
-      1: ahb_queue(1, 2'b10, 1, 12'h010 + 12'(4 * random_range(0, 2)), 3'd2, random32(), 0, item);
-      2: ahb_queue(1, 2'b10, 0, 12'(4 * random_range(0, 6)), 3'd2, 32'h0, 0, item);
+      1: ahb_queue(1, 2'b10, 1, 12'h010 + 12'(4 * random_range(0, 3)), 3'd2, random32(), 0, item);
+      2: ahb_queue(1, 2'b10, 0, 12'(4 * random_range(0, 7)), 3'd2, 32'h0, 0, item);
       3: ahb_queue(1, 2'b10, random32() % 2 == 0, 12'h020 + 12'(4 * random_range(0, 8)), 3'(random_range(1, 2)),
                    random32(), 0, item);
       default: ahb_queue(1, 2'(random_range(0, 1)), 1, 12'h010, 3'd2, random32(), 0, item);
@@ -1150,8 +1387,12 @@ task automatic test_ahb();
   send_quads(MODE_CENTER, 12'h123, 1, 0, 1, COVER_MIXED);
   check_error_bits("open repair");
 
-  // the staged configuration reaches waves after COMMIT
-  write_config(32'h4E1A_C7B3, 32'h8F25_6D09, random_order());
+  // the staged configuration reaches waves after COMMIT, with FORCE_CENTER set and then clear
+  write_config(32'h4E1A_C7B3, 32'h8F25_6D09, random_order(), 1);
+  commit_and_wait();
+  for (int i = 0; i < 6; i++) send_wave(i % 3, 8, 1, COVER_PARTIAL);
+  wait_source_idle();
+  write_control(0);
   commit_and_wait();
   for (int i = 0; i < 6; i++) send_wave(i % 3, 8, 1, COVER_PARTIAL);
   finish_test();
