@@ -77,7 +77,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5              # the block's share of 3% a rail; the shader-engine grid takes the rest
 
 [routing]
 top_layer = "M7"
