@@ -37,7 +37,6 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
 
 # the project's own measurements on the finished layout
 include scripts/checks.mk
-include mk/eco1.mk
 
 place: detail_place
 
@@ -140,8 +139,7 @@ proof-head-buffer proof-head-buffer-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild to the finished layout, then every sign-off check, and then revision 1.1's ECO
-# on that layout with its own checks and sign-off
+# full rebuild to the finished layout, then every sign-off check
 signoff: synth finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -150,25 +148,20 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco1_signoff || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
 SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
 SIGNOFF_EXCERPT ?= runs/signoff_excerpt.txt
-.PHONY: signoff_excerpt eco1_signoff_excerpt
+.PHONY: signoff_excerpt
 signoff_excerpt:
 	@test -n "$(RUN)" || { echo "give the run's name: make signoff_excerpt RUN=..."; exit 1; }
 	python3 scripts/signoff_excerpt.py $(SIGNOFF_REPORT) --run $(RUN) --commit $$(git rev-parse --short HEAD) \
 	    $(EXCERPT_OPTS) > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
-eco1_signoff_excerpt:
-	$(MAKE) --no-print-directory signoff_excerpt SIGNOFF_REPORT=$(BUILD_DIR)/signoff/$(TOP)-eco1/report.json \
-	    SIGNOFF_EXCERPT=runs/signoff_excerpt_eco1.txt EXCERPT_OPTS="--full frozen --full equiv"
-
 # what CI runs on every landing
-CI_STEPS := check_tools ci_signoff ci_eco1 synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
+CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
 
 ci:
 	@passed=0; failed=0; \

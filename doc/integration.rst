@@ -54,12 +54,11 @@ of the port budgets resolved, so that they read without the project's own helper
 The register-file macros have no drawn layout, so the GDS holds an empty cell for each of them
 (see `Figures that rest on the register-file model`_).
 
-Revision 1.1 (Galjoen-PIS specification, section Revision 1.1) has views of its own, written by
-``make eco1_views`` from the ECO layout in the same way and committed under views/rev1.1 beside
-those of 1.0, which stay. Its ports and pins are those of 1.0: ``make check-eco1-pins`` holds
-every pin of its LEF equal to that of 1.0 in direction, use and shape, and sign-off holds the
-ports, pins, pin order and outline of the ECO layout to the finished layout of 1.0. A top can
-therefore take either revision's views without a change of its floorplan or wiring.
+Release 1.1 (Galjoen-PIS specification, section Revision 1.1) has views of its own, written
+from its ECO layout in the same way and committed at commit 089c25d under views/rev1.1. Its
+ports and pins are those of 1.0, so a top can take either release's views without a change of
+its floorplan or wiring. The LEF of 1.0 is kept in views/release-1.0 as the reference that
+``make check-lef-pins`` holds every later LEF to, pin by pin in direction, use and shape.
 
 Pins
 ----

@@ -795,18 +795,16 @@ pixel of a centroid or both mode quad takes the center for its centroid values, 
 pixel with a mask of 0x00 or 0xFF, and its chosen-sample code in wc_sample is 0. The center
 values, the masks and every other output are as in revision 1.0.
 
-No port, pin, outline, clock or timing target changes. The change is made as an ECO on the
-finished layout of 1.0, whose RTL and scripts stay as they are so that make still rebuilds 1.0.
-The RTL, reference model and testbench changes are the patch eco/rev1_1.patch, which make applies
-to a copy under build/eco1/src. Synthesis of that copy, with the frozen settings, is the ECO's
-equivalence reference, and flow/eco1.tcl edits the finished database of 1.0. It adds the three
-registers and the gates that feed them, ties off the term that made word 7 an error, adds the
-read path of CONTROL and the new ID bits, and ORs FORCE_CENTER into the inverse of the centroid
-mode where that reaches the use_center, offset and sample registers of pis_select. The new
-registers join the scan chains beside registers of their own clock, on the clock leaves of those
-registers. The ECO has its own sign-off configuration, signoff/galjoen_pis_eco1.toml, with the
-limits of 1.0, a frozen table that starts at the finished layout of 1.0, and goals on the counts
-of added, removed and moved cells.
+No port, pin, outline, clock or timing target changes. Release 1.1 (commit 089c25d) was made
+as an ECO on the finished layout of 1.0, whose RTL and scripts stayed as they were so that make
+still rebuilt 1.0. At that commit the RTL, reference model and testbench changes were a patch
+that make applied to a copy, and an ECO script edited the finished database of 1.0. It added the
+three registers and the gates that feed them, tied off the term that made word 7 an error, added
+the read path of CONTROL and the new ID bits, and ORed FORCE_CENTER into the inverse of the
+centroid mode where that reaches the use_center, offset and sample registers of pis_select. The
+ECO had its own sign-off configuration with the limits of 1.0, a frozen table that started at
+the finished layout of 1.0, and goals on the counts of added, removed and moved cells (record
+eco1). Revision 2.0 carries the RTL, model and bench of 1.1 in the sources themselves.
 
 The bench of revision 1.1 keeps the twelve runs and extends five of them. The ahb run checks the
 reset values (ID 0x50495302, CONTROL 0), each bit of CONTROL written and cleared alone, a read

@@ -9,6 +9,8 @@ source flow/macro_pins.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+set setup_repair_options {}
+set hold_repair_options {}
 run_hook eco
 
 set block [ord::get_db_block]
@@ -37,8 +39,8 @@ remove_fillers
 set guards [guard_macro_pins]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # placement of new and resized cells alone
 set unchanged {}

@@ -21,7 +21,7 @@ CHECK_DRIVER_LIBRARY ?= $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nld
 CORRELATION_RUN ?= Layout of the finished stage and views of commit $(shell git rev-parse --short HEAD).
 
 CHECK_TARGETS := check-clock check-slvt check-grant-paths check-scan-shift check-xcheck check-gate-workload \
-    check-views check-model-correlation
+    check-views check-model-correlation check-lef-pins
 BAD_INPUT_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS)) grant-paths-table-bad
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS) $(BAD_INPUT_TARGETS) grant-paths-table
@@ -262,6 +262,22 @@ check-model-correlation-bad:
 	@cp $(CHECK_VIEWS_DIR)/$(TOP).FF.lib $(CHECKS_DIR)/bad/correlation_views/$(TOP).SS.lib
 	@$(MAKE) --no-print-directory check-model-correlation CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/correlation_views \
 	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
+
+# pins of the hand-off LEF against those of the released 1.0 LEF, which the top was built to
+PIN_REFERENCE_LEF ?= views/release-1.0/$(TOP).lef
+
+check-lef-pins:
+	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).lef,LEF pins)
+	@python3 scripts/check_lef_pins.py $(PIN_REFERENCE_LEF) $(CHECK_VIEWS_DIR)/$(TOP).lef
+
+# a view with one AHB address pin moved by two tracks
+check-lef-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/pins
+	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).lef,LEF pins)
+	@awk '/^  PIN ahb_haddr\[0\]$$/ {moved = 1} moved && /RECT/ {$$2 += 0.048; $$4 += 0.048; moved = 0} {print}' \
+	    $(CHECK_VIEWS_DIR)/$(TOP).lef > $(CHECKS_DIR)/bad/pins/$(TOP).lef
+	@! cmp -s $(CHECK_VIEWS_DIR)/$(TOP).lef $(CHECKS_DIR)/bad/pins/$(TOP).lef
+	@$(MAKE) --no-print-directory check-lef-pins CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/pins CHECKS_DIR=$(CHECKS_DIR)/bad
 
 # A mutant of the evaluation lane that no test can reveal is proved equal to the lane instead.
 # The bad input is a mutant of the same count that the arithmetic run catches.
