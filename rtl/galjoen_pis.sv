@@ -337,6 +337,7 @@ module galjoen_pis #(
   pis_complete u_complete (
     .clk           (pix_clk),
     .rst_n         (pix_reset_n),
+    .scan_en       (scan_en),
     .token_valid   (done_valid),
     .token_quad    (done_quad),
     .token_slot    (done_slot),

@@ -1,6 +1,7 @@
 module pis_complete (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         token_valid,
   input  logic         token_quad,
@@ -163,6 +164,7 @@ module pis_complete (
 
   pis_sram_128x64 u_mask (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_quad),
     .write_address ({write_slot, write_index}),
     .write_data    ({(64-WORD_W)'(0), write_word}),

@@ -85,6 +85,7 @@ module pis_stage (
     // macros
     pis_sram_128x64 u_low (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable_q),
       .write_address (write_address_q),
       .write_data    (write_data_q[63:0]),
@@ -96,6 +97,7 @@ module pis_stage (
 
     pis_sram_128x64 u_high (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable_q),
       .write_address (write_address_q),
       .write_data    (write_data_q[127:64]),
