@@ -15,31 +15,43 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(STAGE_DIR)
 
-# macro clock pins off the tree
+# macro clock gates off the tree
 # The builder would put the nine macros on a tree of their own, clocked well ahead of the
-# registers around them. Their clock pins leave the net here and join the register tree below.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+# registers around them. Each macro clock pin is driven by its own clock gate beside the macro,
+# so the clock pins of those gates leave the net here and join the register tree below.
+proc macro_clock_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $::macro_clock_pins} continue
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![regexp $::macro_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+      }
+      lappend gates [$driver getInst]
+    }
   }
+  return $gates
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+set macro_gates {}
+foreach gate [macro_clock_gates] {
+  set clock_pin [$gate findITerm CLK]
+  lappend macro_gates [list $gate [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
 # clock tree
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -balance_levels {*}$tree_options
 
-# macro clock pins onto the register tree
-# The two clock pins of a macro load a leaf like seventy flip-flops, so each macro gets a leaf
-# buffer of its own. It hangs on the net above the nearest flip-flop leaf, beside the other
-# leaf buffers, and only tree buffers, never a clock gate, lie between that net and the pins'
-# original net.
+# macro clock gates onto the register tree
+# A gate takes the place of a leaf buffer. It hangs on the net above the nearest flip-flop leaf,
+# beside the other leaf buffers, and only tree buffers lie between that net and the gate's
+# original net, so a macro clock pin sees the edge about when the registers around it do.
 proc flop_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -78,14 +90,9 @@ proc input_net {inst} {
   }
 }
 
-set macro_pins [dict create]
-foreach entry $macro_clocks {
-  lassign $entry iterm net_name
-  dict lappend macro_pins [list [$iterm getInst] $net_name] $iterm
-}
-dict for {key iterms} $macro_pins {
-  lassign $key inst net_name
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+foreach entry $macro_gates {
+  lassign $entry gate net_name
+  lassign [$gate getLocation] x y
   set best ""
   foreach leaf [flop_leaves [$block findNet $net_name]] {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -95,17 +102,11 @@ dict for {key iterms} $macro_pins {
     }
   }
   if {$best eq ""} {
-    error "no flip-flop leaf under $net_name for [$inst getName]"
+    error "no flip-flop leaf under $net_name for [$gate getName]"
   }
   set parent [input_net [lindex $best 0]]
-  set loads {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -buffer_name macro_clock \
-    -net_name macro_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "[$inst getName] clocked from [$parent getName] beside [[lindex $best 0] getName]"
+  [$gate findITerm CLK] connect $parent
+  puts "[$gate getName] clocked from [$parent getName] beside [[lindex $best 0] getName]"
 }
 
 # timing with the tree

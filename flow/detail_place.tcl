@@ -14,6 +14,40 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
+# macro clock gates beside their pins
+# The gate's own delay puts its clock pin ahead of the macro's, and its enable must also meet the
+# gate's setup, so each gate goes into the channel next to the pin that it drives. The legalizer
+# then takes it to the nearest free site.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    set gate [$driver getInst]
+    if {![regexp $macro_gate_pattern [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set pin_box [$iterm getBBox]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$macro_box xMin] - $halo - $width}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend macro_gates [list $gate $iterm]
+  }
+}
+puts "macro clock gates placed beside their pins: [llength $macro_gates]"
+
 # legalization
 # The legalizer treats a partial blockage as a full one and would empty the channels, so the
 # channel blockages go once global placement has kept their share free. Legalizing also moves
@@ -28,6 +62,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+set farthest 0.0
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  set gate_box [$gate getBBox]
+  set pin_box [$iterm getBBox]
+  set distance [expr {(abs([$gate_box xCenter] - [$pin_box xCenter]) + abs([$gate_box yCenter] - [$pin_box yCenter])) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "macro clock gates: farthest %.2f um from its pin" $farthest]
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -56,7 +100,6 @@ report_checks -path_delay max -from $loop_start -to $macro_pins -group_path_coun
   -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} > $reports/grant_loop.rpt
 
 # scan enable tree
-set block [ord::get_db_block]
 set level [list [[$block findBTerm scan_en] getNet]]
 set depth 0
 set buffers 0

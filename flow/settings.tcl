@@ -14,6 +14,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set die_size {125.712 188.568}
 set core_box {2.16 2.16 123.552 186.3}
 set target_utilization 0.54
+# cells of the synthesized netlist at the RTL freeze of 1.0 (commit 99e66d6), from which the
+# outline was derived
+set freeze_cell_area 12069.6
 set utilization_tolerance 0.005
 set die_aspect 1.5
 set core_margin 2.16
@@ -76,7 +79,7 @@ set corners {SS TT FF}
 set tree_root_buffer BUFx24_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_pins {wclk rclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
 # Routed clock wires came out about 13 ps faster than the placement estimate, so the estimate
 # is aimed that far above the middle of the 300 to 350 ps window.
 set insertion_target 338

@@ -172,6 +172,21 @@ floorplan_check_taller_die: $(call flow_db,detail_place)
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
 	  --def $(BUILD_DIR)/detail_place/taller_die.def --chains $(BUILD_DIR)/scan_stitch/chains.txt
 
+# It must fail on settings whose frozen netlist is 5% larger, and on a netlist that holds every
+# cell twice, which no longer fits the outline.
+.PHONY: floorplan_check_freeze_area floorplan_check_double_netlist
+floorplan_check_freeze_area: $(call flow_db,detail_place)
+	awk '$$1 == "set" && $$2 == "freeze_cell_area" {$$3 = $$3 * 1.05} {print}' flow/settings.tcl \
+	  > $(BUILD_DIR)/detail_place/large_freeze.tcl
+	! cmp -s flow/settings.tcl $(BUILD_DIR)/detail_place/large_freeze.tcl
+	! python3 scripts/check_floorplan.py --settings $(BUILD_DIR)/detail_place/large_freeze.tcl --netlist $(FLOW_NETLIST) \
+	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+
+floorplan_check_double_netlist: $(call flow_db,detail_place)
+	cat $(FLOW_NETLIST) $(FLOW_NETLIST) > $(BUILD_DIR)/detail_place/double_netlist.v
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(BUILD_DIR)/detail_place/double_netlist.v \
+	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+
 routed_picture: $(BUILD_DIR)/finish/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/routed.png

@@ -9,6 +9,15 @@ synth = "build/synth/galjoen_pis.v"
 def = "$layout/galjoen_pis.def"
 gds = "$layout/galjoen_pis.gds"
 
+# revision 2.0: power recovered by the gated macro clocks, at the throughput of 1.1
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "bench_quads_per_kcycle"
+min = 827
+
 [[mode]]
 name = "func"
 sdc = ["constraints/galjoen_pis.func.sdc"]
@@ -70,7 +79,7 @@ reason = "four-phase request and acknowledge of the configuration transfer and o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.holding_sample_pos", "u_cdc.holding_priority"]
+from = ["u_cdc.holding_sample_pos", "u_cdc.holding_priority", "u_cdc.holding_control"]
 reason = "the holding register is loaded only while the request and the synchronized acknowledge are low and is held through the transfer, and the pix copy loads it only while the synchronized request is high and not yet acknowledged"
 
 [[allow]]
