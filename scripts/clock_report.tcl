@@ -60,6 +60,7 @@ foreach clock {pix_clk fab_clk} {
   if {![string is double -strict $source]} {
     error "$clock has no arrival at its port"
   }
+  dict set sources $clock $source
 
   # Without a tree the flops hang on the port net or on clock-gate outputs in groups of hundreds.
   # The tree builder's clusters and the x4 clock gates drive about 32 pins at most.
@@ -95,6 +96,96 @@ foreach clock {pix_clk fab_clk} {
     $clock [dict size $sinks] $macro_pins [dict size $leaf_count] $earliest $earliest_pin $latest $latest_pin]
 }
 
+# port registers of each pix_clk interface
+# An interface is the ports of one direction whose names share the prefix before the first
+# underscore, and whose delays in the SDC refer to pix_clk. Its registers are those that an
+# input reaches first and those that drive an output through logic alone.
+proc interface_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set path_ends [find_timing_paths -from $port -path_delay max]
+    set property startpoint_clock
+  } else {
+    set path_ends [find_timing_paths -to $port -path_delay max]
+    set property endpoint_clock
+  }
+  if {[llength $path_ends] == 0} {
+    return ""
+  }
+  set clock [get_property [lindex $path_ends 0] $property]
+  return [expr {$clock eq "" ? "" : [get_name $clock]}]
+}
+
+proc capture_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == true"]
+  if {[llength $clock_pins] == 1} {
+    return [lindex $clock_pins 0]
+  }
+  if {[get_property $cell ref_name] eq $::macro_master} {
+    # the macro's write pins are captured by wclk and its read pins by rclk
+    set port_clock [string index [get_property $pin lib_pin_name] 0]clk
+    return [get_pins -of_objects $cell -filter "lib_pin_name == $port_clock"]
+  }
+  error "no single clock pin captures [get_full_name $pin]"
+}
+
+set interfaces [dict create]
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction ni {input output} || [get_property $port is_clock]} continue
+  if {[interface_clock $port] ne "pix_clk"} continue
+  set interface "[regsub {_.*} [get_name $port] {}]_* [expr {$direction eq "input" ? "in" : "out"}]"
+  dict lappend interfaces $interface $port
+}
+if {[dict size $interfaces] == 0} {
+  error "the SDC gives no port a delay on pix_clk"
+}
+
+set port_figures [dict create]
+dict for {interface ports} $interfaces {
+  if {[string match "* in" $interface]} {
+    set found [lmap pin [get_fanout -from $ports -endpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      capture_clock_pin $pin
+    }]
+  } else {
+    set found [lmap pin [get_fanin -to $ports -startpoints_only -flat] {
+      if {[get_property $pin is_port]} continue
+      set pin
+    }]
+  }
+  set arrivals [dict create]
+  foreach pin $found {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin], a register of $interface"
+    }
+    dict set arrivals [get_full_name $pin] [expr {$arrival - [dict get $sources pix_clk]}]
+  }
+  if {[dict size $arrivals] == 0} {
+    error "the ports of $interface reach no register"
+  }
+  set values [dict values $arrivals]
+  dict set port_figures $interface [list [llength $ports] [dict size $arrivals] \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+# The top balanced each interface as one bus, so the mean arrival of its registers is held to
+# release-1's. The spread inside an interface is bounded by the skew limit already. Scan ports
+# are listed but not held, because their chain ends move with every stitching and shift runs at
+# 100 MHz.
+set port_arrival_tolerance 10.0
+# means of run release-1, commit b54c2a2
+set release_port_arrival {
+  {quad_* in}  326.2
+  {quad_* out} 325.7
+  {rf_* in}    323.9
+  {rfw_* out}  328.1
+  {wc_* in}    319.5
+  {wc_* out}   323.7
+}
+
 # report
 set report [open $::env(REPORT) w]
 puts $report "database    $::env(DB)"
@@ -106,6 +197,18 @@ dict for {clock values} $figures {
   lassign $values pins macro_pins leaves earliest mean latest skew
   puts $report [format "%-8s %7d %7d %7d %9.1f %8.1f %8.1f %8.1f" \
     $clock $pins $macro_pins $leaves $earliest $mean $latest $skew]
+}
+puts $report ""
+puts $report [format "%-12s %6s %9s %9s %8s %8s %9s %7s" "pix_clk port" ports registers earliest mean latest release-1 change]
+foreach interface [lsort [dict keys $port_figures]] {
+  set values [dict get $port_figures $interface]
+  if {[dict exists $release_port_arrival $interface]} {
+    set reference [dict get $release_port_arrival $interface]
+    set compared [format "%9.1f %+7.1f" $reference [expr {[lindex $values 3] - $reference}]]
+  } else {
+    set compared [format "%9s %7s" - -]
+  }
+  puts $report [format "%-12s %6d %9d %9.1f %8.1f %8.1f %s" $interface {*}$values $compared]
 }
 close $report
 
@@ -133,8 +236,34 @@ puts [format "info  pix_clk mean insertion %.1f ps over %d clock pins" $mean $pi
 lassign [dict get $figures fab_clk] pins macro_pins leaves earliest mean latest skew
 puts [format "info  fab_clk insertion %.1f to %.1f ps, skew %.1f ps (no target)" $earliest $latest $skew]
 
+# port registers at SS
+set checks 3
+foreach interface [lsort [dict keys $port_figures]] {
+  set values [dict get $port_figures $interface]
+  lassign $values ports registers earliest mean latest
+  if {[string match "scan_* *" $interface]} {
+    puts [format "info  %s: %d registers at %.1f to %.1f ps, mean %.1f ps (not held)" $interface $registers $earliest $latest $mean]
+    continue
+  }
+  incr checks
+  if {![dict exists $release_port_arrival $interface]} {
+    verdict 0 [format "%s registers: mean %.1f ps, but release-1 has no figure for this interface" $interface $mean]
+    continue
+  }
+  set reference [dict get $release_port_arrival $interface]
+  verdict [expr {abs($mean - $reference) <= $port_arrival_tolerance}] \
+    [format "%s registers within %.0f ps of release-1's mean %.1f ps: mean %.1f ps (%+.1f) over %d registers" \
+    $interface $port_arrival_tolerance $reference $mean [expr {$mean - $reference}] $registers]
+}
+dict for {interface reference} $release_port_arrival {
+  if {![dict exists $port_figures $interface]} {
+    incr checks
+    verdict 0 "$interface registers: release-1 has $reference ps, but the SDC has no such pix_clk interface"
+  }
+}
+
 if {$failures > 0} {
-  puts "clock report: $failures of 3 checks failed"
+  puts "clock report: $failures of $checks checks failed"
   exit 1
 }
-puts "clock report: 3 checks passed"
+puts "clock report: $checks checks passed"
