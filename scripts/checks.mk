@@ -96,7 +96,9 @@ check-slvt-bad:
 	@sed -E '/^ *- /s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_DEF) > $(CHECKS_DIR)/bad/all_slvt.def
 	@$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(CHECKS_DIR)/bad/all_slvt.def CHECKS_DIR=$(CHECKS_DIR)/bad
 
-# ten worst grant-loop paths, one session a corner
+# ten worst grant-loop paths, one session a corner; GRANT_READ_GATES=0 for a layout of release 1.0 or 1.1
+GRANT_READ_GATES ?= $(if $(shell grep -l 'pis_clock_gate u_read_gate' rtl/pis_sram_128x64.sv),1,0)
+
 check-grant-paths:
 	@mkdir -p $(CHECKS_DIR)/grant_paths
 	@rm -f $(CHECKS_DIR)/grant_paths/*.txt
@@ -105,7 +107,7 @@ check-grant-paths:
 	for corner in $(CHECK_CORNERS); do \
 	    status=0; \
 	    CORNER=$$corner DB=$(CHECK_DB) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
-	    REPORT=$(CHECKS_DIR)/grant_paths/$$corner.txt \
+	    READ_GATES=$(GRANT_READ_GATES) REPORT=$(CHECKS_DIR)/grant_paths/$$corner.txt \
 	        timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) scripts/grant_paths.tcl > $(CHECKS_DIR)/grant_paths/$$corner.log 2>&1 || status=$$?; \
 	    grep -E '^(pass|FAIL)  ' $(CHECKS_DIR)/grant_paths/$$corner.log || true; \
 	    if [ $$status -ne 0 ]; then \

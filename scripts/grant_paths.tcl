@@ -26,15 +26,56 @@ set macros [get_cells -filter "ref_name == $macro_master"]
 set register_ends [get_pins -of_objects $starts -filter "lib_pin_name == D"]
 set ends $register_ends
 set macro_pins 0
+set staging_macros {}
 foreach pin [get_pins -of_objects $macros] {
   if {[regexp $grant_loop_end [get_full_name $pin]]} {
     lappend ends $pin
     incr macro_pins
+    set macro [get_cells -of_objects $pin]
+    if {[get_full_name $macro] ni [lmap item $staging_macros {get_full_name $item}]} {
+      lappend staging_macros $macro
+    }
   }
 }
 if {[llength $starts] == 0 || $macro_pins == 0} {
   error "the grant loop has [llength $starts] registers and $macro_pins macro pins"
 }
+
+# read clock gates
+# From revision 2.0 on, the read enable of each staging macro also enables the gate on its rclk,
+# so the gate's setup ends the loop as well. READ_GATES=0 times a layout of 1.0, which has none.
+set gates_required [expr {![info exists ::env(READ_GATES)] || $::env(READ_GATES) ne "0"}]
+set gate_ends {}
+foreach macro $staging_macros {
+  set name [regsub {u_macro$} [get_full_name $macro] $grant_loop_gate]
+  set gate [get_cells -quiet $name]
+  if {!$gates_required} {
+    if {[llength $gate] > 0} {
+      error "$name exists, but READ_GATES=0 leaves the read gates out"
+    }
+    continue
+  }
+  if {[llength $gate] != 1} {
+    error "[get_full_name $macro] has no read gate $name"
+  }
+  # the clock tree may put buffers between the gate and the macro
+  set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == rclk"]
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  while {[llength $driver] == 1 && [get_full_name [get_cells -of_objects $driver]] ne $name} {
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $inputs] != 1} break
+    set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+  }
+  if {[llength $driver] != 1 || [get_full_name [get_cells -of_objects $driver]] ne $name} {
+    error "$name does not drive [get_full_name $clock_pin]"
+  }
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[llength $enable] != 1} {
+    error "$name has no enable pin ENA"
+  }
+  lappend gate_ends $enable
+}
+set ends [concat $ends $gate_ends]
 
 # clocks
 # A clock pin on a net of more than 64 loads has no tree above it. Such a placed database is timed
@@ -156,7 +197,23 @@ if {[llength $path_ends] != 1} {
   error "no grant-loop path returns to the head and pointer registers"
 }
 set return_row [path_row [lindex $path_ends 0]]
-set worst [tcl::mathfunc::min {*}[lmap row [concat $rows [list $return_row]] {lindex $row end}]]
+set extra_rows [list R $return_row]
+
+# The timer takes the gate's setup as a clock-gating check. An enable that it does not check
+# would drop out of the ten unseen, so every gate must have a checked path, and the worst is
+# listed below the ten.
+if {[llength $gate_ends] > 0} {
+  foreach enable $gate_ends {
+    set path_ends [find_timing_paths -from $starts -to $enable -path_delay max]
+    if {[llength $path_ends] != 1 || ![[lindex $path_ends 0] is_check]} {
+      error "no checked grant-loop path ends on [get_full_name $enable]"
+    }
+  }
+  set path_ends [find_timing_paths -from $starts -to $gate_ends -path_delay max -group_path_count 1 \
+    -endpoint_path_count 1]
+  lappend extra_rows G [path_row [lindex $path_ends 0]]
+}
+set worst [tcl::mathfunc::min {*}[lmap row [concat $rows [dict values $extra_rows]] {lindex $row end}]]
 
 # table
 set lines [list "corner      $corner" "database    $::env(DB)" \
@@ -169,9 +226,16 @@ foreach row $rows {
   set figures [lmap value [lrange $row 2 end] {format %.1f $value}]
   lappend lines [format $format $rank {*}[lrange $row 0 1] {*}$figures]
 }
-set figures [lmap value [lrange $return_row 2 end] {format %.1f $value}]
-lappend lines [format $format R {*}[lrange $return_row 0 1] {*}$figures]
-lappend lines "" "R is the worst path back to the head and pointer registers. Times in ps."
+dict for {label row} $extra_rows {
+  set figures [lmap value [lrange $row 2 end] {format %.1f $value}]
+  lappend lines [format $format $label {*}[lrange $row 0 1] {*}$figures]
+}
+if {[dict exists $extra_rows G]} {
+  lappend lines "" "R is the worst path back to the head and pointer registers, G the worst to the enable of a read\
+    clock gate. Times in ps."
+} else {
+  lappend lines "" "R is the worst path back to the head and pointer registers. Times in ps."
+}
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]
 close $report

@@ -7,12 +7,17 @@ from collections import Counter
 from pathlib import Path
 
 NUMBER = r"(-?\d+\.\d)"
-ROW = re.compile(r"^(\d+|R)\s+(\S+)\s+(\S+)" + "".join(r"\s+" + NUMBER for _ in range(9)) + "$")
+ROW = re.compile(r"^(\d+|R|G)\s+(\S+)\s+(\S+)" + "".join(r"\s+" + NUMBER for _ in range(9)) + "$")
 HEADER = re.compile(r"^#\s+startpoint\s+endpoint\s+launch\s+cell\s+wire\s+arrival\s+capture\s+crpr\s+setup"
                     r"\s+uncert\s+slack$")
 SETTING = re.compile(r"^(corner|database|clocks|parasitics)\s+(.+)$")
-TRAILER = "R is the worst path back to the head and pointer registers. Times in ps."
+TRAILERS = {
+    "R is the worst path back to the head and pointer registers. Times in ps.": False,
+    "R is the worst path back to the head and pointer registers, G the worst to the enable of a read clock gate. "
+    "Times in ps.": True,
+}
 MACRO_PIN = re.compile(r"^u_stage\.gen_group\[(\d+)\]\.u_(low|high)\.u_macro/(raddr_in\[\d+\]|ren_in)$")
+GATE_PIN = re.compile(r"^u_stage\.gen_group\[(\d+)\]\.u_(low|high)\.u_read_gate\.u_icg/(ENA)$")
 CORNERS = ("SS", "TT", "FF")
 PATHS = 10
 
@@ -25,7 +30,7 @@ def read_report(path):
     settings = {}
     rows = []
     header = False
-    trailer = False
+    trailer = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         where = f"{path}:{number}"
         line = line.rstrip()
@@ -37,15 +42,15 @@ def read_report(path):
             settings[setting.group(1)] = setting.group(2)
         elif HEADER.match(line) and not header:
             header = True
-        elif row and header and not trailer:
+        elif row and header and trailer is None:
             rank, start, end = row.group(1), row.group(2), row.group(3)
             launch, cell, wire, arrival, capture, crpr, setup, uncertainty, slack = map(float, row.groups()[3:])
             if abs(launch + cell + wire - arrival) > 0.2:
                 raise ReportError(f"{where}: launch, cell and wire do not add up to the arrival")
             rows.append({"rank": rank, "start": start, "end": end, "launch": launch, "cell": cell, "wire": wire,
                          "capture": capture, "slack": slack})
-        elif line == TRAILER and header:
-            trailer = True
+        elif line in TRAILERS and header and trailer is None:
+            trailer = TRAILERS[line]
         else:
             raise ReportError(f"{where}: unparsed line: {line[:100]}")
 
@@ -55,12 +60,18 @@ def read_report(path):
     if settings["corner"] not in CORNERS:
         raise ReportError(f"{path}: unknown corner {settings['corner']}")
     ranks = [row["rank"] for row in rows]
-    if ranks != [str(rank) for rank in range(1, PATHS + 1)] + ["R"] or not trailer:
-        raise ReportError(f"{path}: expected paths 1 to {PATHS} and R, found {' '.join(ranks) or 'none'}")
+    extra = ["R", "G"] if trailer else ["R"]
+    if ranks != [str(rank) for rank in range(1, PATHS + 1)] + extra:
+        raise ReportError(f"{path}: expected paths 1 to {PATHS} and {' and '.join(extra)}, "
+                          f"found {' '.join(ranks) or 'none'}")
+    settings["gates"] = trailer
     paths = rows[:PATHS]
     if any(later["slack"] < earlier["slack"] for earlier, later in zip(paths, paths[1:])):
         raise ReportError(f"{path}: the paths are not sorted by slack")
-    return settings, paths
+    gate = rows[-1] if trailer else None
+    if gate and not GATE_PIN.match(gate["end"]):
+        raise ReportError(f"{path}: path G ends on {gate['end']}, not on a read gate's enable")
+    return settings, paths, gate
 
 
 def literal(text):
@@ -85,20 +96,27 @@ def count_words(counter):
     return parts[0] if len(parts) == 1 else ", ".join(parts[:-1]) + " and " + parts[-1]
 
 
-def summary(corner, paths):
+def summary(corner, paths, gate):
     ends = Counter()
     groups = set()
+    gated = False
     for path in paths:
-        match = MACRO_PIN.match(path["end"])
-        if match:
-            ends[literal(match.group(3))] += 1
-            groups.add(int(match.group(1)))
+        macro = MACRO_PIN.match(path["end"])
+        enable = GATE_PIN.match(path["end"])
+        if macro:
+            ends[literal(macro.group(3))] += 1
+            groups.add(int(macro.group(1)))
+        elif enable:
+            ends[f"the read gates' {literal(enable.group(3))}"] += 1
+            groups.add(int(enable.group(1)))
+            gated = True
         else:
             ends["register inputs"] += 1
     if groups:
         numbers = [str(group) for group in sorted(groups)]
         listed = numbers[0] if len(numbers) == 1 else ", ".join(numbers[:-1]) + " and " + numbers[-1]
-        where = f" of the staging macros of lane {'group' if len(numbers) == 1 else 'groups'} {listed}"
+        owners = "staging macros and read gates" if gated else "staging macros"
+        where = f" of the {owners} of lane {'group' if len(numbers) == 1 else 'groups'} {listed}"
     else:
         where = ""
 
@@ -120,15 +138,20 @@ def summary(corner, paths):
             reason += f", and its launch clock arrives {skew:.1f} ps after its capture clock"
         else:
             reason += f", and its capture clock arrives {-skew:.1f} ps after its launch clock"
-    return (f"At {corner} the ten paths end on {count_words(ends)}{where}, and the worst, with "
+    text = (f"At {corner} the ten paths end on {count_words(ends)}{where}, and the worst, with "
             f"{worst['slack']:.1f} ps of slack, is limited by {limit}, {reason}.")
+    if gate:
+        text += (f" The worst path to a read gate's enable ({literal(gate['end'])}) has {gate['slack']:.1f} ps, "
+                 f"with its capture clock at {gate['capture']:.1f} ps.")
+    return text
 
 
 def describe(settings):
     parasitics = settings["parasitics"]
     if parasitics.startswith("read from "):
         parasitics = f"read from {Path(parasitics[len('read from '):]).name}"
-    return f"{settings['clocks']} clocks and parasitics {parasitics}"
+    gates = "with" if settings["gates"] else "without"
+    return f"{settings['clocks']} clocks and parasitics {parasitics}, {gates} read clock gates"
 
 
 def main():
@@ -144,17 +167,17 @@ def main():
             raise ReportError("the run and the commit must be named")
         corners = {}
         for path in args.reports:
-            settings, paths = read_report(path)
+            settings, paths, gate = read_report(path)
             if settings["corner"] in corners:
                 raise ReportError(f"{path}: a second report at {settings['corner']}")
-            corners[settings["corner"]] = (settings, paths)
-        conditions = {describe(settings) for settings, _ in corners.values()}
+            corners[settings["corner"]] = (settings, paths, gate)
+        conditions = {describe(settings) for settings, _, _ in corners.values()}
         if len(conditions) != 1:
             raise ReportError(f"the corners were not timed alike: {' / '.join(sorted(conditions))}")
         sections = []
         for corner in [corner for corner in CORNERS if corner in corners]:
-            paths = corners[corner][1]
-            text = textwrap.fill(summary(corner, paths), 100)
+            _, paths, gate = corners[corner]
+            text = textwrap.fill(summary(corner, paths, gate), 100)
             sections += [corner, "-" * len(corner), "", *table(paths), "", text, ""]
     except (OSError, ReportError) as error:
         print(f"FAIL  grant-path table: {error}")
@@ -164,7 +187,8 @@ def main():
               f"grant-loop reports of run {args.run}, whose layout was built from commit {args.commit}. "
               f"Edit the generator, not this file.")
     scope = (f"Each table lists the ten paths of least setup slack in the grant loop, from the scheduler's busy, "
-             f"head and pointer registers to the read pins of the staging macros and back to those registers, "
+             f"head and pointer registers to the read pins of the staging macros, to the enables of their read "
+             f"clock gates where the layout has them, and back to those registers, "
              f"in the func mode with {conditions.pop()}. Times are in ps. Launch and capture clock are the "
              f"clock arrivals at the launching register and at the capturing pin's clock, and cell and wire "
              f"delay split the data path between them.")
