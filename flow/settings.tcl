@@ -73,8 +73,6 @@ set macro_power 1.5e-3
 set supply_voltage 0.63
 set grant_loop_start {u_sched.busy_q* u_sched.last_q* u_sched.head*}
 set grant_loop_end {u_stage\W.*\W(raddr_in\[\d+\]|ren_in)$}
-# each staging macro's read clock gate, named as a sibling of its u_macro
-set grant_loop_gate u_read_gate.u_icg
 
 # clock tree
 set corners {SS TT FF}

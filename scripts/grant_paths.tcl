@@ -45,6 +45,7 @@ if {[llength $starts] == 0 || $macro_pins == 0} {
 # From revision 2.0 on, the read enable of each staging macro also enables the gate on its rclk,
 # so the gate's setup ends the loop as well. READ_GATES=0 times a layout of 1.0, which has none.
 set gates_required [expr {![info exists ::env(READ_GATES)] || $::env(READ_GATES) ne "0"}]
+set grant_loop_gate u_read_gate.u_icg
 set gate_ends {}
 foreach macro $staging_macros {
   set name [regsub {u_macro$} [get_full_name $macro] $grant_loop_gate]
