@@ -288,3 +288,34 @@ mutant-proof:
 
 mutant-proof-bad:
 	@python3 scripts/mutant_proof.py pair-count-37 --work $(CHECKS_DIR)/bad/mutant_proof
+
+# power by unit at TT on the workload's activity of the layout's netlist, beside sign-off's figure of
+# the same layout; a later run may take the dump of an earlier one with POWER_VCD
+POWER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
+POWER_VCD ?=
+POWER_REPORT ?= $(CHECKS_DIR)/power_by_unit.txt
+
+.PHONY: power-by-unit power-by-unit-bad
+
+power-by-unit:
+	@mkdir -p $(CHECKS_DIR)/power
+	@python3 scripts/power_by_unit.py --netlist $(CHECK_NETLIST) --db $(CHECK_DB) --def $(CHECK_DEF) \
+	    --spef "$(CHECK_SPEF)" --sdc $(FUNC_SDC) --kit-models $(CHECK_CELL_MODELS) \
+	    --bench $(filter-out $(BENCH_FILES),$(MACRO_MODELS)) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    --plusargs "$(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD_NS)" --period-ns $(BENCH_PERIOD_NS) \
+	    --sim "$(SIM) $(SIM_OPTS) $(foreach dir,$(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) \
+	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE))" \
+	    --layout-tool "$(PNR) $(PNR_OPTS)" --limits signoff/$(TOP).limits.toml \
+	    --signoff-report "$(POWER_SIGNOFF_REPORT)" $(if $(POWER_VCD),--vcd $(POWER_VCD)) \
+	    --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/power --report $(POWER_REPORT)
+
+# the dump of the good run with the design's own nets renamed, as a dump of another netlist would name them
+power-by-unit-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/power_dump
+	@$(call check_file,$(CHECKS_DIR)/power/activity.vcd,power by unit)
+	@cp $(CHECKS_DIR)/power/simulation.log $(CHECKS_DIR)/bad/power_dump/
+	@awk '/^\$$enddefinitions/ {body = 1} !body && $$1 == "$$var" && $$5 ~ /^_/ {$$5 = "other" $$5} {print}' \
+	    $(CHECKS_DIR)/power/activity.vcd > $(CHECKS_DIR)/bad/power_dump/activity.vcd
+	@status=0; $(MAKE) --no-print-directory power-by-unit POWER_VCD=$(CHECKS_DIR)/bad/power_dump/activity.vcd \
+	    CHECKS_DIR=$(CHECKS_DIR)/bad || status=$$?; \
+	rm -f $(CHECKS_DIR)/bad/power_dump/activity.vcd; exit $$status
