@@ -58,6 +58,7 @@ Record                    Run
 ``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
 ``release-2.rst``         release-2, clean-checkout sign-off of 1.0 and of revision 1.1
 ``eco1.rst``              eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
+``power-baseline.rst``    power-baseline, power by unit of the release-1 layout at TT
                           layout, with the hold repair that pads no endpoint that meets its margin
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
