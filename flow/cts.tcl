@@ -49,9 +49,10 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -balance_levels {*}$tree_options
 
 # macro clock gates onto the register tree
-# A gate takes the place of a leaf buffer. It hangs on the net above the nearest flip-flop leaf,
-# beside the other leaf buffers, and only tree buffers lie between that net and the gate's
-# original net, so a macro clock pin sees the edge about when the registers around it do.
+# The two gates of a macro share a feed buffer, which hangs on the register tree near the macro
+# and stands beside the driver of the net that it taps, so that the long wire to the gates is
+# its own load. Hung on the tree directly, the gates' wires loaded the net that also clocks the
+# scheduler next to the macros and made its registers 10 to 30 ps late.
 proc flop_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -90,9 +91,27 @@ proc input_net {inst} {
   }
 }
 
+set macro_feeds {}
+set gates_of [dict create]
 foreach entry $macro_gates {
   lassign $entry gate net_name
-  lassign [$gate getLocation] x y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend gates_of [list [[$iterm getInst] getName] $net_name] $gate
+    }
+  }
+}
+dict for {key gates} $gates_of {
+  lassign $key macro_name net_name
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
   set best ""
   foreach leaf [flop_leaves [$block findNet $net_name]] {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -102,16 +121,89 @@ foreach entry $macro_gates {
     }
   }
   if {$best eq ""} {
-    error "no flip-flop leaf under $net_name for [$gate getName]"
+    error "no flip-flop leaf under $net_name for $macro_name"
   }
   set parent [input_net [lindex $best 0]]
-  [$gate findITerm CLK] connect $parent
-  puts "[$gate getName] clocked from [$parent getName] beside [[lindex $best 0] getName]"
+  set loads {}
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $parent
+    lappend loads "[$gate getName]/CLK"
+  }
+  set feed [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -buffer_name macro_clock \
+    -net_name macro_clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  lappend macro_feeds [list [$block findInst [get_full_name $feed]] $gates $parent [lindex $best 0]]
 }
 
 # timing with the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# macro clock feed levels
+# A feed and a gate are slower than a leaf buffer, so each feed takes the net, from its leaf's
+# parent up to three levels above, and the size at which the macro's clock pins land nearest the
+# registers of that leaf.
+proc pin_arrival {iterm} {
+  set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [$iterm getName]"
+  }
+  return $arrival
+}
+
+proc macro_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "[$gate getName] drives no macro clock pin"
+}
+
+proc leaf_arrival {leaf} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set total [expr {$total + [pin_arrival $iterm]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+foreach entry $macro_feeds {
+  lassign $entry feed gates net leaf
+  set input [$feed findITerm A]
+  set target [leaf_arrival $leaf]
+  set choice ""
+  for {set level 0} {$level < 4} {incr level} {
+    $input connect $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    $feed setLocation $driver_x $driver_y
+    foreach master $macro_feed_buffers {
+      $feed swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set miss 0.0
+      foreach gate $gates {
+        set miss [expr {$miss + ([pin_arrival [macro_pin $gate]] - $target) / [llength $gates]}]
+      }
+      if {$choice eq "" || abs($miss) < abs([lindex $choice 1])} {
+        set choice [list $net $miss $level $master [list $driver_x $driver_y]]
+      }
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni $tree_buffers && $master ne $tree_root_buffer} break
+    set net [input_net [$driver getInst]]
+  }
+  lassign $choice net miss level master location
+  $input connect $net
+  $feed setLocation {*}$location
+  $feed swapMaster [[ord::get_db] findMaster $master]
+  puts [format "%s fed from %s by %s, %d levels above its leaf, %+.1f ps from the leaf's registers" \
+    [[[$feed findITerm Y] getNet] getName] [$net getName] $master $level $miss]
+}
 estimate_parasitics -placement
 
 # insertion padding

@@ -39,10 +39,15 @@ estimate_parasitics -global_routing
 write_timing_summary $reports/global_route.rpt
 
 # repair on global routes
+# Sign-off found the scan enable's last inverters 4% over the slew limit after extraction, and
+# hold buffers put in after the electrical repair over it as well, so the repair keeps a 10%
+# margin and runs again after the hold repair.
+set slew_margin 10
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 if {[set edges [overflow_edges $reports/congestion_repaired.rpt]] > 0} {

@@ -80,6 +80,8 @@ set tree_root_buffer BUFx24_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_pins {wclk rclk}
 set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Routed clock wires came out about 13 ps faster than the placement estimate, so the estimate
 # is aimed that far above the middle of the 300 to 350 ps window.
 set insertion_target 338
