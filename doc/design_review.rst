@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 through it and recomputing its budgets. Each row gives the failing case, its severity, the fix
 now in the Galjoen-PIS specification or the reason for none, and the test or run that covers it.
 Rows 1 to 12 are the findings of the review. Rows S1 to S6 come from a second reading of the plan
-and are held to the same standard. Test names are runs of the top-level testbench
+and are held to the same standard. Rows 13 to 15 are the findings of the review of revision 2.0
+(Galjoen-PIS specification, section Revision 2.0), which worked the gated macro clocks through
+operation, resets, scan and the budgets. Test names are runs of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -167,3 +169,29 @@ and are held to the same standard. Test names are runs of the top-level testbenc
      - medium
      - wc_mask and wc_sample are zero for absent quads, and the scoreboard compares all 32 lanes.
      - short_waves
+   * - 13
+     - The block was held to 3% a rail at its own M9 pins. At 17 mV in the block the top has
+       1.9 mV for its grid, and a typical 6 mV at the top puts 23 mV, 3.7% at SS, at the block's
+       cells.
+     - medium
+     - The block's share is 1.5% a rail, the locked IR limit of the sign-off configuration, and
+       the specification and integration notes give the top the other 1.5%.
+     - sign-off ir check of the revision 2.0 release run; IR drop in the specification and Power
+       in the integration notes
+   * - 14
+     - 1.0 is built near 340 ps at the port registers. A 2.0 tree at 302 ps, inside the 300 to
+       350 ps window, takes 38 ps of setup from the quad inputs at the top and as much hold from
+       the write port at the register file, so the top must re-time and re-balance.
+     - low
+     - pix_clk arrival at the port registers at SS stays within 10 ps of release-1's, by
+       interface, and the top re-runs its timing with the 2.0 views.
+     - clock check (make checks), extended to the port registers of each interface against
+       release-1's means, and the timing model correlation of the 2.0 views
+   * - 15
+     - The plan's power list added 1.2 mW of leakage to groups that already hold it:
+       61.4 + 15.0 + 9.9 + 5.7 + 1.2 = 93.2 mW against the 92.0 mW total.
+     - low
+     - Leakage is shown inside the groups. The expected 2.0 power stays about 72.5 mW against the
+       75.0 mW goal, since the 92.0 mW total was right.
+     - power by unit (``make power-by-unit``) on the baseline and on the 2.0 layout, whose groups
+       sum to its total beside sign-off's

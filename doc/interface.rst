@@ -9,6 +9,10 @@ sequencer. Configuration is written over AHB-Lite on fab_clk. This document give
 at the ports and registers. The datapath, the arithmetic and the floorplan are in the Galjoen-PIS
 specification.
 
+Revision 2.0 changes no port, pin, register, reset value or cycle of behaviour of revision 1.1.
+Its register map is that of 1.1 and ID reads 0x50495302. What changes inside the block (the gated
+macro clocks) is described in the Galjoen-PIS specification, section Revision 2.0.
+
 Cycles are counted on pix_clk. Cycle n is the period that starts at rising edge n. A signal
 "in cycle n" is driven after edge n and sampled at edge n+1.
 
@@ -51,6 +55,10 @@ fab_rst_n alone:
 - After the release the fab side sends a transfer to the pix side, as if COMMIT had been written at
   the release. Like a waiting COMMIT, its snapshot is taken once the crossing is idle (within
   about 8 fab_clk cycles of the release), so register writes made before then are part of it.
+  The snapshot is never taken before the eighth fab_clk edge after the release, because the
+  crossing waits out its hold-off first. A write whose address phase is in the first cycle after
+  the release ends its data phase at the second edge, so it is always part of the reset transfer.
+  This holds for CONTROL as for every other configuration register, and no COMMIT is needed for it.
   Software that reprograms the registers after a fab reset writes COMMIT and waits for
   STATUS.COMMIT_PENDING to clear. The pix side keeps its old copy until that transfer is captured, between two
   waves. A transfer that was being captured when the reset arrived completes with its old data,
