@@ -139,7 +139,8 @@ proof-head-buffer proof-head-buffer-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild to the finished layout, then every sign-off check
+# full rebuild to the finished layout, then every sign-off check, and the power by unit beside
+# the figure of the sign-off run that has just ended
 signoff: synth finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -148,6 +149,7 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory power-by-unit || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
