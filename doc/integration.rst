@@ -6,9 +6,26 @@ eight shader engines. The block takes its quads from the rasterizer on the west 
 vector register file and sends wave-complete messages to the sequencer on the east edge, and is
 configured over AHB-Lite on the south edge. Its ports, registers and behaviour are defined in
 the Galjoen-PIS interface, and its design, floorplan and clocking in the Galjoen-PIS
-specification. The figures below come from the signed-off layout of run route-2, built from the
-RTL of commit 99e66d6. The release layout of run release-1 (commit b54c2a2) repeats it, and its
-sign-off and checks gave the same figures.
+specification. The figures below come from the signed-off layout of revision 2.0, run r20-4
+(views of commit b57f60c), unless a figure names release-1 (commit b54c2a2), the layout of 1.0.
+
+Changes for the top in revision 2.0
+-----------------------------------
+
+Revision 2.0 replaces the views of 1.0 and 1.1 in views/. Its ports, pins, LEF and SDC views are
+those of 1.0: ``make check-lef-pins`` holds every pin of the LEF equal to that of 1.0's released
+LEF in direction, use and shape, and the two SDC views came out byte-identical. Inside the block
+each macro clock pin now has its own clock gate (Galjoen-PIS specification, section Revision
+2.0), so the following change for the top:
+
+- Power at TT on the workload falls from 92.0 mW to 71.9 mW (see `Power`_).
+- The block holds its own static drop within 1.5% of the supply on each rail, and the top's grid
+  has the other 1.5% of the requirements' 3% (see `Power`_).
+- pix_clk arrival at the port registers at SS stays within 10 ps of release-1's for each
+  interface (see `Clocks`_), so the top's balance of the block's clock pin still holds.
+- The Liberty views are rewritten from the new layout and correlate with the block within 1 ps
+  (see `Timing model correlation`_). The top must re-run its timing with them, since every arc
+  moved by a few ps.
 
 Hand-off views
 --------------
@@ -111,30 +128,31 @@ VDD    11      9.56 + 10.8 k, k = 0 to 10
 
 The static IR-drop limit of 3% of the supply on each rail holds at a cell, from the shader
 engine's supply. The drops of the top's grid and of the block's grid add, so the two levels share
-the 3%. The block's drop was measured with ideal supplies on these straps, each held at the supply
-along its whole length, and those straps are where the block expects to be fed. The top's grid
-must hold every strap within the rest of the budget at its worst point.
+the 3%: the block holds its own drop within 1.5% a rail, which is its sign-off limit, and the
+top's grid must hold every strap within the other 1.5% at its worst point (Galjoen-PIS design
+review, finding 13). The block's drop was measured with ideal supplies on these straps, each held
+at the supply along its whole length, and those straps are where the block expects to be fed.
 
-=============================== ================ ================ =================
-Figure                          Limit            Block            Left to the top
-=============================== ================ ================ =================
-block power, typical corner     -                92.0 mW          -
-macro power                     1.5 mW each      6.8 to 6.9 mW    -
-                                (assumed)        each
-VDD drop                        3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
-VSS drop                        3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
-=============================== ================ ================ =================
+=============================== ================ ================ ================== =================
+Figure                          Limit            release-1        revision 2.0       Left to the top
+=============================== ================ ================ ================== =================
+block power, typical corner     -                92.0 mW          71.9 mW            -
+macro power                     1.5 mW each      6.8 to 6.9 mW    4.47 mW a staging  -
+                                (assumed)        each             macro, 5.95 mW the
+                                                                  mask macro
+VDD drop                        1.5% (10.5 mV)   0.96% (6.74 mV)  0.73% (5.12 mV)    1.5% (10.5 mV)
+VSS drop                        1.5% (10.5 mV)   0.92% (6.46 mV)  0.70% (4.89 mV)    1.5% (10.5 mV)
+=============================== ================ ================ ================== =================
 
-Power and drop come from the sign-off power and ir checks of run release-1 (commit b54c2a2), at
-0.7 V with the activity of the workload run. The worst drop of both rails lies at the staging
-macros of lane group 1. Of the 92.0 mW, the sequential cells draw 15.0 mW, the combinational cells
-9.9 mW, the clock network 5.7 mW and the nine macros 61.4 mW. Sign-off charges each macro the
-kit's Liberty figure, 1.345 pJ on every edge of rclk and of wclk, 5.31 to 5.37 mW an instance at
-this clock, and the sign-off limits add the requirements' 1.5 mW to each instance on top of it,
-13.5 mW of the 61.4. With the macros at 1.5 mW each, as the requirements assume, the block would
-draw 44.1 mW, so the power above is pessimistic by a factor of 2.1 and the drop is higher than
-the requirements' assumption would give. The drop with the macros at 1.5 mW was not computed
-(Galjoen-PIS specification, section IR drop).
+Power and drop come from the sign-off power and ir checks, at 0.7 V with the activity of the
+workload run. Of the 71.9 mW of revision 2.0, the sequential cells draw 14.8 mW, the combinational
+cells 9.7 mW, the clock network 5.7 mW and the nine macros 41.7 mW. Sign-off charges each
+macro the kit's Liberty figure, 1.345 pJ on every edge of rclk and of wclk, which the gates now
+let through only in the cycles that access the port, and the sign-off limits add the
+requirements' 1.5 mW to each instance on top of it, 13.5 mW of the 41.7. With the macros at
+1.5 mW each, as the requirements assume, the block would draw about 43.7 mW, so the power above
+is pessimistic and the drop is higher than the requirements' assumption would give. The drop
+with the macros at 1.5 mW was not computed (Galjoen-PIS specification, section IR drop).
 
 Clocks
 ------
@@ -150,15 +168,29 @@ early against the register file's capture.
 ============ ========== ============ ===================== ===================== ===============
 Clock        Pin        Period (ps)  Insertion at SS (ps)  Measured at SS (ps)   Skew (ps)
 ============ ========== ============ ===================== ===================== ===============
-pix_clk      southwest  1,042        300 to 350            313.5 to 343.2,       29.7, at most
-             corner                                        mean 327.6            80
-fab_clk      south      2,500        not balanced to       337 to 339            2, no target
+pix_clk      southwest  1,042        300 to 350            314.3 to 342.4,       28.1, at most
+             corner                                        mean 328.1            80
+fab_clk      south      2,500        not balanced to       332 to 334            2, no target
                                      pix_clk
 ============ ========== ============ ===================== ===================== ===============
 
+The top balanced the block's clock pin against the port registers of release-1, so revision 2.0
+holds each interface's mean arrival at its port registers within 10 ps of release-1's.
+
+============================== ========== ============ ============ ==========
+Port registers (mean, SS, ps)  Registers  release-1    revision 2.0 Change
+============================== ========== ============ ============ ==========
+quad_* inputs                  884        326.2        325.8        -0.4
+quad_tready                    2          325.7        328.5        +2.8
+rf_busy                        4          323.9        325.9        +2.0
+rfw_* outputs                  530        328.1        324.7        -3.4
+wc_ready                       155        319.5        323.1        +3.6
+wc_* outputs                   1,099      323.7        324.9        +1.2
+============================== ========== ============ ============ ==========
+
 The measured figures come from the project's clock check (``make checks``) on the finished
-layout of run route-2, with extracted parasitics, over 12,258 pix_clk register and macro clock
-pins.
+layout, with extracted parasitics and derates off, over 12,259 pix_clk register and macro clock
+pins, of which 18 are the gated macro pins.
 
 The two clocks are asynchronous in the func mode. In the shift mode (scan_en = 1) both clock pins
 must be driven at 10,000 ps and in phase, from one source.
@@ -261,13 +293,14 @@ holds the data for half a cycle and adds no shift cycle.
 ========================== ======= ============= ================= ============
 Chains                     Length  scan_out      Clocks            Lockup latch
 ========================== ======= ============= ================= ============
-0, 2 to 4, 6 to 8, 14, 15  780     as shifted in pix_clk           none
-1, 5                       781     inverted      pix_clk           none
-9, 13                      781     inverted      fab_clk, pix_clk  one
-10 to 12                   780     as shifted in fab_clk, pix_clk  one
+0, 2, 4, 6, 8, 15          780     as shifted in pix_clk           none
+1, 3, 5, 7, 14             781     inverted      pix_clk           none
+9, 11, 13                  780     as shifted in fab_clk, pix_clk  one
+10, 12                     781     inverted      fab_clk, pix_clk  one
 ========================== ======= ============= ================= ============
 
-The lengths are those of the layout of run route-2, 12,484 flip-flops in all. The layout flow
+The lengths are those of the layout of revision 2.0, 12,487 flip-flops in all. Each layout
+stitches its chains anew, so a top's patterns must take the order of the release that it uses. The layout flow
 writes the order of each chain, with the clock of every flip-flop, when it stitches the chains,
 and the top's test patterns take the order from that record. The project's scan shift check
 (``make checks``) shifts a random pattern through all 16 chains of the routed netlist at 10 ns and
@@ -286,9 +319,10 @@ therefore estimates:
   pins and the read data that leaves them, at every corner,
 - the hold repair at the macro inputs, made against the 50 ps of hold that the typical view asks
   for,
-- the block power and the IR drop, which charge each macro its Liberty figure (5.31 to 5.37 mW
-  in run release-1) plus 1.5 mW, and are pessimistic against the requirements' 1.5 mW for each
-  macro.
+- the block power and the IR drop, which charge each macro its Liberty figure for the edges that
+  its gates let through (2.97 mW a staging macro and 4.45 mW the mask macro in revision
+  2.0, 5.31 to 5.37 mW each in release-1) plus 1.5 mW, and are pessimistic against the
+  requirements' 1.5 mW for each macro.
 
 The GDS holds an empty cell for each macro, so no DRC or LVS of the block or the top reaches
 inside them.
@@ -337,41 +371,41 @@ one (``make check-model-correlation-bad``).
 
 The table gives the worst port of each interface as view / block, in ps, with the largest
 difference of any one port of the interface. It was made by ``make check-model-correlation`` on
-the finished layout of run route-2, rebuilt at commit 03b5e91 with the same figures, and that
-commit's views, and the same check in run release-1 (commit b54c2a2) gave the same table.
+the finished layout of revision 2.0 and its views, in run r20-4 (views of commit b57f60c).
+Release-1's table differed from the block by at most 0.8 ps as well.
 
-=========  ======  ===============  =============  =====================  ======================  ==========
-Interface  Corner  Setup            Hold           Clock to output, late  Clock to output, early  Difference
-=========  ======  ===============  =============  =====================  ======================  ==========
-quad_*     SS      164.4 / 164.4    255.9 / 255.9  740.3 / 739.9          544.1 / 544.4           0.4
-rf_busy*   SS      -115.2 / -115.2  224.9 / 224.9  -                      -                       0.0
-rfw_*      SS      -                -              596.5 / 595.9          419.2 / 419.2           0.7
-wc_*       SS      21.3 / 21.3      230.1 / 230.1  680.5 / 679.7          439.3 / 439.4           0.8
-ahb_*      SS      278.6 / 278.6    259.6 / 259.6  618.4 / 617.7          445.7 / 445.8           0.7
-quad_*     TT      107.5 / 107.5    186.1 / 186.1  541.5 / 541.2          391.4 / 391.5           0.3
-rf_busy*   TT      -104.1 / -104.1  177.5 / 177.5  -                      -                       0.0
-rfw_*      TT      -                -              415.5 / 415.1          299.5 / 299.5           0.5
-wc_*       TT      4.2 / 4.2        173.1 / 173.1  487.9 / 487.3          314.0 / 314.1           0.6
-ahb_*      TT      171.1 / 171.1    183.1 / 183.1  422.5 / 421.7          307.1 / 307.1           0.7
-quad_*     FF      81.7 / 81.7      154.3 / 154.3  431.7 / 431.6          301.9 / 302.1           0.3
-rf_busy*   FF      -88.7 / -88.7    149.9 / 149.9  -                      -                       0.0
-rfw_*      FF      -                -              312.9 / 312.6          231.9 / 231.9           0.4
-wc_*       FF      -3.1 / -3.1      142.6 / 142.6  378.2 / 377.7          242.9 / 242.9           0.5
-ahb_*      FF      118.6 / 118.6    140.2 / 140.2  311.2 / 310.7          227.9 / 228.0           0.5
-=========  ======  ===============  =============  =====================  ======================  ==========
+=========  ======  ===============  =============  =====================  ======================  ==================
+Interface  Corner  Setup            Hold           Clock to output, late  Clock to output, early  Largest difference
+=========  ======  ===============  =============  =====================  ======================  ==================
+quad_*     SS      163.1 / 163.1    249.9 / 249.9  677.9 / 677.5          524.0 / 524.0           0.5
+rf_busy*   SS      -118.5 / -118.5  227.2 / 227.2  -                      -                       0.0
+rfw_*      SS      -                -              611.1 / 610.6          417.6 / 417.6           0.7
+wc_*       SS      36.4 / 36.4      221.9 / 221.9  673.0 / 672.2          440.4 / 440.5           0.8
+ahb_*      SS      267.6 / 267.6    256.5 / 256.5  564.1 / 563.7          443.6 / 443.6           0.7
+quad_*     TT      103.4 / 103.4    187.0 / 187.0  474.9 / 474.5          377.2 / 377.4           0.4
+rf_busy*   TT      -105.3 / -105.3  180.5 / 180.5  -                      -                       0.0
+rfw_*      TT      -                -              434.1 / 433.6          299.7 / 299.7           0.6
+wc_*       TT      12.2 / 12.2      172.6 / 172.6  484.1 / 483.6          316.3 / 316.4           0.6
+ahb_*      TT      168.9 / 168.9    181.3 / 181.3  384.8 / 384.3          305.6 / 305.6           0.6
+quad_*     FF      75.1 / 75.1      156.5 / 156.5  360.1 / 359.7          291.5 / 291.6           0.3
+rf_busy*   FF      -93.1 / -93.1    153.3 / 153.3  -                      -                       0.0
+rfw_*      FF      -                -              344.4 / 344.0          232.7 / 232.7           0.4
+wc_*       FF      3.8 / 3.8        145.4 / 145.3  388.1 / 387.7          246.4 / 246.5           0.5
+ahb_*      FF      120.4 / 120.4    138.6 / 138.6  282.7 / 282.3          226.6 / 226.7           0.5
+=========  ======  ===============  =============  =====================  ======================  ==================
 
-=========  =======================  ========================================
+=========  =======================  =============================
 Interface  Largest difference (ps)  Port and figure
-=========  =======================  ========================================
-quad_*     0.4                      quad_tready, late clock-to-output, SS
-rf_busy*   0.0                      rf_busy[1], hold, TT
-rfw_*      0.7                      rfw_data[260], late clock-to-output, SS
-wc_*       0.8                      wc_quads[0], late clock-to-output, SS
-ahb_*      0.7                      ahb_hreadyout, late clock-to-output, TT
-=========  =======================  ========================================
+=========  =======================  =============================
+quad_*     0.5                      quad_tready output_max at SS
+rf_busy*   0.0                      rf_busy[3] setup at SS
+rfw_*      0.7                      rfw_data[12] output_max at SS
+wc_*       0.8                      wc_mask[185] output_max at SS
+ahb_*      0.7                      ahb_hsel setup at SS
+=========  =======================  =============================
 
 No difference exceeds 1 ps, so nothing in the model step was changed for it. The largest ones
-are all on the late clock-to-output, where the view is up to 0.8 ps slower than the block. The
+are on the late clock-to-output, where the view is up to 0.8 ps slower than the block. The
 views give each output's delay at a few loads, the first at the port's own wire and the next at
 5.76 fF, and the 4 fF load falls between them, where the timer interpolates in a straight line.
 The fast views carry fast delays at every port, as the FF rows show.

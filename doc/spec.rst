@@ -426,10 +426,12 @@ M5, M6   straps, with at least one VDD and one VSS strap on M5 crossing the M4
 M8, M9   mesh, whose M9 straps are the block's supply pins VDD and VSS
 ======== ==========================================================================
 
-Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW assumed for each
-macro and the grid fed at the block's M9 pins. The drop of the shader-engine top's grid above
-these pins adds to it, and the two levels share the 3%. Sign-off charges each macro more than
-1.5 mW, so the measured power and drop are pessimistic against that assumption (see `IR drop`_).
+Static IR drop must stay within 3% of the supply on each rail at a cell, with 1.5 mW assumed for
+each macro. The drop of the shader-engine top's grid above the block's M9 pins adds to the
+block's own, so the two levels share the 3%: the block holds its own drop, with the grid fed at
+its M9 pins, within 1.5% a rail, and the top has the other 1.5%. Sign-off charges each macro more
+than 1.5 mW, so the measured power and drop are pessimistic against that assumption (see `IR
+drop`_).
 
 Scan
 ----
@@ -719,8 +721,12 @@ IR drop
 The requirements limit the static drop to 3% of the supply on each rail, 21 mV at the 0.7 V
 typical corner at which sign-off computes power. The limit holds at a cell, fed from the shader
 engine's supply. The top's grid and the block's grid both lie on that path and their drops add,
-so the 3% is shared between the two levels. The block's sign-off check holds the block's own drop,
-with ideal supplies at its M9 pins, within the whole 3%, and the top takes what the block leaves.
+so the 3% is shared between the two levels. In 1.0 the block's sign-off check held the block's
+own drop, with ideal supplies at its M9 pins, within the whole 3%, and the top took what the block
+left. At 17 mV in the block the top would have 1.9 mV for its grid, and a typical 6 mV at the top
+would put 3.7% at the block's cells (Galjoen-PIS design review, finding 13). From revision 2.0 the
+limit is split: the block's sign-off check holds its own drop within 1.5% a rail (10.5 mV), and
+the top's grid has the other 1.5%.
 
 The requirements assume 1.5 mW for each macro. Sign-off charges each macro more than that, from
 two sources that add. The kit's Liberty view of fakeregfile_128x64, a typical-corner view, gives
@@ -747,30 +753,32 @@ assume and keeps the cells' 30.6 mW. The block's power is therefore pessimistic 
 92.0 / 44.1 = 2.1 against the requirements' assumption, and each macro is charged 6.8 to 6.9 mW
 instead of 1.5 mW.
 
-============================= ================ ================ =================
-Figure                        Limit            Block            Left to the top
-============================= ================ ================ =================
-block power (mW)              -                92.0             -
-VDD drop                      3% (21 mV)       0.96% (6.74 mV)  2.04% (14.26 mV)
-VSS drop                      3% (21 mV)       0.92% (6.46 mV)  2.08% (14.54 mV)
-============================= ================ ================ =================
+============================= ================ ================ ================ =================
+Figure                        Block's limit    release-1        revision 2.0     Top's share
+============================= ================ ================ ================ =================
+block power (mW)              -                92.0             71.9             -
+VDD drop                      1.5% (10.5 mV)   0.96% (6.74 mV)  0.73% (5.12 mV)  1.5% (10.5 mV)
+VSS drop                      1.5% (10.5 mV)   0.92% (6.46 mV)  0.70% (4.89 mV)  1.5% (10.5 mV)
+============================= ================ ================ ================ =================
 
-Measured by the sign-off power and ir checks of run release-1 (commit b54c2a2), on the layout
-that route-2 first built, as a static drop with ideal supplies on the 11 VDD and 12 VSS straps on
-M9, which are the block's supply pins and its feed points, each held at the supply along its
-whole length. Both worst points lie at staging macros of group 1. The drop is pessimistic on the
-same account as the power. Static drop is a sum of the currents drawn, each with a positive
-weight, so with the macros at 1.5 mW each it can only be lower. If it fell in proportion to the
-power (44.1 / 92.0), it would read about 0.46% (3.2 mV) on VDD and 0.44% (3.1 mV) on VSS. These
-two figures are derived, not measured, because the ir check was not run with the macros at
-1.5 mW. Every figure here rests on the typical-only macro view and is an estimate.
+Measured by the sign-off power and ir checks of run release-1 (commit b54c2a2), on the layout that
+route-2 first built, and of run r20-4 for revision 2.0 (views of commit b57f60c), as a static drop
+with ideal supplies on the 11 VDD and 12 VSS straps on M9, which are the block's supply pins and
+its feed points, each held at the supply along its whole length. In release-1 both worst points lay
+at staging macros of group 1, and in revision 2.0 they lie at the mask macro, whose clock pins now
+run most often. The drop is pessimistic on the same account as the power. Static drop is a sum of
+the currents drawn, each with a positive weight, so with the macros at 1.5 mW each it can only be
+lower. If it fell in proportion to the power (44.1 / 92.0), it would read about 0.46% (3.2 mV) on
+VDD and 0.44% (3.1 mV) on VSS. These two figures are derived, not measured, because the ir check
+was not run with the macros at 1.5 mW. Every figure here rests on the typical-only macro view and
+is an estimate.
 
-The top's grid must hold every M9 strap of the block within about 2% of the supply, the share
-that the measured drop leaves. The sign-off command's notes on closing (``signoff help
-closing``), section "asap7, at 20,000 cells and more", give the drop of an M9 grid on this kit at
-1.6 W/mm2 with each rail's bumps 50 um apart: 2.7% when each bump feeds the grid at one source
-point, and 1.3% when the feed points lie along the straps under a 16 um pad. The block draws
-3.9 W/mm2 over its die in run release-1, and 1.9 W/mm2 with the macros at 1.5 mW each, so the
+The top's grid must hold every M9 strap of the block within 1.5% of the supply, its share of the
+limit. The sign-off command's notes on closing (``signoff help closing``), section "asap7, at
+20,000 cells and more", give the drop of an M9 grid on this kit at 1.6 W/mm2 with each rail's bumps
+50 um apart: 2.7% when each bump feeds the grid at one source point, and 1.3% when the feed points
+lie along the straps under a 16 um pad. The block draws 3.9 W/mm2 over its die in run release-1,
+3.0 W/mm2 in revision 2.0, and 1.8 to 1.9 W/mm2 in either with the macros at 1.5 mW each, so the
 top's share needs its own design (Galjoen-PIS design review, finding 12).
 
 RTL freeze
@@ -818,6 +826,149 @@ fab_reset run clears FORCE_CENTER by fab reset in mid-transfer and accesses CONT
 cycle after each release. The arith run repeats its vectors in centroid and both mode under
 FORCE_CENTER, with the special center values. The reference model gains the bit and checks every
 written word and message.
+
+Revision 2.0
+------------
+
+Revision 2.0 is the second full implementation. It has the function, registers and ID of 1.1,
+the ports, pins, outline, floorplan regions, macro places, clock plan and limits of 1.0, and
+gates the macro clocks to recover power. It was re-implemented from synthesis.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The Liberty view of fakeregfile_128x64 charges 1.345 pJ on every rising and every falling edge of
+rclk and of wclk, whether the port is accessed or not. In 1.0 both pins of every macro were
+pix_clk itself. In 2.0 the wrapper pis_sram_128x64 puts a pis_clock_gate in front of each pin:
+the write gate on wclk, enabled by the macro's write enable, and the read gate on rclk, enabled by
+its read enable. Each gate's test enable is scan_en, as for every other gate, so shift opens all
+of them. The enable of a gate is the same net as the enable pin of the macro, so no logic is
+added in front of it. A port clocks exactly in the cycles in which it is accessed, and the
+macro's behaviour at each edge is unchanged, so the block is cycle-exact with 1.1.
+
+In the staging groups the write enable is a register output (write_enable_q). The read enable
+of the eight staging macros is the grant loop's output, so the read gates' enable pins are
+endpoints of the loop (see `Timing of the gates`_). The mask macro's enables are write_quad and
+read_issue of the completion unit.
+
+Duty and power
+~~~~~~~~~~~~~~
+
+A free-running clock pin draws 2 x 1.345 pJ / 1.042 ns = 2.58 mW. A gated pin draws that times
+its duty, the share of cycles in which its port is enabled. The duty was measured on the workload
+run of the finished netlist (``make power-by-unit``), over the cycles in which the testbench
+measures throughput.
+
+=================== =================================== ========== ==========
+Port                Accesses                            Planned    Measured
+=================== =================================== ========== ==========
+staging write       2.67 registers a quad over 4 groups 0.55       0.552
+staging read        16 half-rows for every 24 quads     0.55       0.552
+mask write          one word a quad                     0.83       0.828
+mask read           one word a quad                     0.83       0.828
+=================== =================================== ========== ==========
+
+The clock pins of a staging macro then draw 2.58 x (0.552 + 0.552) = 2.85 mW instead of
+5.16 mW, and those of the mask macro 2.58 x (0.828 + 0.828) = 4.27 mW. Over the nine macros that
+is 27.1 mW instead of 46.4 mW, 19.3 mW less, and the block was expected at 92.0 - 19.3 = 72.7 mW.
+Sign-off's power check follows the activity of the gated pins in its own workload run: it charged
+each staging macro 2.97 mW and the mask macro 4.45 mW before the limits' 1.5 mW an instance.
+
+Power by unit at TT on the workload, with leakage inside the groups and the limits' 1.5 mW added
+to each macro. Each column is ``make power-by-unit`` on the finished layout of its run, and its
+groups sum to its total.
+
+===================== ============= =========== ==========
+Group (mW)            release-1     r20-4       change
+===================== ============= =========== ==========
+u_stage               57.003        38.212      -18.791
+u_eval                13.386        13.212      -0.174
+u_complete            8.743         7.845       -0.898
+u_input               1.904         1.891       -0.013
+u_sched               1.489         1.485       -0.004
+u_export              1.321         1.351       +0.030
+u_select              1.129         1.129       0
+other units           0.276         0.274       -0.002
+clock tree            5.721         5.512       -0.209
+hold buffers          0.782         0.705       -0.077
+port buffers          0.477         0.506       +0.029
+total                 92.231        72.125      -20.106
+sign-off power check  92.025        71.929      -20.096
+===================== ============= =========== ==========
+
+Of the block, u_stage holds the eight staging macros and u_complete the mask macro, so the
+saving lies where the plan put it. The script's total lies within 0.3% of sign-off's, because it
+reads the finish stage's parasitics and its own run of the workload. Sign-off's split of r20-4 is
+sequential cells 14.8 mW, combinational cells 9.7, clock network 5.7 and macros 41.7.
+
+The cells draw about 30 mW, and 59% of the flip-flops are behind a clock gate, nearly all of
+u_eval and u_stage. The flip-flops on the free-running tree that change in fewer than 5% of the
+cycles are the queue bodies of u_sched (1,267, 1.33 mW) and the message buffers of u_complete
+(1,242, 1.38 mW). Gating them would save at most 2.7 mW, and those two units draw 1.5 and 1.9 mW
+of cell power, so no further clock or data gating is added in 2.0. The cells' leakage is a small
+part of the 1.2 mW of leakage, almost all of which is the macros' own, so threshold voltages are
+not changed for power.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the corner pin with the eighteen gates' clock pins off the net, as 1.0
+did with the macro clock pins. Each gate is placed by query in the channel beside the macro pin
+that it drives, before the placement is legalized. After the tree is built, the two gates of a
+macro share a feed buffer. The feed taps the register tree near the macro and stands beside the
+driver of the net that it taps, so the long wire to the gates is its own load and not the tree's.
+The net, from the parent of the nearest register leaf up to three levels above, and the feed's
+size are those at which the macro pins land nearest the registers of that leaf. Hung on the tree
+without a feed, the gates made their pins up to 380 ps late or loaded the scheduler's branch
+(record r20-clock).
+
+============================================== ============== ==============
+Figure at SS (ps)                              Target         r20-4
+============================================== ============== ==============
+pix_clk insertion, every register and macro    300 to 350     314.3 to 342.4
+pix_clk skew                                   80             28.1
+quad_* in registers, mean against release-1    within 10      -0.4
+quad_tready register, mean                     within 10      +2.8
+rf_busy registers, mean                        within 10      +2.0
+rfw_* registers, mean                          within 10      -3.4
+wc_ready registers, mean                       within 10      +3.6
+wc_* out registers, mean                       within 10      +1.2
+============================================== ============== ==============
+
+Measured by ``make check-clock`` on the finished layout, with extracted parasitics and derates
+off. The means of release-1 that the port rows compare with are 326.2, 325.7, 323.9, 328.1, 319.5
+and 323.7 ps, from the same check on the layout of run release-1. Holding each interface within
+10 ps of release-1 keeps the top's timing of the block's ports a formality (Galjoen-PIS design
+review, finding 14).
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin sees the edge one gate delay before the macro's pin, and its enable must meet
+the gate's own setup. The enables of the read gates are therefore grant-loop endpoints, and the
+project's grant-path check takes its ten worst paths over the register, macro and gate ends. On
+r20-4 none of the ten is a gate end at any corner. The worst gate ends have +399.3 ps at SS,
++596.5 ps at TT and +707.5 ps at FF, against +212.9, +452.3 and +584.1 ps for the loop's worst
+path, which ends on a staging macro's read address. The loop had +349.1 ps at SS in release-1.
+Its path in r20-4 is built of x1 and x2 cells that no repair sized, because it met timing by a
+wide margin, and its cell delay is 692.7 ps against 562.1 ps in release-1. The macro pins' 50 ps
+of hold are met against the gated clock, since the worst hold slack of the block at FF is
++7.2 ps.
+
+The write enables of the staging macros are register outputs one cycle ahead of the macro, and
+the mask macro's enables come from the completion unit's registers, so the write gates and the
+mask gates have most of a period.
+
+Outline and freeze
+~~~~~~~~~~~~~~~~~~
+
+The outline, core, pin sides and order, regions, macro places and orientations, layers and grid
+are those of 1.0. The outline was derived from the netlist of 1.0's RTL freeze, whose cells fill
+54.00% of the core. Synthesis of 2.0 gives 60,613 cells and fills 53.20% of the same core. The
+floorplan check holds the first figure to 54% within 0.5 and the second to at most 54.5%.
+
+The RTL of 2.0 is frozen at commit 94afd7a, the last commit that changed rtl/. The first layout of
+2.0, r20-1, was placed from it at commit f0a019c.
 
 Verification
 ------------

@@ -33,6 +33,15 @@ eco1      sign-off         db9c6d0 [3]_ +37.0   0     +7.1   0        0 / 0     
 eco1      sign-off         089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
 release-2 sign-off 1.0     089c25d      +37.0   0     +7.1   0        0 / 0      10,394        PASS
 release-2 sign-off 1.1     089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
+r20-1     finish           f0a019c      +29.7   0     +6.3   0        0          -             -
+r20-1     sign-off         f0a019c [5]_ +42.0   0     +5.2   0        0 / 0      10,366        FAIL [6]_
+r20-2     finish           [7]_         +26.1   0     +6.5   0        0          -             -
+r20-3     finish           [7]_         +28.7   0     +5.8   0        0          -             -
+r20-4     cts              c164672      +34.3   0     +10.0  -        -          -             -
+r20-4     global route     c164672      +28.0   0     -0.9   0        -          -             -
+r20-4     repaired route   c164672      +28.0   0     +10.3  0        -          -             -
+r20-4     finish           c164672      +30.0   0     +8.1   0        0          -             -
+r20-4     sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0      10,236        PASS
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -44,6 +53,12 @@ release-2 sign-off 1.1     089c25d      +37.0   0     +7.1   0        0 / 0     
    changes.
 .. [4] bench, coverage, mutants and gatesim failed, all on the ahb run, which still expected the
    1.0 register map (record eco1).
+.. [5] Revision 2.0 from here on. The sign-off of r20-1 ran on the layout of that commit before
+   its views were built.
+.. [6] electrical (slew on ten scan enable pins), rebuilt (no views yet) and record (power moved
+   from 92.0 to 72.2 mW) failed (record r20-clock).
+.. [7] Working copies of the tree stage between f0a019c and c164672, not committed (record
+   r20-clock).
 
 Records
 -------
@@ -58,8 +73,9 @@ Record                    Run
 ``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
 ``release-2.rst``         release-2, clean-checkout sign-off of 1.0 and of revision 1.1
 ``eco1.rst``              eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
-``power-baseline.rst``    power-baseline, power by unit of the release-1 layout at TT
                           layout, with the hold repair that pads no endpoint that meets its margin
+``power-baseline.rst``    power-baseline, power by unit of the release-1 layout at TT
+``r20-clock.rst``         r20-1 to r20-4, how the gated macro clocks join the register tree
 ``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
 ``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
@@ -74,7 +90,8 @@ Record                    Run
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-1, written from its report by ``make signoff_excerpt``. Its control-draw mutants figure,
+release-3, revision 2.0, written from its report by ``make signoff_excerpt``.
+``signoff_excerpt_release-1.txt`` holds the same for release-1. Its control-draw mutants figure,
 19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
 reported 20 of 20 because the sign-off command set the survivor aside without proof
 (``release-1.rst``).

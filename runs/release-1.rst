@@ -17,7 +17,7 @@ faults had nothing to judge. The layout of both is the layout of route-2: the fl
 under the frozen outline was byte-identical to the derived one, and every figure of the record
 repeated, so ``signoff.csv`` was not rewritten.
 
-The sign-off report's own lines, from ``signoff_excerpt.txt``:
+The sign-off report's own lines, from ``signoff_excerpt_release-1.txt``:
 
 ::
 
@@ -64,7 +64,7 @@ in its place, without a proof. In release-1 mutant 107 stayed a survivor, as the
 shows, and ``make proof-lane-valid`` is what covers it. The command's notes on mutants say that
 the analysis behind that rule may not finish on a large design, and that the mutant then stays a
 survivor. That is the likely cause of the difference, which was not examined further. The
-figures of this record and of ``signoff_excerpt.txt``, which is written from the report of
+figures of this record and of ``signoff_excerpt_release-1.txt``, which is written from the report of
 release-1, are left as that run gave them.
 
 After the run, on the same build: ``make check-bad-inputs`` saw each of the eight checks and the

@@ -33,4 +33,4 @@ bit only for sums whose other bits already set it. They stay listed as survivors
 
 The last sign-off run on the same layout, with the bench of commit db73e66, gave SIGNOFF PASS:
 29 checks passed, mutants 26 of 30 and 17 of 20, record within 2% of ``signoff.csv``.
-``signoff_excerpt.txt`` holds the verdict lines and the main items of that run.
+The excerpt of that run's report was later replaced by that of release-1 (``signoff_excerpt_release-1.txt``).
