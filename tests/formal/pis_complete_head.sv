@@ -26,6 +26,7 @@ module pis_complete_head (
   pis_complete u_complete (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .token_valid   (token_valid),
     .token_quad    (token_quad),
     .token_slot    (token_slot),
