@@ -176,8 +176,8 @@ operation, resets, scan and the budgets. Test names are runs of the top-level te
      - medium
      - The block's share is 1.5% a rail, the locked IR limit of the sign-off configuration, and
        the specification and integration notes give the top the other 1.5%.
-     - sign-off ir check of the revision 2.0 release run; IR drop in the specification and Power
-       in the integration notes
+     - sign-off ir check of the revision 2.0 release run release-4 (VDD 0.73%, VSS 0.70% against
+       1.5%); IR drop in the specification and Power in the integration notes
    * - 14
      - 1.0 is built near 340 ps at the port registers. A 2.0 tree at 302 ps, inside the 300 to
        350 ps window, takes 38 ps of setup from the quad inputs at the top and as much hold from
@@ -186,12 +186,14 @@ operation, resets, scan and the budgets. Test names are runs of the top-level te
      - pix_clk arrival at the port registers at SS stays within 10 ps of release-1's, by
        interface, and the top re-runs its timing with the 2.0 views.
      - clock check (make checks), extended to the port registers of each interface against
-       release-1's means, and the timing model correlation of the 2.0 views
+       release-1's means (-3.4 to +3.6 ps in release-4; it failed r20-2 and r20-3 at up to
+       +16.1 ps), and the timing model correlation of the 2.0 views
    * - 15
      - The plan's power list added 1.2 mW of leakage to groups that already hold it:
        61.4 + 15.0 + 9.9 + 5.7 + 1.2 = 93.2 mW against the 92.0 mW total.
      - low
      - Leakage is shown inside the groups. The expected 2.0 power stays about 72.5 mW against the
        75.0 mW goal, since the 92.0 mW total was right.
-     - power by unit (``make power-by-unit``) on the baseline and on the 2.0 layout, whose groups
-       sum to its total beside sign-off's
+     - power by unit (``make power-by-unit``), whose groups sum to its total with leakage inside
+       them: 92.231 mW on release-1's layout against sign-off's 92.025, 72.125 mW on 2.0's
+       against 71.929 (records power-baseline and release-3)

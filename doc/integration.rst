@@ -6,8 +6,9 @@ eight shader engines. The block takes its quads from the rasterizer on the west 
 vector register file and sends wave-complete messages to the sequencer on the east edge, and is
 configured over AHB-Lite on the south edge. Its ports, registers and behaviour are defined in
 the Galjoen-PIS interface, and its design, floorplan and clocking in the Galjoen-PIS
-specification. The figures below come from the signed-off layout of revision 2.0, run r20-4
-(views of commit b57f60c), unless a figure names release-1 (commit b54c2a2), the layout of 1.0.
+specification. The figures below come from the signed-off layout of revision 2.0, run release-4
+(commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
+release-1 (commit b54c2a2), the layout of 1.0.
 
 Changes for the top in revision 2.0
 -----------------------------------
@@ -371,8 +372,9 @@ one (``make check-model-correlation-bad``).
 
 The table gives the worst port of each interface as view / block, in ps, with the largest
 difference of any one port of the interface. It was made by ``make check-model-correlation`` on
-the finished layout of revision 2.0 and its views, in run r20-4 (views of commit b57f60c).
-Release-1's table differed from the block by at most 0.8 ps as well.
+the finished layout of revision 2.0 and its views, in run r20-4 (views of commit b57f60c), and
+the same check in run release-4 (commit d25cbcd) gave the same table. Release-1's table differed
+from the block by at most 0.8 ps as well.
 
 =========  ======  ===============  =============  =====================  ======================  ==================
 Interface  Corner  Setup            Hold           Clock to output, late  Clock to output, early  Largest difference

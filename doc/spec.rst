@@ -762,7 +762,7 @@ VSS drop                      1.5% (10.5 mV)   0.92% (6.46 mV)  0.70% (4.89 mV) 
 ============================= ================ ================ ================ =================
 
 Measured by the sign-off power and ir checks of run release-1 (commit b54c2a2), on the layout that
-route-2 first built, and of run r20-4 for revision 2.0 (views of commit b57f60c), as a static drop
+route-2 first built, and of runs r20-4, release-3 and release-4 for revision 2.0, as a static drop
 with ideal supplies on the 11 VDD and 12 VSS straps on M9, which are the block's supply pins and
 its feed points, each held at the supply along its whole length. In release-1 both worst points lay
 at staging macros of group 1, and in revision 2.0 they lie at the mask macro, whose clock pins now
@@ -832,7 +832,10 @@ Revision 2.0
 
 Revision 2.0 is the second full implementation. It has the function, registers and ID of 1.1,
 the ports, pins, outline, floorplan regions, macro places, clock plan and limits of 1.0, and
-gates the macro clocks to recover power. It was re-implemented from synthesis.
+gates the macro clocks to recover power. It was re-implemented from synthesis. The figures of
+this section come from run r20-4, and the release runs release-3 and release-4, ``make signoff``
+in fresh clones of commits d055c32 and d25cbcd, rebuilt that layout byte for byte and gave the
+same figures.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~

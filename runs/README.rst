@@ -42,6 +42,8 @@ r20-4     global route     c164672      +28.0   0     -0.9   0        -         
 r20-4     repaired route   c164672      +28.0   0     +10.3  0        -          -             -
 r20-4     finish           c164672      +30.0   0     +8.1   0        0          -             -
 r20-4     sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0      10,236        PASS
+release-3 sign-off         d055c32      +38.8   0     +7.2   0        0 / 0      10,236        PASS [8]_
+release-4 sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0      10,236        PASS
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -59,38 +61,43 @@ r20-4     sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0     
    from 92.0 to 72.2 mW) failed (record r20-clock).
 .. [7] Working copies of the tree stage between f0a019c and c164672, not committed (record
    r20-clock).
+.. [8] The sign-off passed, but make signoff failed on the head_buffer proof, whose harness did
+   not elaborate with the gated macro wrapper (record release-3).
 
 Records
 -------
 
-========================= =====================================================================
-Record                    Run
-========================= =====================================================================
-``synth_lanes.rst``       synth-1, the lane-count trials at first synthesis
-``route-1.rst``           route-1, the first full pass and its sign-off misses
-``route-2.rst``           route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
-``release-1.rst``         route-3 and release-1, clean-checkout sign-off under the corrected limits
-``eco.rst``               eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
-``release-2.rst``         release-2, clean-checkout sign-off of 1.0 and of revision 1.1
-``eco1.rst``              eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
-                          layout, with the hold repair that pads no endpoint that meets its margin
-``power-baseline.rst``    power-baseline, power by unit of the release-1 layout at TT
-``r20-clock.rst``         r20-1 to r20-4, how the gated macro clocks join the register tree
-``bench-2.rst``           bench-2, the mutants run that added count ties and the slot-wait checks
-``bench-3.rst``           bench-3, the clock range of the crossing and its two survivors
-``grant_paths.rst``       the ten worst grant-loop paths at SS, TT and FF (generated)
-``proof-lane-valid.rst``  lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
-                          output that the staging uses
-``proof-head-buffer.rst`` the completion unit's head_buffer proved never to hold 3 after a
-                          reset, so that the read of buffer_quads that synthesis warns of is
-                          unreachable
-========================= =====================================================================
+============================= =================================================================
+Record                        Run
+============================= =================================================================
+``synth_lanes.rst``           synth-1, the lane-count trials at first synthesis
+``route-1.rst``               route-1, the first full pass and its sign-off misses
+``route-2.rst``               route-2, the rebuilt layout with M8 straps narrowed to 0.544 um
+``release-1.rst``             route-3 and release-1, clean-checkout sign-off under the corrected limits
+``eco.rst``                   eco-1 and eco-2, the ECO stage on the route-2 and release-1 layouts
+``release-2.rst``             release-2, clean-checkout sign-off of 1.0 and of revision 1.1
+``eco1.rst``                  eco1, revision 1.1 (CONTROL.FORCE_CENTER) as an ECO on the release
+                              layout, with the hold repair that pads no endpoint that meets its margin
+``power-baseline.rst``        power-baseline, power by unit of the release-1 layout at TT
+``r20-clock.rst``             r20-1 to r20-4, how the gated macro clocks join the register tree
+``release-3.rst``             release-3 and release-4, clean-checkout sign-off of revision 2.0
+``bench-2.rst``               bench-2, the mutants run that added count ties and the slot-wait checks
+``bench-3.rst``               bench-3, the clock range of the crossing and its two survivors
+``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-4
+                              (generated), with the worst path to a read gate's enable
+``grant_paths_release-1.rst`` the same of release-1, as generated then
+``proof-lane-valid.rst``      lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
+                              output that the staging uses
+``proof-head-buffer.rst``     the completion unit's head_buffer proved never to hold 3 after a
+                              reset, so that the read of buffer_quads that synthesis warns of is
+                              unreachable
+============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-3, revision 2.0, written from its report by ``make signoff_excerpt``.
+release-4, revision 2.0, written from its report by ``make signoff_excerpt``.
 ``signoff_excerpt_release-1.txt`` holds the same for release-1. Its control-draw mutants figure,
 19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
 reported 20 of 20 because the sign-off command set the survivor aside without proof
