@@ -17,6 +17,9 @@ function automatic bit random_percent(int percent);
   return int'(random32() % 100) < percent;
 endfunction
 
+// a COMMIT or reset transfer not yet seen captured over AHB
+bit commit_unsettled = 0;
+
 // pix domain edges
 
 int pix_cycle = 0;
@@ -25,10 +28,13 @@ int pix_assert_cycle = -1;
 bit checking_pix = 0;
 realtime pix_release_time = 0;
 
+int pix_release_edge = 0;
+
 always @(posedge pix_clk) begin
   pix_cycle++;
   if (!pix_rst_n) pix_since_release = 0;
   else if (pix_since_release < 1000) pix_since_release++;
+  if (pix_rst_n && pix_since_release == 2) pix_release_edge = pix_cycle;
 end
 
 // quad source
@@ -45,6 +51,8 @@ logic [431:0] offer_data = '0;
 int offer_gap = -1;
 int stalled_cycles = 0;
 realtime first_accept_time = 0;
+int last_accept_cycle = 0;
+int first_accept_edge = 0;
 
 // waves wait as orders and are expanded into quads by the source, so that quad generation has
 // one call site: the simulator otherwise inlines it at every call of send_wave
@@ -171,13 +179,24 @@ task automatic pix_monitor();
         if (quad_tready !== 1'b1) fail("quad_tready is 0 in the cycle after the release that ended a slot wait");
       end
       if (quad_tvalid && quad_tready === 1'b1) begin
-        if (first_accept_time == 0) first_accept_time = $realtime;
+        if (first_accept_time == 0) begin
+          first_accept_time = $realtime;
+          first_accept_edge = cycle + 1;
+        end
         model_accept(quad_tdata, cycle + 1);
         offer_valid = 0;
       end else if (quad_tvalid) begin
         stalled_cycles++;
       end
+      if (cycle == free_slot_cycle && quad_tvalid && quad_tdata[430] && quad_tdata[429:428] != 2'(MODE_RESERVED)
+          && cycle - last_accept_cycle > 20 && !commit_unsettled) begin
+        count_reset_checks++;
+        if (quad_tready !== 1'b1)
+          fail("slot release: quad_tready is 0 in the cycle after a message freed a slot of a full pool");
+      end
+      if (quad_tvalid && quad_tready === 1'b1) last_accept_cycle = cycle;
       if (rfw_valid === 1'b1) check_write(cycle);
+      else check_no_grant(cycle);
       check_message(cycle);
     end
   end
@@ -328,7 +347,6 @@ logic [31:0] reg_pos0 = DEFAULT_SAMPLE_POS0;
 logic [31:0] reg_pos1 = DEFAULT_SAMPLE_POS1;
 logic [31:0] reg_priority = DEFAULT_PRIORITY;
 logic [31:0] reg_control = DEFAULT_CONTROL;
-bit commit_unsettled = 0;
 bit snapshot_floating = 0;
 int floating_first = 0;
 
@@ -383,6 +401,13 @@ task automatic ahb_complete(int item, bit response, logic [31:0] data);
       default: ;
     endcase
     if (snapshot_floating && request.addr >= 12'h010) epoch_push(reg_pos0, reg_pos1, reg_priority, reg_control);
+
+    // a write taken in the first cycle after a fab release is always in the reset transfer
+    if (snapshot_floating && request.addr >= 12'h010 && caught_release_cycle >= 0
+        && item_taken_edge[index] == caught_release_cycle + 1) begin
+      floating_first = epoch_count - 1;
+      count_config_checks++;
+    end
     return;
   end
 

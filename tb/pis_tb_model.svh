@@ -54,12 +54,19 @@ logic [2:0] wave_sample [RING][CANDIDATES][8][4];
 
 // half-rows in close order, one queue a bank: wave * 8 + half * 4 + offset
 int bank_queue [4][$];
+int bank_close_edge [4][$];
+int model_edge = 0;
+
+// round robin: bank 0 is the first candidate after reset
+localparam int SURELY_ELIGIBLE_AFTER = 20;
+int last_granted_bank = 3;
 
 // slots as seen at the ports, and a wave whose first quad waits inside for one
 int slot_owner [SLOTS];
 int slot_release_edge [SLOTS];
 int slot_wait = -1;
 int ready_due_cycle = -1;
+int free_slot_cycle = -1;
 
 // error bits the traffic has raised since the last clear
 int raised_errors = 0;
@@ -157,7 +164,11 @@ task automatic model_reset();
   in_flight = 0;
   slot_wait = -1;
   ready_due_cycle = -1;
-  for (int b = 0; b < 4; b++) bank_queue[b].delete();
+  for (int b = 0; b < 4; b++) begin
+    bank_queue[b].delete();
+    bank_close_edge[b].delete();
+  end
+  last_granted_bank = 3;
   for (int s = 0; s < SLOTS; s++) slot_owner[s] = -1;
   raised_errors = 0;
 endtask
@@ -171,6 +182,7 @@ task automatic close_half(int wave, int half);
   for (int offset = 0; offset < offsets_of(wave_mode[ring]); offset++) begin
     bank = (int'(wave_base[ring][1:0]) + offset) % 4;
     bank_queue[bank].push_back(wave * 8 + half * 4 + offset);
+    bank_close_edge[bank].push_back(model_edge);
     wave_writes_expected[ring]++;
   end
 endtask
@@ -241,6 +253,7 @@ task automatic model_accept(logic [431:0] quad, int edge_index);
   int epoch;
   logic [130:0] words;
   count_quads++;
+  model_edge = edge_index;
   accept_cycle.push_back(edge_index);
   if (slot_wait >= 0)
     fail($sformatf("quad taken at edge %0d while the first quad of wave %0d waits for a slot", edge_index, slot_wait));
@@ -289,6 +302,44 @@ endfunction
 
 logic [3:0] busy_history [8];
 
+// A head closed SURELY_ELIGIBLE_AFTER cycles before the grant has long been readable, whatever
+// the lanes did, so the scheduler must have seen it if busy_q was clear.
+function automatic bit surely_eligible(int bank, int write_cycle);
+  int ready_edge;
+  if (bank_queue[bank].size() == 0) return 0;
+  ready_edge = bank_close_edge[bank][0];
+
+  // a wave whose first quad waited for a slot closes no earlier than it opens
+  if (wave_open_edge[(bank_queue[bank][0] / 8) % RING] > ready_edge)
+    ready_edge = wave_open_edge[(bank_queue[bank][0] / 8) % RING];
+  if (ready_edge > write_cycle - 3 - SURELY_ELIGIBLE_AFTER) return 0;
+  return !busy_history[(write_cycle + 4) % 8][bank];
+endfunction
+
+// the grant of cycle m is the write of cycle m + 3
+task automatic check_grant_order(int cycle, int bank);
+  int candidate;
+  count_busy_checks++;
+  for (int step = 1; step < 4; step++) begin
+    candidate = (last_granted_bank + step) % 4;
+    if (candidate == bank) break;
+    if (surely_eligible(candidate, cycle))
+      fail($sformatf("grant order: bank %0d written in cycle %0d, but bank %0d comes first after bank %0d and was eligible",
+                     bank, cycle, candidate, last_granted_bank));
+  end
+  last_granted_bank = bank;
+endtask
+
+task automatic check_no_grant(int cycle);
+  for (int bank = 0; bank < 4; bank++) begin
+    if (surely_eligible(bank, cycle)) begin
+      fail($sformatf("grant order: no write in cycle %0d, but bank %0d was eligible in cycle %0d (%s)", cycle, bank,
+                     cycle - 3, entry_text(bank_queue[bank][0])));
+      return;
+    end
+  end
+endtask
+
 task automatic check_write(int cycle);
   int bank;
   int entry;
@@ -322,7 +373,9 @@ task automatic check_write(int cycle);
                    rfw_half, rfw_reg, bank));
     return;
   end
+  check_grant_order(cycle, bank);
   entry = bank_queue[bank].pop_front();
+  void'(bank_close_edge[bank].pop_front());
   wave = entry / 8;
   ring = wave % RING;
   half = (entry / 4) % 2;
@@ -494,6 +547,7 @@ task automatic check_message(int cycle);
   end
 
   if (wc_ready === 1'b1) begin
+    if (in_flight == SLOTS && wave_open < 0 && slot_wait < 0) free_slot_cycle = cycle + 1;
     count_messages++;
     if (trace) $display("%0d: message slot %0d quads %0d", cycle, wc_slot, wc_quads);
     if (wave_slot[ring] >= 0) begin

@@ -5,6 +5,11 @@ localparam int COVER_PARTIAL = 1;
 localparam int COVER_FULL = 2;
 localparam int COVER_EMPTY = 3;
 
+// sample positions with no zero offset, so that a pixel at a sample differs from its center
+localparam logic [31:0] SPREAD_SAMPLE_POS0 = 32'hD916_5CE3;
+localparam logic [31:0] SPREAD_SAMPLE_POS1 = 32'h48B5_AF72;
+localparam logic [31:0] SPREAD_PRIORITY = 32'h008C_D1D6;
+
 function automatic logic [31:0] random_coordinate();
   return {1'b0, 8'(127 - random_range(1, 12)), 23'(random32())};
 endfunction
@@ -510,14 +515,39 @@ endtask
 
 // After a pix reset with no COMMIT near it, the fresh copy must come by itself, and quads must
 // flow again once it has arrived.
-task automatic check_fresh_copy(string what);
+task automatic check_fresh_copy(string what, int edges = 0);
   count_reset_checks++;
+  if (edges > 0 && first_accept_time != 0 && first_accept_edge - pix_release_edge != edges)
+    fail($sformatf("fresh copy after the %s: first quad accepted %0d edges after the release took effect, expected %0d",
+                   what, first_accept_edge - pix_release_edge, edges));
   if (first_accept_time == 0)
     fail($sformatf("no quad accepted after the %s", what));
   else if (first_accept_time < pix_release_time + 2 * fab_period)
     fail($sformatf("quad accepted %0.3f ns after the pix release, before a fresh configuration copy",
                    first_accept_time - pix_release_time));
   wait_config_ready();
+endtask
+
+// A pix reset with every slot held frees all of them: sixteen waves open again with wc_ready low.
+task automatic pix_reset_frees_slots();
+  int opened;
+  traffic_stop();
+  ready_mode = READY_LOW;
+  for (int i = 0; i < 20; i++) send_wave(i % 3, random_range(1, 3), 1, COVER_MIXED);
+  pix_wait(200);
+  if (in_flight != SLOTS) bench_fault($sformatf("%0d slots held before the reset", in_flight));
+  pix_reset_pulse(4);
+  wait_config_ready();
+  opened = count_waves;
+  for (int i = 0; i < 20; i++) send_wave(i % 3, random_range(1, 3), 1, COVER_MIXED);
+  pix_wait(200);
+  count_reset_checks++;
+  if (count_waves - opened != SLOTS)
+    fail($sformatf("pix reset frees slots: %0d waves opened after a reset that met a full pool", count_waves - opened));
+  if (quad_tready !== 1'b0 || !offer_valid) fail("pix reset frees slots: quad_tready high with every slot taken");
+  ready_mode = READY_HIGH;
+  wait_source_idle();
+  pix_wait(100);
 endtask
 
 task automatic test_pix_reset();
@@ -591,7 +621,9 @@ task automatic test_pix_reset();
   ready_mode = READY_RANDOM;
   busy_forced = 4'b0000;
   pix_wait(200);
-  check_fresh_copy("reset in mid-traffic");
+  // the fab side resent its copy during the reset, so the capture waits only for the request's
+  // synchronizer, and the first quad is taken at the fifth edge after the release
+  check_fresh_copy("reset in mid-traffic", 5);
   pix_wait(150);
 
   // reset with all banks busy, so that every half-row is still queued. CONTROL is cleared before
@@ -606,6 +638,9 @@ task automatic test_pix_reset();
   pix_wait(250);
   check_fresh_copy("reset with every bank busy");
   check_control(0, "after a write at the pix release");
+
+  pix_reset_frees_slots();
+  traffic_start();
 
   // the shortest reset, with wc_ready toggling, after a COMMIT that clears FORCE_CENTER
   commit_and_wait();
@@ -656,6 +691,72 @@ realtime event_time = 0;
 realtime pix_edge_time = 0;
 
 always @(posedge pix_clk) pix_edge_time = $realtime;
+
+realtime fab_edge_time = 0;
+
+always @(posedge fab_clk) fab_edge_time = $realtime;
+
+// An error bit is set at the third edge after its quad is accepted (the repair cycle, then the
+// event register), as the specification's section Configuration and crossing gives.
+localparam int ERROR_EVENT_EDGES = 3;
+
+// time of the n-th pix edge after a time, with pix_clk at a fixed period
+function automatic realtime pix_edge_after(realtime at, int n);
+  int edges;
+  edges = int'($floor((at - pix_edge_time) / pix_period)) + 1;
+  return pix_edge_time + (edges + n - 1) * pix_period;
+endfunction
+
+// one reserved-mode quad, accepted at the pix edge of the given time on an idle input
+task automatic reserved_quad_at(realtime edge_time, output realtime accepted);
+  int quads;
+  while (pix_edge_time + 3 * pix_period < edge_time) pix_step();
+  if (pix_edge_time + 2 * pix_period > edge_time + 0.001 || offer_valid || order_fifo.size() > 0)
+    bench_fault("reserved quad: the edge is too near or the input is busy");
+  quads = count_quads;
+  while (pix_edge_time + 2 * pix_period < edge_time - 0.001) pix_step();
+  send_quads(MODE_RESERVED, 12'(random32()), 1, 1, 1, COVER_MIXED);
+  wait (count_quads != quads);
+  @(posedge pix_clk);
+  accepted = $realtime;
+  if (accepted > edge_time + 0.001 || accepted < edge_time - 0.001)
+    bench_fault($sformatf("reserved quad accepted at %0.3f ns, planned for %0.3f ns", accepted, edge_time));
+endtask
+
+// A clear of RESERVED_MODE takes effect at the third pix edge after its data phase ends. Each trial
+// sets the bit from two edges before that edge to one after it, and an event at the edge wins.
+task automatic event_against_clear();
+  logic [31:0] value;
+  int item;
+  int queued;
+  realtime write_end;
+  realtime clear_edge;
+  realtime accepted;
+  for (int offset = -2; offset <= 1; offset++) begin
+    wait_source_idle();
+    pix_wait(40);
+    fab_step();
+    queued = fab_cycle;
+    write_end = fab_edge_time + 3 * fab_period;
+    clear_edge = pix_edge_after(write_end, 3);
+    ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, item);
+    reserved_quad_at(clear_edge + (offset - ERROR_EVENT_EDGES) * pix_period, accepted);
+    ahb_wait(item);
+    if (item_taken_edge[item % AHB_ITEMS] != queued + 2)
+      bench_fault("event against clear: the clear did not end at the planned edge");
+    repeat (20) fab_step();
+    ahb_read(12'h008, value);
+    count_config_checks++;
+    if (value[2] !== (offset >= 0))
+      fail($sformatf("event against clear: RESERVED_MODE reads %0d for an event %0d edges from the clear's edge",
+                     value[2], offset));
+    if (value[2]) begin
+      ahb_write(12'h008, 32'h4);
+      repeat (20) fab_step();
+    end
+    raised_errors &= ~ERROR_RESERVED_MODE;
+  end
+endtask
 
 // A clear cut short by a fab reset can still be echoed by a slow pix side after the release. Each
 // trial raises RESERVED_MODE once, around the end of a clear that a one-cycle fab reset meets, and
@@ -726,6 +827,108 @@ task automatic first_control_after_fab_reset(bit write, logic [31:0] data);
   if (write) check_control(data[0], "written in the first cycle after a fab release");
   else if (item_rdata[index] !== DEFAULT_CONTROL)
     fail($sformatf("CONTROL reads %08h in the first cycle after a fab release", item_rdata[index]));
+endtask
+
+// A clear written in the first cycle after a fab release is held until 8 fab cycles after the
+// release took effect, so an event set one pix edge before the clear can act is still cleared.
+task automatic clear_waits_out_hold_off();
+  logic [31:0] value;
+  int item;
+  realtime clear_edge;
+  realtime accepted;
+  wait_source_idle();
+  pix_wait(40);
+  fab_step();
+  fab_reset_pulse(2);
+  fab_step();
+  clear_edge = pix_edge_after(fab_edge_time + 7 * fab_period, 3);
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, item);
+  reserved_quad_at(clear_edge - (1 + ERROR_EVENT_EDGES) * pix_period, accepted);
+  ahb_wait(item);
+  if (item_taken_edge[item % AHB_ITEMS] != caught_release_cycle + 1)
+    bench_fault("clear after a fab release: the clear was not taken in the first cycle after the release");
+  repeat (30) fab_step();
+  ahb_read(12'h008, value);
+  count_config_checks++;
+  if (value[2] !== 1'b0)
+    fail("clear after a fab release: RESERVED_MODE reads 1, its event came before the hold-off ended");
+  raised_errors &= ~ERROR_RESERVED_MODE;
+  wait_captured();
+endtask
+
+// Center quads stream on through a fab reset. No cycle of quad_tready is lost before the reset
+// transfer is captured, and the first pix cycles after the release take quads, busy masks and
+// messages like any others.
+task automatic quads_flow_through_fab_reset();
+  int stalls;
+  int quads;
+  int messages;
+  int start;
+  traffic_stop();
+  busy_mode = BUSY_RANDOM;
+  busy_percent = 10;
+  ready_mode = READY_TOGGLE;
+  valid_mode = VALID_HIGH;
+  for (int i = 0; i < 12; i++) send_wave(MODE_CENTER, 8, 1, COVER_MIXED);
+  pix_wait(30);
+  stalls = stalled_cycles;
+  quads = count_quads;
+  messages = count_messages;
+  start = pix_cycle;
+  fab_reset_pulse(5);
+  repeat (5) fab_step();
+  count_reset_checks++;
+  if (stalled_cycles != stalls || count_quads - quads < pix_cycle - start - 1)
+    fail($sformatf("quads through a fab reset: %0d quads in %0d pix cycles, %0d stalled", count_quads - quads,
+                   pix_cycle - start, stalled_cycles - stalls));
+  if (count_messages == messages) fail("quads through a fab reset: no message taken during the reset");
+  wait_source_idle();
+  wait_captured();
+  busy_mode = BUSY_RANDOM;
+  busy_percent = 20;
+  ready_mode = READY_HIGH;
+endtask
+
+// A write in the first cycle after a fab release joins the reset transfer with no COMMIT, and
+// every wave after the capture uses it, the first one included.
+task automatic write_into_reset_transfer(logic [11:0] address, logic [31:0] data);
+  int item;
+  int status;
+  int first_wave;
+  int epoch;
+  bit used;
+  logic [31:0] value;
+  wait_source_idle();
+  fab_step();
+  fab_reset_pulse(3);
+  fab_step();
+  ahb_queue(1, 2'b10, 1, address, 3'd2, data, 0, item);
+  ahb_queue(1, 2'b10, 0, 12'h004, 3'd2, 32'h0, 0, status);
+  ahb_wait(status);
+  if (item_taken_edge[item % AHB_ITEMS] != caught_release_cycle + 1)
+    bench_fault($sformatf("reset transfer: the write was taken at edge %0d, the release at %0d",
+                          item_taken_edge[item % AHB_ITEMS], caught_release_cycle));
+  count_config_checks++;
+  if (item_rdata[status % AHB_ITEMS][0] !== 1'b1)
+    fail("reset transfer: STATUS.COMMIT_PENDING reads 0 in the second cycle after a fab release");
+  wait_captured();
+  first_wave = wave_next;
+  for (int i = 0; i < 4; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
+  wait_source_idle();
+  while (wave_done_next < wave_next) pix_step();
+  for (int wave = first_wave; wave < wave_next; wave++) begin
+    epoch = wave_epoch[wave % RING];
+    used = 0;
+    if (epoch >= 0) used = address == 12'h01C ? epoch_control[epoch][0] == data[0] : epoch_pos0[epoch] == data;
+    count_config_checks++;
+    if (!used)
+      fail($sformatf("reset transfer: wave %0d after the capture does not use the %03h write of the first cycle",
+                     wave, address));
+  end
+  ahb_read(12'h010, value);
+  ahb_read(12'h014, value);
+  ahb_read(12'h018, value);
+  ahb_read(12'h01C, value);
 endtask
 
 task automatic test_fab_reset();
@@ -817,6 +1020,17 @@ task automatic test_fab_reset();
   wait_captured();
   pix_wait(80);
 
+  // writes in the first cycle after the release, a clear held by the hold-off, and quads
+  // through the reset
+  traffic_stop();
+  write_into_reset_transfer(12'h01C, 32'h0000_0001);
+  write_into_reset_transfer(12'h010, SPREAD_SAMPLE_POS0);
+  clear_waits_out_hold_off();
+  quads_flow_through_fab_reset();
+  traffic_modes = 3'b110;
+  traffic_coverage = COVER_PARTIAL;
+  traffic_start();
+
   // the reset at each phase of a configuration transfer
   reset_during_transfers(14);
 
@@ -884,10 +1098,6 @@ task automatic pix_reset_with_commit_waiting(bit control_only);
   wait_captured();
 endtask
 
-// sample positions with no zero offset, so that a pixel at a sample differs from its center
-localparam logic [31:0] SPREAD_SAMPLE_POS0 = 32'hD916_5CE3;
-localparam logic [31:0] SPREAD_SAMPLE_POS1 = 32'h48B5_AF72;
-localparam logic [31:0] SPREAD_PRIORITY = 32'h008C_D1D6;
 
 // A COMMIT that changes FORCE_CENTER while partly covered centroid and both waves stream in. The
 // waves opened before the COMMIT keep the old setting in full, every wave opened after the
@@ -922,6 +1132,46 @@ task automatic force_center_in_stream(bit force_center, int waves);
     if (epoch_control[epoch][0] == force_center) changed++;
   end
   if (changed == 0) fail($sformatf("no wave took FORCE_CENTER %0d", force_center));
+endtask
+
+// Commits during a transfer are sent as one snapshot of the registers at the time it is taken.
+// A wave held open keeps the first transfer from being captured, so that every later write comes
+// before that snapshot, and no wave may use the registers of an earlier commit among them.
+task automatic commits_behind_open_wave();
+  int first_wave;
+  int old_epoch;
+  int final_epoch;
+  int epoch;
+  wait_source_idle();
+  write_config(SPREAD_SAMPLE_POS0, SPREAD_SAMPLE_POS1, SPREAD_PRIORITY, 0);
+  commit_and_wait();
+  first_wave = wave_next;
+  send_wave(MODE_CENTROID, 6, 1, COVER_PARTIAL, 0, 1, 400);
+  while (count_quads == 0 || wave_open < 0 || wave_quads[wave_open % RING] < 2) pix_step();
+  ahb_write(12'h018, random_order());
+  ahb_write(12'h00C, 32'h1);
+  old_epoch = epoch_count - 1;
+  ahb_write(12'h010, random32());
+  ahb_write(12'h00C, 32'h1);
+  write_control(1);
+  final_epoch = epoch_count - 1;
+  ahb_write(12'h00C, 32'h1);
+  if (wave_open < 0 || wave_quads[wave_open % RING] != 2) bench_fault("the held wave closed before the commits");
+  for (int i = 0; i < 10; i++) send_wave(MODE_CENTROID + i % 2, 4, 1, COVER_PARTIAL);
+  wait_source_idle();
+  wait_captured();
+  for (int i = 0; i < 4; i++) send_wave(MODE_CENTROID + i % 2, 4, 1, COVER_PARTIAL);
+  wait_source_idle();
+  while (wave_done_next < wave_next) pix_step();
+  for (int wave = first_wave + 1; wave < wave_next; wave++) begin
+    epoch = wave_epoch[wave % RING];
+    count_config_checks++;
+    if (epoch != old_epoch - 1 && epoch != old_epoch && epoch < final_epoch)
+      fail($sformatf("commits in a transfer: wave %0d uses configuration %0d, neither the one in transfer (%0d) nor the last registers (%0d)",
+                     wave, epoch, old_epoch, final_epoch));
+  end
+  if (wave_epoch[(wave_next - 1) % RING] < final_epoch)
+    fail("commits in a transfer: the waves after the capture do not use the last registers");
 endtask
 
 task automatic test_config();
@@ -993,6 +1243,7 @@ task automatic test_config();
   commit_and_wait();
   force_center_in_stream(1, 16);
   force_center_in_stream(0, 16);
+  commits_behind_open_wave();
 
   // a capture costs one input cycle at a wave boundary; center waves keep the lanes from stalling
   traffic_stop();
@@ -1084,6 +1335,9 @@ task automatic test_repair();
   count_config_checks++;
   if (stalled_cycles != 6) fail($sformatf("six repair cycles cost %0d cycles of quad_tready", stalled_cycles));
   check_error_bits("repair costs");
+
+  // an event at the edge of its clear
+  event_against_clear();
   finish_test();
 endtask
 
