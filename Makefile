@@ -100,6 +100,13 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$number -gt 0 && test $$failed -eq 0
 
+# each deliberate bug of tests/faults in a copy of the sources, caught by the check it names
+.PHONY: bench-faults
+bench-faults:
+	mkdir -p $(BUILD_DIR)/bench_faults
+	python3 scripts/bench_faults.py --work $(BUILD_DIR)/bench_faults --sim "$(SIM) $(SIM_OPTS)" \
+	    --include="$(SIM_INCLUDE)" --timescale="$(SIM_TIMESCALE)" --libraries="$(SIM_LIBRARIES)" $(FAULTS)
+
 # reference model
 model:
 	python3 model/test_model.py

@@ -85,10 +85,11 @@ module galjoen_pis_tb;
   string test_name = "";
   int errors = 0;
   int watchdog_cycles = 20000;
+  int error_lines = 40;
 
   task automatic fail(string text);
     errors++;
-    if (errors <= 40) $display("ERROR %s, pix cycle %0d, fab cycle %0d: %s", test_name, pix_cycle, fab_cycle, text);
+    if (errors <= error_lines) $display("ERROR %s, pix cycle %0d, fab cycle %0d: %s", test_name, pix_cycle, fab_cycle, text);
   endtask
 
   task automatic bench_fault(string text);
@@ -121,6 +122,7 @@ module galjoen_pis_tb;
     void'($value$plusargs("period_ns=%f", pix_period));
     pix_design_period = pix_period;
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_lines=%d", error_lines));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 1;
     fork
       forever #(pix_period / 2) pix_clk = !pix_clk;

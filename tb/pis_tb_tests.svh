@@ -841,7 +841,7 @@ task automatic clear_waits_out_hold_off();
   fab_step();
   fab_reset_pulse(2);
   fab_step();
-  clear_edge = pix_edge_after(fab_edge_time + 7 * fab_period, 3);
+  clear_edge = pix_edge_after(fab_edge_time + (caught_release_cycle + 8 - fab_cycle) * fab_period, 3);
   ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, item);
   reserved_quad_at(clear_edge - (1 + ERROR_EVENT_EDGES) * pix_period, accepted);
   ahb_wait(item);
@@ -896,6 +896,7 @@ task automatic write_into_reset_transfer(logic [11:0] address, logic [31:0] data
   int status;
   int first_wave;
   int epoch;
+  int mismatches;
   bit used;
   logic [31:0] value;
   wait_source_idle();
@@ -913,9 +914,12 @@ task automatic write_into_reset_transfer(logic [11:0] address, logic [31:0] data
     fail("reset transfer: STATUS.COMMIT_PENDING reads 0 in the second cycle after a fab release");
   wait_captured();
   first_wave = wave_next;
+  mismatches = errors;
   for (int i = 0; i < 4; i++) send_wave(MODE_CENTROID + i % 2, 8, 1, COVER_PARTIAL);
   wait_source_idle();
   while (wave_done_next < wave_next) pix_step();
+  if (errors != mismatches)
+    fail($sformatf("reset transfer: waves after the capture differ from the configuration with the %03h write", address));
   for (int wave = first_wave; wave < wave_next; wave++) begin
     epoch = wave_epoch[wave % RING];
     used = 0;
@@ -938,6 +942,14 @@ task automatic test_fab_reset();
   int other;
   watchdog_cycles = 18000;
   start_test();
+
+  // writes in the first cycle after the release, a clear held by the hold-off, and quads
+  // through the reset
+  write_into_reset_transfer(12'h01C, 32'h0000_0001);
+  write_into_reset_transfer(12'h010, SPREAD_SAMPLE_POS0);
+  clear_waits_out_hold_off();
+  quads_flow_through_fab_reset();
+
   write_config(32'h2C71_E5A3, 32'h6D09_F4B8, random_order(), 1);
   commit_and_wait();
 
@@ -1019,17 +1031,6 @@ task automatic test_fab_reset();
   first_control_after_fab_reset(0, 32'h0);
   wait_captured();
   pix_wait(80);
-
-  // writes in the first cycle after the release, a clear held by the hold-off, and quads
-  // through the reset
-  traffic_stop();
-  write_into_reset_transfer(12'h01C, 32'h0000_0001);
-  write_into_reset_transfer(12'h010, SPREAD_SAMPLE_POS0);
-  clear_waits_out_hold_off();
-  quads_flow_through_fab_reset();
-  traffic_modes = 3'b110;
-  traffic_coverage = COVER_PARTIAL;
-  traffic_start();
 
   // the reset at each phase of a configuration transfer
   reset_during_transfers(14);
