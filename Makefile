@@ -104,6 +104,29 @@ bench:
 model:
 	python3 model/test_model.py
 
+# the testbench's own model against the reference model on the bench's stimulus, result by result;
+# the -bad run changes one bit of one bench result and passes only when the comparison reports it
+MODEL_CROSS_DIR := $(BUILD_DIR)/model_cross
+MODEL_CROSS_SEED ?=
+MODEL_CROSS_FLIP ?= 6000:9
+.PHONY: model-cross model-cross-bad
+
+$(MODEL_CROSS_DIR)/results.txt: FORCE
+	mkdir -p $(MODEL_CROSS_DIR)
+	$(SIM) $(SIM_OPTS) $(foreach dir,$(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) tests/model_cross/model_cross_tb.sv \
+	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE)) --top model_cross_tb \
+	    $(if $(MODEL_CROSS_SEED),+seed=$(MODEL_CROSS_SEED)) > $@.new 2> $(MODEL_CROSS_DIR)/sim.log \
+	    || { tail -5 $@.new $(MODEL_CROSS_DIR)/sim.log; echo "FAIL  model cross: the simulator failed on the harness"; exit 1; }
+	mv $@.new $@
+
+model-cross: $(MODEL_CROSS_DIR)/results.txt
+	python3 scripts/model_cross.py $<
+
+model-cross-bad: $(MODEL_CROSS_DIR)/results.txt
+	status=0; python3 scripts/model_cross.py $< --flip $(MODEL_CROSS_FLIP) > $(MODEL_CROSS_DIR)/bad.log 2>&1 || status=$$?; \
+	cat $(MODEL_CROSS_DIR)/bad.log; \
+	test $$status -eq 1 && grep -q '^MODEL CROSS DIFFERENCE at result $(firstword $(subst :, ,$(MODEL_CROSS_FLIP))) ' $(MODEL_CROSS_DIR)/bad.log
+
 # formal proof that lane 5's in_valid stuck at 1, a surviving mutant, changes none of the evaluation
 # array's outputs that the staging uses; the -bad run ties that input to 0 and passes only on a
 # counterexample
@@ -163,7 +186,7 @@ signoff_excerpt:
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
 # what CI runs on every landing
-CI_STEPS := check_tools ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
+CI_STEPS := check_tools model-cross ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
 
 ci:
 	@passed=0; failed=0; \
@@ -199,4 +222,4 @@ ci_early: $(EXPORT_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EXPORT_DEF) --out $(BUILD_DIR)/signoff_early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(STAMP_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(MODEL_CROSS_DIR) $(STAMP_DIR)
