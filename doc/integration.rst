@@ -286,6 +286,13 @@ on a chain except the four reset synchronizer flip-flops. To shift, the top driv
 which also enables every clock gate, and drives pix_clk and fab_clk from one 100 MHz source in
 phase. In functional operation scan_en must be 0.
 
+Functional operation after a scan load must begin with both resets, pix_rst_n and fab_rst_n, each
+asserted and released as in section Clocks and resets of the Galjoen-PIS interface. A scan load
+can leave any state in the flip-flops, and the safety of the completion unit's message read, which
+never passes the three entries of its buffer_quads array, is proved only from a reset (make
+proof-head-buffer). The reset synchronizers are not on a chain, so a reset applied after shifting
+clears the block as at power-up.
+
 The chains hold ASAP7's SDFH scan flip-flops, which have an inverting output only, so a chain of
 odd length returns the complement of the data shifted in. A chain that holds fab_clk and pix_clk
 flip-flops takes its fab_clk flip-flops first and passes to pix_clk through one lockup latch, which
