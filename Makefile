@@ -169,8 +169,9 @@ proof-head-buffer proof-head-buffer-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild to the finished layout, then every sign-off check, and the power by unit beside
-# the figure of the sign-off run that has just ended
+# full rebuild to the finished layout, then every sign-off check under the release bars, and the
+# power by unit beside the figure of the sign-off run that has just ended
+SIGNOFF_RUN_OPTS ?= --release
 signoff: synth finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -178,7 +179,9 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory model-cross || status=1; \
+	$(MAKE) --no-print-directory bench-faults || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
 	$(MAKE) --no-print-directory power-by-unit || status=1; \
 	exit $$status
 

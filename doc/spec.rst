@@ -303,8 +303,18 @@ last snapshot sent. COMMIT_PENDING is not changed by this resend. If a COMMIT is
 point, for example behind the hold-off of the previous transfer, its snapshot is loaded and sent
 instead, so the older snapshot does not return.
 
+When the fab side has already raised its request before a pix reset is released, the request
+synchronizer gives the request two edges after the release takes effect (edge R), the copy is
+captured at edge R + 3, quad_ready is registered at edge R + 4 and the first quad is accepted at
+edge R + 5.
+
 Status and ERROR bits cross to fab_clk through two-flop synchronizers, one for each bit. An
-ERROR clear crosses to the pix side the same way, and an event at the edge of the clear wins.
+ERROR clear crosses to the pix side the same way, and an event at the edge of the clear wins. A
+clear takes effect at the third pix_clk edge after its write ends (the clear request at the fab
+edge that ends the write, then the two synchronizer edges). A RESERVED_MODE event sets its bit at
+the third edge after its quad is accepted, after the repair cycle and the event register. After a
+fab reset the clear hold-off keeps any clear back until the eighth fab_clk edge after the release
+takes effect.
 
 Clock range
 ~~~~~~~~~~~
@@ -985,34 +995,175 @@ those files are stale.
 
 The top-level testbench is written from this document and the interface, not from the RTL. Its
 register-file model checks each write against the busy mask four cycles earlier and at most one
-write a cycle, and its scoreboard compares all 32 lanes of each write and message.
+write a cycle, and its scoreboard compares all 32 lanes of each write and message. Each wave is
+compared against every configuration that the pix copy may hold when the wave opens, and a wave
+must use one of them in full, no older than that of an earlier wave.
+
+Runs
+~~~~
 
 ============== ===========================================================================
 Run            Checks
 ============== ===========================================================================
 smoke          one wave of each mode through to its message
 arith          the arithmetic and center-value vectors against the model
-pix_reset      pix_rst_n alone in mid-traffic, a quad offered on the asserting edge and in
-               the first cycle after release
+pix_reset      pix_rst_n alone in mid-traffic, with a quad offered on the asserting edge, a
+               CONTROL access at the first fab_clk edge of the first pix_clk cycle after the
+               release, the first quad after a long reset at the fifth edge, and a reset that
+               meets a full slot pool
 fab_reset      fab_rst_n alone at each phase of a transfer and during AHB accesses, with
-               ahb_hready also driven by another slave. The transfer phases are repeated at
-               both ends of the clock range (Tp = 6.25 ns against Tf = 2.5 ns, and Tf = 25 ns
-               against Tp = 1.042 ns). At the slow pix_clk end an ERROR clear that a one-cycle
-               reset cuts short is followed by a clear in the first cycle after the release,
-               at every alignment of the two clocks.
+               ahb_hready also driven by another slave. Writes of CONTROL and SAMPLE_POS0 in
+               the first cycle after a release, a clear held by the hold-off, and a center
+               stream through a reset. The transfer phases are repeated at both ends of the
+               clock range (Tp = 6.25 ns against Tf = 2.5 ns, and Tf = 25 ns against
+               Tp = 1.042 ns). At the slow pix_clk end an ERROR clear that a one-cycle reset
+               cuts short is followed by a clear in the first cycle after the release, at
+               every alignment of the two clocks.
 config         configuration writes and COMMIT during traffic, each wave wholly one
-               configuration, also at both ends of the clock range. With fab_clk slow, a pix
-               reset falls while a second COMMIT waits behind the first transfer, and the
-               waves after it must use the second snapshot.
-repair         each repair, including the close of a four-quad wave after a 30-cycle pause
-backpressure   wc_ready toggling every cycle, each message taken once
-busy           rf_busy patterns against the four-cycle latency
+               configuration, also at both ends of the clock range. Commits behind a wave held
+               open. With fab_clk slow, a pix reset falls while a second COMMIT waits behind
+               the first transfer, and the waves after it must use the second snapshot.
+repair         each repair, including the close of a four-quad wave after a 30-cycle pause,
+               and an error event timed against its clear
+backpressure   wc_ready low, toggling every cycle and random, with the slot pool full
+busy           rf_busy patterns against the four-cycle latency and the grant order
 workload       at least 10,000 quads of the mixed workload, FIGURE quads_per_kcycle over the
                second half, at least 750
 center_stream  a long run of center-mode waves with no busy bank, at least 990
 ahb            the register map, unsupported accesses and the ERROR response
 short_waves    waves of one to seven quads, zero lanes and zero message fields
 ============== ===========================================================================
+
+Two checks run in every run. Grant order takes a bank queue's head as eligible once it closed 20
+cycles before the grant and its busy_q bit was clear. Each write must then come from the first
+such bank after the one granted last, and a cycle with no write must have no such bank. The free
+slot check holds quad_tready high in the cycle after a message frees a slot of a full pool, when
+a first quad of center, centroid or both mode is offered, no quad was taken for 20 cycles and no
+commit is pending.
+
+Stated outcomes
+~~~~~~~~~~~~~~~
+
+Each outcome that the Galjoen-PIS interface states for requests that meet, for transfers that
+meet a reset and for each reset is held by a check, named by the text that it prints when it
+fails. A check marked with a deliberate bug was seen to fail on that bug (``make bench-faults``,
+below).
+
+======================================== ============ ============================================ ===========================
+Outcome (Galjoen-PIS interface)          Run          Check                                        Deliberate bug
+======================================== ============ ============================================ ===========================
+staging read and write never meet one    every run    the write's lane compare (expected, seen)    -
+word
+two banks ready: round robin from the    busy, every  grant order                                  grant_pointer_held
+bank after the last granted              run
+two halves never close in one cycle      repair       six repair cycles cost, and the bank         -
+                                                      queue order of each write
+AHB write during a transfer changes the  config       AHB read compare, and the wave's             -
+staged register, not the snapshot                     configuration candidates
+COMMIT during a transfer waits, then     config       commits in a transfer                        commit_dropped
+one snapshot of the registers then
+slot release and a first quad: the slot  backpressure slot release, and a slot released only at    slot_release_late
+can be given from the next edge                       edge
+slot release and a waiting quad          backpressure quad_tready is 0 in the cycle after the      -
+                                                      release that ended a slot wait
+error event at the edge of its clear     repair       event against clear                          clear_wins
+wins
+pix reset during a quad handshake takes  pix_reset    quad_tready is 1 in the cycle in which       -
+no quad                                               pix_rst_n fell, and right after it fell
+pix reset and a message or write: none   pix_reset    pix side in reset, unexpected write,         -
+after the assertion cycle                             message with no wave outstanding
+fab reset and an AHB transfer: not       fab_reset    OKAY, expected ERROR after the reset it      -
+performed, ERROR after the release                    met, and the read of the register after it
+fab reset during a transfer: wholly old  fab_reset    the wave's configuration candidates          -
+or wholly reset configuration
+pix reset while a COMMIT waits: the      config       the wave's configuration candidates after    -
+fresh copy is that COMMIT's snapshot                  the reset
+ahb_hreadyout is 0 while fab reset is    fab_reset    ahb_hreadyout is 1 while fab reset is        -
+asserted                                              asserted, and right after fab_rst_n fell
+an address phase completed during the    fab_reset    OKAY, expected ERROR after the reset it      -
+reset, or a data phase met by it, is not              met, ERROR without its first cycle, did
+performed and ends with ERROR                         not end 4 cycles after the release
+an address phase in the first cycle      fab_reset    ERROR in the first cycle after the release   -
+after the release is served
+a pix reset is released at the second    pix_reset    fresh copy after the reset in mid-traffic    reset_release_early
+edge (first quad at the fifth edge)
+pix reset: no quad until the release and pix_reset    quad accepted while the fab side was still   -
+a fresh copy                                          in reset, before a fresh configuration copy
+pix reset frees every slot               pix_reset    pix reset frees slots                        pix_reset_keeps_slot
+pix reset drops open waves, queued       pix_reset    unexpected write, message with no wave       -
+half-rows and messages                                outstanding
+pix reset clears the error bits          pix_reset    ERROR reads during pix reset                 -
+pix reset: CONFIG_VALID is 0 until the   pix_reset    STATUS reads during pix reset, the           -
+fresh copy, the fab side is not reset                 configuration copy after reset
+fab reset returns every register to its  fab_reset,   CONTROL after a fab reset, the AHB read      -
+reset value                              ahb          compare after each reset
+fab reset leaves the error bits          fab_reset    ERROR reads after fab resets                 -
+fab reset: a transfer follows the        fab_reset    reset transfer: STATUS.COMMIT_PENDING        reset_commit_clear
+release, COMMIT_PENDING is 1 until it
+lands
+a write in the first cycle after the     fab_reset    reset transfer: waves after the capture      reset_snapshot_early
+release is part of the reset transfer                 differ, does not use the write
+(CONTROL and SAMPLE_POS0)
+no clear is sent until 8 fab_clk cycles  fab_reset    clear after a fab release                    clear_hold_off_short
+after a fab release
+quads keep flowing through a fab reset,  fab_reset    quads through a fab reset, with the          quads_stop_in_fab_reset
+and the first pix cycles after it take                busy check and the scoreboard of each write
+quads, busy masks and messages                        and message
+both resets together: the reset          every run    STATUS right after fab reset, the reset      -
+configuration, quads after its copy                   values, the waves' candidates
+======================================== ============ ============================================ ===========================
+
+Two statements have no check of their own. The order of writes between banks beyond the
+round-robin rule is not promised, and the bench holds only the order within each bank queue. A
+clear still waiting when fab reset is asserted is dropped, and no run meets such a clear. A pix
+reset has no port access in its first cycle other than the quad offered there, which waits for
+the fresh copy, since no write or message can be due so soon.
+
+Deliberate bugs
+~~~~~~~~~~~~~~~
+
+``make bench-faults`` applies each patch of tests/faults to a copy of the sources and runs the
+named run in the simulator. Each must end in BENCH FAIL with a line of its check. The run of the
+table below was made at commit 68d3f8e.
+
+======================== ============ ==================================================================
+Bug                      Run          First line of its check
+======================== ============ ==================================================================
+grant_pointer_held       busy         grant order: bank 0 written in cycle 210, but bank 2 comes first
+                                      after bank 0 and was eligible
+slot_release_late        backpressure slot release: quad_tready is 0 in the cycle after a message freed
+                                      a slot of a full pool
+pix_reset_keeps_slot     pix_reset    pix reset frees slots: 15 waves opened after a reset that met a
+                                      full pool
+reset_release_early      pix_reset    fresh copy after the reset in mid-traffic: first quad accepted 4
+                                      edges after the release took effect, expected 5
+clear_wins               repair       event against clear: RESERVED_MODE reads 0 for an event 0 edges
+                                      from the clear's edge
+clear_hold_off_short     fab_reset    clear after a fab release: RESERVED_MODE reads 1, its event came
+                                      before the hold-off ended
+reset_snapshot_early     fab_reset    reset transfer: waves after the capture differ from the
+                                      configuration with the 01c write (and with the 010 write)
+reset_commit_clear       fab_reset    reset transfer: STATUS.COMMIT_PENDING reads 0 in the second cycle
+                                      after a fab release
+quads_stop_in_fab_reset  fab_reset    quads through a fab reset: 12 quads in 24 pix cycles, 13 stalled
+commit_dropped           config       commits in a transfer: wave 406 uses configuration 19, neither
+                                      the one in transfer (18) nor the last registers (20)
+======================== ============ ==================================================================
+
+Model cross-check
+~~~~~~~~~~~~~~~~~
+
+``make model-cross`` runs the bench's own model, without the design, on the bench's stimulus and
+recomputes every result with the reference model. The stimulus is the arithmetic vector quads in
+all four mode codes, the same with FORCE_CENTER set, the special-center quads with and without
+FORCE_CENTER, the reference model's vectors under their blocks' positions, and a workload of every
+mode code and coverage kind under the reset configuration (FORCE_CENTER clear and set), four random
+configurations and five orders that are not permutations. The comparison fails at the first
+difference, on an unparsed line or on a missing count. At the bench's default seed 9,087 results
+agree. Its bad input, ``make model-cross-bad``, changes one bit of one bench result and passes
+only when the comparison reports it. The target runs in CI.
+
+MUTANT_FIGURES
 
 Each finding of the Galjoen-PIS design review is listed there with the test or run that covers
 it.
