@@ -1106,6 +1106,8 @@ release is part of the reset transfer                 differ, does not use the w
 (CONTROL and SAMPLE_POS0)
 no clear is sent until 8 fab_clk cycles  fab_reset    clear after a fab release                    clear_hold_off_short
 after a fab release
+a clear waiting when fab reset is        fab_reset    waiting clear                                waiting_clear_kept
+asserted is dropped
 quads keep flowing through a fab reset,  fab_reset    quads through a fab reset, with the          quads_stop_in_fab_reset
 and the first pix cycles after it take                busy check and the scoreboard of each write
 quads, busy masks and messages                        and message
@@ -1113,11 +1115,10 @@ both resets together: the reset          every run    STATUS right after fab res
 configuration, quads after its copy                   values, the waves' candidates
 ======================================== ============ ============================================ ===========================
 
-Two statements have no check of their own. The order of writes between banks beyond the
-round-robin rule is not promised, and the bench holds only the order within each bank queue. A
-clear still waiting when fab reset is asserted is dropped, and no run meets such a clear. A pix
-reset has no port access in its first cycle other than the quad offered there, which waits for
-the fresh copy, since no write or message can be due so soon.
+The order of writes between banks beyond the round-robin rule is not promised, and the bench
+holds only the order within each bank queue. A pix reset has no port access in its first cycle
+other than the quad offered there, which waits for the fresh copy, and the CONTROL access of the
+pix_reset run, since no write or message can be due so soon.
 
 Deliberate bugs
 ~~~~~~~~~~~~~~~
@@ -1141,6 +1142,8 @@ clear_wins               repair       event against clear: RESERVED_MODE reads 0
                                       from the clear's edge
 clear_hold_off_short     fab_reset    clear after a fab release: RESERVED_MODE reads 1, its event came
                                       before the hold-off ended
+waiting_clear_kept       fab_reset    waiting clear: RESERVED_MODE reads 0, a clear waiting when fab
+                                      reset was asserted was sent
 reset_snapshot_early     fab_reset    reset transfer: waves after the capture differ from the
                                       configuration with the 01c write (and with the 010 write)
 reset_commit_clear       fab_reset    reset transfer: STATUS.COMMIT_PENDING reads 0 in the second cycle

@@ -856,6 +856,43 @@ task automatic clear_waits_out_hold_off();
   wait_captured();
 endtask
 
+// A clear written while the handshake of an earlier one is busy waits, and a fab reset drops it.
+// The event after the first clear has taken effect must then stay set.
+task automatic waiting_clear_dropped_by_fab_reset();
+  logic [31:0] value;
+  int queued;
+  int first;
+  int second;
+  realtime clear_edge;
+  realtime accepted;
+  send_wave(MODE_RESERVED, 1, 1, COVER_MIXED);
+  wait_source_idle();
+  pix_wait(40);
+  fab_step();
+  queued = fab_cycle;
+  clear_edge = pix_edge_after(fab_edge_time + 3 * fab_period, 3);
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, first);
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, second);
+  reserved_quad_at(clear_edge - pix_period, accepted);
+  ahb_wait(second);
+  while (fab_cycle < queued + 4) fab_step();
+  if (item_taken_edge[first % AHB_ITEMS] != queued + 2 || item_taken_edge[second % AHB_ITEMS] != queued + 3)
+    bench_fault("waiting clear: the two clears were not taken back to back at the planned edges");
+  if (fab_cycle > queued + 4) bench_fault("waiting clear: the reset comes too late to meet the waiting clear");
+  fab_reset_pulse(2);
+  repeat (40) fab_step();
+  ahb_read(12'h008, value);
+  count_config_checks++;
+  if (value[2] !== 1'b1)
+    fail("waiting clear: RESERVED_MODE reads 0, a clear waiting when fab reset was asserted was sent");
+  ahb_write(12'h008, 32'h4);
+  repeat (20) fab_step();
+  ahb_read(12'h008, value);
+  if (value[2] !== 1'b0) fail("waiting clear: RESERVED_MODE still reads 1 after a clear");
+  raised_errors &= ~ERROR_RESERVED_MODE;
+  wait_captured();
+endtask
+
 // Center quads stream on through a fab reset. No cycle of quad_tready is lost before the reset
 // transfer is captured, and the first pix cycles after the release take quads, busy masks and
 // messages like any others.
@@ -948,6 +985,7 @@ task automatic test_fab_reset();
   write_into_reset_transfer(12'h01C, 32'h0000_0001);
   write_into_reset_transfer(12'h010, SPREAD_SAMPLE_POS0);
   clear_waits_out_hold_off();
+  waiting_clear_dropped_by_fab_reset();
   quads_flow_through_fab_reset();
 
   write_config(32'h2C71_E5A3, 32'h6D09_F4B8, random_order(), 1);
