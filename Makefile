@@ -169,6 +169,28 @@ proof-head-buffer proof-head-buffer-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/head_buffer_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/head_buffer_$(TASK)/status)" = $(VERDICT)
 
+# formal proofs on two surviving mutants of the completion unit: write_index loaded in every cycle
+# changes no output, and entry 2 of buffer_quads reset to 1 changes wc_quads only while wc_valid is
+# low; each -bad run gives the mutant's copy a change that reaches a checked pin and passes only on
+# a counterexample
+.PHONY: proof-write-index proof-write-index-bad proof-buffer-quads proof-buffer-quads-bad
+
+proof-write-index: TASK := index
+proof-write-index: VERDICT := PASS
+proof-write-index-bad: TASK := index_bad
+proof-write-index-bad: VERDICT := FAIL
+proof-buffer-quads: TASK := quads
+proof-buffer-quads: VERDICT := PASS
+proof-buffer-quads-bad: TASK := quads_bad
+proof-buffer-quads-bad: VERDICT := FAIL
+
+proof-write-index proof-write-index-bad proof-buffer-quads proof-buffer-quads-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/completion_$(TASK) completion_mutants.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/completion_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/completion_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/completion_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/completion_$(TASK)/status)" = $(VERDICT)
+
 # full rebuild to the finished layout, then every sign-off check under the release bars, and the
 # power by unit beside the figure of the sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
@@ -179,6 +201,8 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
+	$(MAKE) --no-print-directory proof-write-index || status=1; \
+	$(MAKE) --no-print-directory proof-buffer-quads || status=1; \
 	$(MAKE) --no-print-directory model-cross || status=1; \
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \

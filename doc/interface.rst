@@ -212,7 +212,9 @@ wc_mask      out   lane n = 4k + p at bits 8n+7:8n: the pixel's coverage mask as
 wc_sample    out   lane n at bits 3n+2:3n: index of the sample whose position was used
 ============ ===== =====================================================================
 
-Messages leave in the order in which their waves opened, one for each wave. A message is taken at
+wc_slot, wc_quads, wc_mask and wc_sample carry a message only while wc_valid is 1, and their
+values in other cycles are not specified. Messages leave in the order in which their waves
+opened, one for each wave. A message is taken at
 an edge at which wc_valid and wc_ready are both 1. While wc_valid is 1 and wc_ready is 0, the
 message and wc_valid stay unchanged. wc_ready may change in any cycle, and a message is taken only
 once, also when wc_ready toggles every cycle.

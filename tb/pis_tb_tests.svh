@@ -416,6 +416,43 @@ task automatic send_special_centers(int mode, bit partial);
   end
 endtask
 
+// The center and the x term cancel to one ulp of the center, and the y term cancels that ulp to
+// 2^-k of itself, so the exact sum is -2^-(23+k), for k = 1 to 24. Every coordinate of a quad
+// carries the same sum, so that each lane evaluates it whatever job it takes.
+task automatic send_deep_cancellations();
+  logic [431:0] quad;
+  logic [11:0] base;
+  logic [22:0] fraction;
+  wait_source_idle();
+
+  // sample 0 at (-8, 1), FORCE_CENTER clear
+  write_config({DEFAULT_SAMPLE_POS0[31:8], 8'h18}, DEFAULT_SAMPLE_POS1, DEFAULT_PRIORITY, 0);
+  commit_and_wait();
+  for (int k = 1; k <= 24; k++) begin
+    if (k % 8 == 1) base = 12'(random32());
+    quad = '0;
+    for (int p = 0; p < 4; p++) begin
+      quad[64*p +: 32] = 32'h3F80_0000;
+      quad[64*p+32 +: 32] = 32'h3F80_0000;
+      quad[384+8*p +: 8] = 8'h01;
+    end
+
+    // 2 + 2^-22 times -8/16 is -(1 + 2^-23)
+    quad[256 +: 32] = 32'h4000_0001;
+    quad[320 +: 32] = 32'h4000_0001;
+
+    // (2^-19 - 2^-(19+k)) times 1/16 is 2^-23 - 2^-(23+k)
+    fraction = 23'h7F_FFFF << (24 - k);
+    quad[288 +: 32] = {1'b0, 8'd107, fraction};
+    quad[352 +: 32] = {1'b0, 8'd107, fraction};
+    quad[427:416] = base;
+    quad[429:428] = k > 16 ? 2'(MODE_BOTH) : 2'(MODE_CENTROID);
+    quad[430] = k % 8 == 1;
+    quad[431] = k % 8 == 0;
+    push_quad(quad, 0);
+  end
+endtask
+
 task automatic test_arith();
   int vectors;
   int at;
@@ -474,6 +511,7 @@ task automatic test_arith();
     end
     send_special_centers(mode, 1);
   end
+  send_deep_cancellations();
   finish_test();
 endtask
 
