@@ -181,7 +181,8 @@ rfw_data     out   lane m of the half-row (m = 0..15) at bits 32m+31:32m, lane m
 rf_busy      in    bit b: register-file bank b cannot take a write
 ============ ===== =====================================================================
 
-The bank of a write is rfw_reg[1:0]. Each wave writes, for each half that holds at least one of
+rfw_slot, rfw_half, rfw_reg and rfw_data carry a write only while rfw_valid is 1, and their
+values in other cycles are not specified. The bank of a write is rfw_reg[1:0]. Each wave writes, for each half that holds at least one of
 its quads, one half-row for each offset of its mode (two or four). A half with no quad is not
 written. Lanes of quads that a short wave does not contain are written as +0.0 (0x00000000).
 Each half-row is written exactly once, and there is at most one write a cycle.
