@@ -152,6 +152,23 @@ proof-lane-valid proof-lane-valid-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/lane_valid_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/lane_valid_$(TASK)/status)" = $(VERDICT)
 
+# formal proof that lane 1's in_valid with its reset left out, a surviving mutant, changes none of
+# the evaluation array's outputs that the staging uses; the -bad run leaves out its load instead
+# and passes only on a counterexample
+.PHONY: proof-lane-reset proof-lane-reset-bad
+
+proof-lane-reset: TASK := proof
+proof-lane-reset: VERDICT := PASS
+proof-lane-reset-bad: TASK := bad
+proof-lane-reset-bad: VERDICT := FAIL
+
+proof-lane-reset proof-lane-reset-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/lane_reset_$(TASK) lane_reset.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/lane_reset_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/lane_reset_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/lane_reset_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/lane_reset_$(TASK)/status)" = $(VERDICT)
+
 # formal proof that the completion unit's head_buffer never reaches 3 after a reset, so that the
 # message's read of buffer_quads never passes its three entries; the -bad run leaves out the
 # reset and passes only on a counterexample
@@ -191,6 +208,28 @@ proof-write-index proof-write-index-bad proof-buffer-quads proof-buffer-quads-ba
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/completion_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/completion_$(TASK)/status)" = $(VERDICT)
 
+# formal proofs on two surviving mutants of the staging unit: read_valid_q stuck at 1 changes
+# rfw_data only while rfw_valid is low, and group 1 writing every quad's offsets changes no output;
+# each -bad run gives the mutant's copy a change that reaches a write and passes only on a
+# counterexample
+.PHONY: proof-read-valid proof-read-valid-bad proof-group-write proof-group-write-bad
+
+proof-read-valid: TASK := valid
+proof-read-valid: VERDICT := PASS
+proof-read-valid-bad: TASK := valid_bad
+proof-read-valid-bad: VERDICT := FAIL
+proof-group-write: TASK := group
+proof-group-write: VERDICT := PASS
+proof-group-write-bad: TASK := group_bad
+proof-group-write-bad: VERDICT := FAIL
+
+proof-read-valid proof-read-valid-bad proof-group-write proof-group-write-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/stage_$(TASK) stage_mutants.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/stage_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/stage_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/stage_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/stage_$(TASK)/status)" = $(VERDICT)
+
 # full rebuild to the finished layout, then every sign-off check under the release bars, and the
 # power by unit beside the figure of the sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
@@ -199,10 +238,14 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory floorplan_check || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
+	$(MAKE) --no-print-directory mutant-proof-bit-2 || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
+	$(MAKE) --no-print-directory proof-lane-reset || status=1; \
 	$(MAKE) --no-print-directory proof-head-buffer || status=1; \
 	$(MAKE) --no-print-directory proof-write-index || status=1; \
 	$(MAKE) --no-print-directory proof-buffer-quads || status=1; \
+	$(MAKE) --no-print-directory proof-read-valid || status=1; \
+	$(MAKE) --no-print-directory proof-group-write || status=1; \
 	$(MAKE) --no-print-directory model-cross || status=1; \
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \

@@ -83,6 +83,8 @@ Record                        Run
 ``release-3.rst``             release-3 and release-4, clean-checkout sign-off of revision 2.0
 ``bench-2.rst``               bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``               bench-3, the clock range of the crossing and its two survivors
+``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
+                              deliberate bugs, the mutant draws of 2.1 and the model cross-check
 ``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-4
                               (generated), with the worst path to a read gate's enable
 ``grant_paths_release-1.rst`` the same of release-1, as generated then
@@ -91,6 +93,14 @@ Record                        Run
 ``proof-head-buffer.rst``     the completion unit's head_buffer proved never to hold 3 after a
                               reset, so that the read of buffer_quads that synthesis warns of is
                               unreachable
+``proof-completion.rst``      two survivors of the completion unit, write_index loaded in every
+                              cycle and entry 2 of buffer_quads reset to 1, proved to change no
+                              output, the second none while wc_valid is high
+``proof-stage-mutants.rst``   two survivors of the staging unit (seed 11 draw), proved to change
+                              no write on the port
+``proof-lane-mutants.rst``    two lane survivors of the seed 11 draw, lane 3's pair count without
+                              bit 2 and lane 1's in_valid without its reset, proved to change no
+                              output of the block
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the

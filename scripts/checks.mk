@@ -300,6 +300,15 @@ mutant-proof:
 mutant-proof-bad:
 	@python3 scripts/mutant_proof.py pair-count-37 --work $(CHECKS_DIR)/bad/mutant_proof
 
+# the same count with bit 2 never counted, and as its bad input bit 30 never counted
+.PHONY: mutant-proof-bit-2 mutant-proof-bit-2-bad
+
+mutant-proof-bit-2:
+	@python3 scripts/mutant_proof.py pair-bit-2 --work $(CHECKS_DIR)/mutant_proof_bit_2
+
+mutant-proof-bit-2-bad:
+	@python3 scripts/mutant_proof.py pair-bit-30 --work $(CHECKS_DIR)/bad/mutant_proof_bit_2
+
 # power by unit at TT on the workload's activity of the layout's netlist, beside sign-off's figure of
 # the same layout; a later run may take the dump of an earlier one with POWER_VCD
 POWER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json

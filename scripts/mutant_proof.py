@@ -16,6 +16,10 @@ MUTATIONS = {
                       "        count = i == 29 ? 7'(i) ^ 7'd4 : 7'(i);"),
     "pair-count-37": ("bit 2 of the count inverted past a clear bit 37",
                       "        count = 7'(i);\n      end else if (i == 37) begin\n        count = count ^ 7'd4;"),
+    "pair-bit-2": ("bit 2 never counted",
+                   "        count = i == 2 ? count : 7'(i);"),
+    "pair-bit-30": ("bit 30 never counted",
+                    "        count = i == 30 ? count : 7'(i);"),
 }
 
 # the ICG function of the kit's cell: a latch open while the clock is low, then an AND
@@ -45,9 +49,10 @@ def mutated_lane(source, mutation):
     return text.replace("module pis_eval_lane (", "module pis_eval_lane_mutant (", 1)
 
 
-def run(command, log, timeout):
+def run(command, log, timeout, cwd=None):
     with open(log, "w") as output:
-        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
+                              cwd=cwd).returncode
 
 
 def main():
@@ -70,8 +75,10 @@ def main():
         (work / "pis_eval_lane_mutant.sv").write_text(mutated_lane(Path(LANE).read_text(), mutation))
         (work / "clock_gate_cell.v").write_text(CLOCK_GATE_MODEL)
 
-        # Both lanes start from all zeros and every flip-flop and latch runs on one global clock, so
-        # the gated stages load as the cell lets them. The miter compares both outputs at every step.
+        # Both lanes start from all zeros, and the miter compares both outputs at every step. Each
+        # gated flip-flop becomes one on clk with its gate's enable, so that a step is one clock
+        # cycle. With the latches sampled on a free clock instead, the bit-2 mutant was still
+        # undecided after 270 s.
         aiger = work / "miter.aig"
         script = "\n".join([
             f"read_slang {work / 'clock_gate_cell.v'} {Path(CLOCK_GATE).resolve()} {Path(LANE).resolve()} "
@@ -79,11 +86,15 @@ def main():
             "proc",
             "miter -equiv -flatten pis_eval_lane pis_eval_lane_mutant miter",
             "hierarchy -top miter",
-            "clk2fflogic",
+            "formalff -declockgate",
+            "opt_clean",
+            "select -assert-none t:$dlatch",
+            "select -assert-count 1 t:$*ff* %x:+[CLK] w:* %i",
             "setundef -zero",
             "setundef -init -zero",
             "techmap",
             "opt -fast",
+            "dffunmap",
             "aigmap",
             f"write_aiger -zinit {aiger}",
         ]) + "\n"
@@ -94,7 +105,10 @@ def main():
         start = time.monotonic()
         log = work / "proof.log"
         try:
-            status = run([args.abc, "-c", f"read {aiger}; print_stats; dprove -v"], log, args.timeout)
+            # the bit-2 mutant needs about 90 s of property directed reachability, above its default
+            # 60 s; an undecided run writes its reduced miter into the working folder
+            status = run([args.abc, "-c", f"read {aiger}; print_stats; dprove -v -T 240"], log, args.timeout,
+                         cwd=work)
         except subprocess.TimeoutExpired:
             raise CheckError(f"no answer within {args.timeout} s, see {log}")
         seconds = time.monotonic() - start

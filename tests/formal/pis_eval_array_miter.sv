@@ -1,8 +1,8 @@
 module pis_eval_array_miter #(
+  parameter  int MUTATED_LANE = 5,
   localparam int LANES = 6,
   localparam int TAG_W = 71,
-  localparam int DEPTH = 6,
-  localparam int MUTATED_LANE = 5
+  localparam int DEPTH = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -49,7 +49,8 @@ module pis_eval_array_miter #(
     .out_centroid  (original_out_centroid)
   );
 
-  // the proof script ties this copy's in_valid of lane MUTATED_LANE after elaboration
+  // the proof script cuts this copy's in_valid of lane MUTATED_LANE after elaboration and drives it
+  // from a constant or from a register below
   pis_eval_array #(
     .LANES (LANES),
     .TAG_W (TAG_W)
@@ -78,6 +79,19 @@ module pis_eval_array_miter #(
     assign u_original.g_lane[lane].u_lane.result = result[lane];
     assign u_mutant.g_lane[lane].u_lane.result =
         u_original.g_lane[lane].u_lane.out_valid ? result[lane] : spare_result[lane];
+  end
+
+  // lane_in_valid of lane MUTATED_LANE with its reset left out, and for the bad run with its load
+  // left out
+  (* keep *) logic valid_not_reset;
+  (* keep *) logic valid_not_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_not_loaded <= 1'b0;
+    end else begin
+      valid_not_reset <= u_mutant.g_packed.dispatch_valid[MUTATED_LANE];
+    end
   end
 
   // common reset in the first cycle
