@@ -1047,73 +1047,79 @@ Stated outcomes
 Each outcome that the Galjoen-PIS interface states for requests that meet, for transfers that
 meet a reset and for each reset is held by a check, named by the text that it prints when it
 fails. A check marked with a deliberate bug was seen to fail on that bug (``make bench-faults``,
-below).
+below). A run of all means every run.
 
-======================================== ============ ============================================ ===========================
-Outcome (Galjoen-PIS interface)          Run          Check                                        Deliberate bug
-======================================== ============ ============================================ ===========================
-staging read and write never meet one    every run    the write's lane compare (expected, seen)    -
-word
-two banks ready: round robin from the    busy, every  grant order                                  grant_pointer_held
-bank after the last granted              run
-two halves never close in one cycle      repair       six repair cycles cost, and the bank         -
+============ ======================================== ======================================== =======================
+Run          Outcome (Galjoen-PIS interface)          Check                                    Deliberate bug
+============ ======================================== ======================================== =======================
+all          staging read and write never meet one    the write's lane compare (expected,      -
+             word                                     seen)
+all          two banks ready: round robin from the    grant order, in every run and most often grant_pointer_held
+             bank after the last granted              in busy
+repair       two halves never close in one cycle      six repair cycles cost, and the bank     -
                                                       queue order of each write
-AHB write during a transfer changes the  config       AHB read compare, and the wave's             -
-staged register, not the snapshot                     configuration candidates
-COMMIT during a transfer waits, then     config       commits in a transfer                        commit_dropped
-one snapshot of the registers then
-slot release and a first quad: the slot  backpressure slot release, and a slot released only at    slot_release_late
-can be given from the next edge                       edge
-slot release and a waiting quad          backpressure quad_tready is 0 in the cycle after the      -
-                                                      release that ended a slot wait
-error event at the edge of its clear     repair       event against clear                          clear_wins
-wins
-pix reset during a quad handshake takes  pix_reset    quad_tready is 1 in the cycle in which       -
-no quad                                               pix_rst_n fell, and right after it fell
-pix reset and a message or write: none   pix_reset    pix side in reset, unexpected write,         -
-after the assertion cycle                             message with no wave outstanding
-fab reset and an AHB transfer: not       fab_reset    OKAY, expected ERROR after the reset it      -
-performed, ERROR after the release                    met, and the read of the register after it
-fab reset during a transfer: wholly old  fab_reset    the wave's configuration candidates          -
-or wholly reset configuration
-pix reset while a COMMIT waits: the      config       the wave's configuration candidates after    -
-fresh copy is that COMMIT's snapshot                  the reset
-ahb_hreadyout is 0 while fab reset is    fab_reset    ahb_hreadyout is 1 while fab reset is        -
-asserted                                              asserted, and right after fab_rst_n fell
-an address phase completed during the    fab_reset    OKAY, expected ERROR after the reset it      -
-reset, or a data phase met by it, is not              met, ERROR without its first cycle, did
-performed and ends with ERROR                         not end 4 cycles after the release
-an address phase in the first cycle      fab_reset    ERROR in the first cycle after the release   -
-after the release is served
-a pix reset is released at the second    pix_reset    fresh copy after the reset in mid-traffic    reset_release_early
-edge (first quad at the fifth edge)
-pix reset: no quad until the release and pix_reset    quad accepted while the fab side was still   -
-a fresh copy                                          in reset, before a fresh configuration copy
-pix reset frees every slot               pix_reset    pix reset frees slots                        pix_reset_keeps_slot
-pix reset drops open waves, queued       pix_reset    unexpected write, message with no wave       -
-half-rows and messages                                outstanding
-pix reset clears the error bits          pix_reset    ERROR reads during pix reset                 -
-pix reset: CONFIG_VALID is 0 until the   pix_reset    STATUS reads during pix reset, the           -
-fresh copy, the fab side is not reset                 configuration copy after reset
-fab reset returns every register to its  fab_reset,   CONTROL after a fab reset, the AHB read      -
-reset value                              ahb          compare after each reset
-fab reset leaves the error bits          fab_reset    ERROR reads after fab resets                 -
-fab reset: a transfer follows the        fab_reset    reset transfer: STATUS.COMMIT_PENDING        reset_commit_clear
-release, COMMIT_PENDING is 1 until it
-lands
-a write in the first cycle after the     fab_reset    reset transfer: waves after the capture      reset_snapshot_early
-release is part of the reset transfer                 differ, does not use the write
-(CONTROL and SAMPLE_POS0)
-no clear is sent until 8 fab_clk cycles  fab_reset    clear after a fab release                    clear_hold_off_short
-after a fab release
-a clear waiting when fab reset is        fab_reset    waiting clear                                waiting_clear_kept
-asserted is dropped
-quads keep flowing through a fab reset,  fab_reset    quads through a fab reset, with the          quads_stop_in_fab_reset
-and the first pix cycles after it take                busy check and the scoreboard of each write
-quads, busy masks and messages                        and message
-both resets together: the reset          every run    STATUS right after fab reset, the reset      -
-configuration, quads after its copy                   values, the waves' candidates
-======================================== ============ ============================================ ===========================
+config       AHB write during a transfer changes the  AHB read compare, and the wave's         -
+             staged register, not the snapshot        configuration candidates
+config       COMMIT during a transfer waits, then one commits in a transfer                    commit_dropped
+             snapshot of the registers at that time
+backpressure slot release and a first quad: the slot  slot release, and a slot released only   slot_release_late
+             can be given from the next edge on       at edge
+backpressure slot release and a waiting quad: the     quad_tready is 0 in the cycle after the  -
+             wave opens at the next edge              release that ended a slot wait
+repair       error event at the edge of its clear:    event against clear                      clear_wins
+             the event wins
+pix_reset    pix reset during a quad handshake takes  quad_tready is 1 in the cycle in which   -
+             no quad                                  pix_rst_n fell, and right after it fell
+pix_reset    pix reset and a message or write: none   pix side in reset, unexpected write,     -
+             after the assertion cycle                message with no wave outstanding
+fab_reset    fab reset and an AHB transfer: not       OKAY, expected ERROR after the reset it  -
+             performed, ERROR after the release       met, and the read of the register after
+                                                      it
+fab_reset    fab reset during a transfer: wholly old  the wave's configuration candidates      -
+             or wholly reset configuration
+config       pix reset while a COMMIT waits: the      the wave's configuration candidates      -
+             fresh copy is that COMMIT's snapshot     after the reset
+fab_reset    ahb_hreadyout is 0 while fab reset is    ahb_hreadyout is 1 while fab reset is    -
+             asserted                                 asserted, and right after fab_rst_n fell
+fab_reset    an address phase completed during the    OKAY, expected ERROR after the reset it  -
+             reset, or a data phase met by it, is not met, ERROR without its first cycle, did
+             performed and ends with ERROR            not end 4 cycles after the release
+fab_reset    an address phase in the first cycle      ERROR in the first cycle after the       -
+             after the release is served              release
+pix_reset    a pix reset is released at the second    fresh copy after the reset in mid-       reset_release_early
+             edge (first quad at the fifth edge after traffic
+             a long reset)
+pix_reset    pix reset: no quad until the release and quad accepted while the fab side was     -
+             a fresh copy                             still in reset, and before a fresh
+                                                      configuration copy
+pix_reset    pix reset frees every slot               pix reset frees slots                    pix_reset_keeps_slot
+pix_reset    pix reset drops open waves, queued half- unexpected write, message with no wave   -
+             rows and messages                        outstanding
+pix_reset    pix reset clears the error bits          ERROR reads during pix reset             -
+pix_reset    pix reset: CONFIG_VALID is 0 until the   STATUS reads during pix reset, the       -
+             fresh copy, and the fab side is not      configuration copy after reset, the AHB
+             reset                                    read compare
+fab_reset    fab reset returns every register to its  CONTROL after a fab reset, and the AHB   -
+             reset value                              read compare after each reset (also in
+                                                      the ahb run)
+fab_reset    fab reset leaves the error bits          ERROR reads after fab resets             -
+fab_reset    fab reset: a transfer follows the        reset transfer: STATUS.COMMIT_PENDING    reset_commit_clear
+             release, COMMIT_PENDING is 1 until it
+             lands
+fab_reset    a write in the first cycle after the     reset transfer: waves after the capture  reset_snapshot_early
+             release is part of the reset transfer    differ, does not use the write
+             (CONTROL and SAMPLE_POS0)
+fab_reset    no clear is sent until 8 fab_clk cycles  clear after a fab release                clear_hold_off_short
+             after a fab release
+fab_reset    a clear waiting when fab reset is        waiting clear                            waiting_clear_kept
+             asserted is dropped
+fab_reset    quads keep flowing through a fab reset,  quads through a fab reset, with the busy quads_stop_in_fab_reset
+             and the first pix cycles after it take   check and the scoreboard of each write
+             quads, busy masks and messages           and message
+all          both resets together: the reset          STATUS right after fab reset, the reset  -
+             configuration, and quads only after its  values, the waves' candidates
+             copy
+============ ======================================== ======================================== =======================
 
 The order of writes between banks beyond the round-robin rule is not promised, and the bench
 holds only the order within each bank queue. A pix reset has no port access in its first cycle
@@ -1124,8 +1130,8 @@ Deliberate bugs
 ~~~~~~~~~~~~~~~
 
 ``make bench-faults`` applies each patch of tests/faults to a copy of the sources and runs the
-named run in the simulator. Each must end in BENCH FAIL with a line of its check. The run of the
-table below was made at commit 68d3f8e.
+named run in the simulator. Each must end in BENCH FAIL with a line of its check. The lines
+below are those of run release-5 (make signoff at commit 918bd6b), in which all 12 were caught.
 
 ======================== ============ ==================================================================
 Bug                      Run          First line of its check
@@ -1148,7 +1154,7 @@ reset_snapshot_early     fab_reset    reset transfer: waves after the capture di
                                       configuration with the 01c write (and with the 010 write)
 reset_commit_clear       fab_reset    reset transfer: STATUS.COMMIT_PENDING reads 0 in the second cycle
                                       after a fab release
-quads_stop_in_fab_reset  fab_reset    quads through a fab reset: 12 quads in 24 pix cycles, 13 stalled
+quads_stop_in_fab_reset  fab_reset    quads through a fab reset: 12 quads in 22 pix cycles, 11 stalled
 commit_dropped           config       commits in a transfer: wave 406 uses configuration 19, neither
                                       the one in transfer (18) nor the last registers (20)
 ======================== ============ ==================================================================
@@ -1166,7 +1172,40 @@ difference, on an unparsed line or on a missing count. At the bench's default se
 agree. Its bad input, ``make model-cross-bad``, changes one bit of one bench result and passes
 only when the comparison reports it. The target runs in CI.
 
-MUTANT_FIGURES
+Mutants
+~~~~~~~
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. The default draw is the one that sign-off judges. The
+draws with ``--seed 3`` and ``--seed 11`` were run with ``signoff run --only
+design,bench,coverage,mutants``, the second once before any test was written against it. A
+mutant that no test at the ports can reveal is answered by a formal proof that it changes no
+output, each with a bad run that fails.
+
+============ ======================= ======================= ================================
+Draw         Before the 2.1 checks   With the 2.1 checks     Survivors left, and their answer
+============ ======================= ======================= ================================
+default      29 of 30, 20 of 20      29 of 30, 19 of 20      lane 1's pair count (make
+             (commit d25cbcd)        (release-6, commit      mutant-proof), lane 5's in_valid
+                                     f7a124c)                stuck at 1 (make
+                                                             proof-lane-valid)
+seed 3       26 of 30, 17 of 20      29 of 30, 19 of 20      buffer_quads entry 2 reset
+             (commit d25cbcd)        (commit 918bd6b)        (make proof-buffer-quads),
+                                                             write_index load (make
+                                                             proof-write-index)
+seed 11      27 of 30, 19 of 20      27 of 30, 19 of 20      read_valid_q stuck at 1 (make
+             (commit 918bd6b, the    (commit f7a124c, with   proof-read-valid), group 1's
+             draw's first run)       the proofs)             write (make proof-group-write),
+                                                             lane 3's pair count (make
+                                                             mutant-proof-bit-2), lane 1's
+                                                             in_valid reset (make
+                                                             proof-lane-reset)
+============ ======================= ======================= ================================
+
+The command set lane 5's in_valid aside without proof in release-5 (20 of 20) and kept it in
+release-6. Set aside by the command's own rule, without proof, and redrawn: one mutant of the
+default control draw of release-4, one of the seed 3 all-modules draw and three of the seed 11 control draw. One
+mutant of each control draw with a seed was proved equivalent by the command itself.
 
 Each finding of the Galjoen-PIS design review is listed there with the test or run that covers
 it.

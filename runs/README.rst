@@ -44,6 +44,8 @@ r20-4     finish           c164672      +30.0   0     +8.1   0        0         
 r20-4     sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0      10,236        PASS
 release-3 sign-off         d055c32      +38.8   0     +7.2   0        0 / 0      10,236        PASS [8]_
 release-4 sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0      10,236        PASS
+release-5 sign-off         918bd6b      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
+release-6 sign-off         f7a124c      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -63,6 +65,7 @@ release-4 sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0     
    r20-clock).
 .. [8] The sign-off passed, but make signoff failed on the head_buffer proof, whose harness did
    not elaborate with the gated macro wrapper (record release-3).
+.. [9] Revision 2.1, under the release bars (record release-5).
 
 Records
 -------
@@ -83,6 +86,8 @@ Record                        Run
 ``release-3.rst``             release-3 and release-4, clean-checkout sign-off of revision 2.0
 ``bench-2.rst``               bench-2, the mutants run that added count ties and the slot-wait checks
 ``bench-3.rst``               bench-3, the clock range of the crossing and its two survivors
+``release-5.rst``             release-5 and release-6, clean-checkout sign-off of revision 2.1
+                              under the release bars, and two more DRC draws
 ``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
                               deliberate bugs, the mutant draws of 2.1 and the model cross-check
 ``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-4
@@ -107,7 +112,8 @@ Record                        Run
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-4, revision 2.0, written from its report by ``make signoff_excerpt``.
+release-6, revision 2.1 under the release bars, written from its report by ``make
+signoff_excerpt``. ``signoff_excerpt_release-4.txt`` holds the same for release-4, revision 2.0.
 ``signoff_excerpt_release-1.txt`` holds the same for release-1. Its control-draw mutants figure,
 19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
 reported 20 of 20 because the sign-off command set the survivor aside without proof
