@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 1.042, "target_ns": 1.042},
+    {"port": "pix_clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "pix_rst_n", "active": "low", "sync": false},

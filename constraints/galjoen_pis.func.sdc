@@ -1,4 +1,4 @@
-create_clock -name pix_clk -period 1042 [get_ports pix_clk]
+create_clock -name pix_clk -period 909 [get_ports pix_clk]
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -88,15 +88,15 @@ set pix_registers [all_registers -clock pix_clk]
 set fab_registers [all_registers -clock fab_clk]
 # pix_clk and fab_clk are asynchronous. Every crossing goes through a synchronizer or a
 # handshake-held register, so only its wire and logic delay is bounded, to one pix_clk period.
-set_max_delay 1042 -ignore_clock_latency -from $fab_registers -to $pix_registers
+set_max_delay 909 -ignore_clock_latency -from $fab_registers -to $pix_registers
 # no hold check between asynchronous clocks
 set_false_path -hold -from $fab_registers -to $pix_registers
 # status bits and the acknowledge return to fab_clk through synchronizers, within the same bound
-set_max_delay 1042 -ignore_clock_latency -from $pix_registers -to $fab_registers
+set_max_delay 909 -ignore_clock_latency -from $pix_registers -to $fab_registers
 # no hold check between asynchronous clocks
 set_false_path -hold -from $pix_registers -to $fab_registers
 
 # the reset inputs are asynchronous and reach only the reset synchronizers
-set_max_delay 1042 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n}]

@@ -56,6 +56,6 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # the reset inputs are asynchronous and reach only the reset synchronizers
-set_max_delay 1042 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n}]

@@ -125,7 +125,7 @@ check-grant-paths:
 # the func constraints with pix_clk at 500 ps, at the slow corner
 check-grant-paths-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	@sed -E 's/^(create_clock -name pix_clk -period )1042 /\1500 /' $(FUNC_SDC) > $(CHECKS_DIR)/bad/fast_clock.sdc
+	@sed -E 's/^(create_clock -name pix_clk -period )909 /\1500 /' $(FUNC_SDC) > $(CHECKS_DIR)/bad/fast_clock.sdc
 	@grep -q 'pix_clk -period 500 ' $(CHECKS_DIR)/bad/fast_clock.sdc
 	@$(MAKE) --no-print-directory check-grant-paths FUNC_SDC=$(CHECKS_DIR)/bad/fast_clock.sdc CHECK_CORNERS=SS \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad

@@ -3,13 +3,13 @@ kit = "asap7"
 cells = 48000                  # planned size
 
 [timing]
-max_delay_ns = 1.042
+max_delay_ns = 0.909
 
 # clocks by mode
 [[timing.clock]]
 name = "pix_clk"
 modes = ["func"]
-period_ns = 1.042
+period_ns = 0.909                # 1.1 GHz speed grade; port budgets stay in ps
 uncertainty_ns = [0.008, 0.031]
 
 [[timing.clock]]

@@ -17,11 +17,13 @@ mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 files="$(ls rtl/*.sv) sim/fakeregfile_128x64.sv $cells tb/galjoen_pis_tb.sv"
 runs="smoke arith pix_reset fab_reset config repair backpressure busy workload center_stream ahb short_waves"
+period=0.909
 if [ -f design.json ]; then
     files="$(python3 -c 'import json, os; d = json.load(open("design.json"))
 print(" ".join(os.path.expandvars(f) for f in d["files"] + d["bench"]["files"]))') $cells"
     runs=$(python3 -c 'import json; print(" ".join(p.split("=", 1)[1].split()[0]
 for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+    period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 fi
 [ $# -gt 0 ] && runs="$*"
 
@@ -38,9 +40,9 @@ for run in $runs; do
     log=$out/$run.log
     begin=$(date +%s.%N)
     if [ $simulator = verilator ]; then
-        "$out/obj/bench" +test=$run +period_ns=1.042 > "$log" 2>&1 || true
+        "$out/obj/bench" +test=$run +period_ns=$period > "$log" 2>&1 || true
     else
-        tools/sim.sh -Itb $files --top galjoen_pis_tb --seed 1 +test=$run +period_ns=1.042 > "$log" 2>&1 || true
+        tools/sim.sh -Itb $files --top galjoen_pis_tb --seed 1 +test=$run +period_ns=$period > "$log" 2>&1 || true
     fi
     seconds=$(echo "$(date +%s.%N) - $begin" | bc)
     total=$(echo "$total + $seconds" | bc)
