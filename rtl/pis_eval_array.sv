@@ -20,7 +20,7 @@ module pis_eval_array #(
 );
 
   // fewer lanes add a dispatch register in front of the lanes
-  localparam int DEPTH = LANES == 8 ? 5 : 6;
+  localparam int DEPTH = LANES == 8 ? 6 : 7;
 
   // denormal to signed zero, any nan to the quiet nan
   function automatic logic [31:0] canonical(input logic [31:0] value);

@@ -13,32 +13,56 @@ module pis_eval_lane (
 );
 
   // stage valids and clock gates
-  logic [5:1] valid;
-  logic [5:1] stage_clock;
+  logic [6:1] valid;
+  logic [6:1] stage_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[4:1], in_valid};
+      valid <= {valid[5:1], in_valid};
     end
   end
 
   pis_clock_gate u_gate_sorted (.clk_in(clk), .enable(in_valid), .test_enable(scan_en), .clk_out(stage_clock[1]));
-  pis_clock_gate u_gate_summed (.clk_in(clk), .enable(valid[1]), .test_enable(scan_en), .clk_out(stage_clock[2]));
-  pis_clock_gate u_gate_added (.clk_in(clk), .enable(valid[2]), .test_enable(scan_en), .clk_out(stage_clock[3]));
-  pis_clock_gate u_gate_normalized (.clk_in(clk), .enable(valid[3]), .test_enable(scan_en), .clk_out(stage_clock[4]));
-  pis_clock_gate u_gate_result (.clk_in(clk), .enable(valid[4]), .test_enable(scan_en), .clk_out(stage_clock[5]));
+  pis_clock_gate u_gate_aligned (.clk_in(clk), .enable(valid[1]), .test_enable(scan_en), .clk_out(stage_clock[2]));
+  pis_clock_gate u_gate_summed (.clk_in(clk), .enable(valid[2]), .test_enable(scan_en), .clk_out(stage_clock[3]));
+  pis_clock_gate u_gate_added (.clk_in(clk), .enable(valid[3]), .test_enable(scan_en), .clk_out(stage_clock[4]));
+  pis_clock_gate u_gate_normalized (.clk_in(clk), .enable(valid[4]), .test_enable(scan_en), .clk_out(stage_clock[5]));
+  pis_clock_gate u_gate_result (.clk_in(clk), .enable(valid[5]), .test_enable(scan_en), .clk_out(stage_clock[6]));
 
-  assign out_valid = valid[5];
+  assign out_valid = valid[6];
 
+  // counts by halving, so that the count is a tree and not a priority chain
   function automatic logic [6:0] trailing_zeros(input logic [63:0] value);
-    logic [6:0] count;
-    count = 7'd64;
-    for (int i = 63; i >= 0; i--) begin
-      if (value[i]) begin
-        count = 7'(i);
+    logic [6:0]  count;
+    logic [63:0] rest;
+    count = 7'd0;
+    rest = value;
+    if (value == 64'd0) begin
+      count = 7'd64;
+    end else begin
+      if (rest[31:0] == 32'd0) begin
+        count[5] = 1'b1;
+        rest = rest >> 32;
       end
+      if (rest[15:0] == 16'd0) begin
+        count[4] = 1'b1;
+        rest = rest >> 16;
+      end
+      if (rest[7:0] == 8'd0) begin
+        count[3] = 1'b1;
+        rest = rest >> 8;
+      end
+      if (rest[3:0] == 4'd0) begin
+        count[2] = 1'b1;
+        rest = rest >> 4;
+      end
+      if (rest[1:0] == 2'd0) begin
+        count[1] = 1'b1;
+        rest = rest >> 2;
+      end
+      count[0] = !rest[0];
     end
     return count;
   endfunction
@@ -224,18 +248,14 @@ module pis_eval_lane (
     sorted_negative_zero <= all_negative_zero;
   end
 
-  // exact sum of the pair in a 56-bit window, bit 0 collects what falls below
+  // pair aligned in a 56-bit window, bit 0 collects what falls below
   logic [55:0]  high_window;
   logic [55:0]  low_shifted;
   logic [6:0]   low_trailing;
   logic [55:0]  low_window;
-  logic [56:0]  pair_carry_sum;
   logic         pair_subtract;
-  logic [55:0]  pair_difference;
   logic [29:0]  reverse_difference;
   logic         pair_reversed;
-  logic [55:0]  pair_sum;
-  logic         pair_sign;
   logic         pair_zero;
   logic         drop_rest;
   logic         rest_live;
@@ -243,9 +263,6 @@ module pis_eval_lane (
   logic         rest_upper;
   logic [5:0]   pair_shift;
   logic [5:0]   rest_shift;
-  logic [60:0]  rest_shifted;
-  logic [6:0]   rest_trailing;
-  logic         rest_lost;
   logic         order_open;
   logic [9:0]   anchor_scale;
 
@@ -255,14 +272,10 @@ module pis_eval_lane (
     low_trailing = trailing_zeros({37'd0, sorted_low_mantissa});
     low_window = {low_shifted[55:1], low_trailing != 7'd64 && low_trailing + 7'd28 <= {1'b0, sorted_gap}};
     pair_subtract = sorted_high_sign != sorted_low_sign;
-    pair_carry_sum = {high_window, 1'b1} + {low_window ^ {56{pair_subtract}}, pair_subtract};
-    pair_difference = pair_carry_sum[56:1];
     reverse_difference = low_window[54:25] - high_window[54:25];
     // only a gap of 3 or less lets the lower term's mantissa reach the higher one's
     pair_reversed = pair_subtract && sorted_gap <= 6'd3 && low_window[54:25] > high_window[54:25];
     pair_zero = sorted_high_mantissa == 27'd0 || (pair_subtract && sorted_gap <= 6'd3 && low_window[54:25] == high_window[54:25]);
-    pair_sum = pair_reversed ? {1'b0, reverse_difference, 25'd0} : pair_difference;
-    pair_sign = pair_reversed ? sorted_low_sign : sorted_high_sign;
     drop_rest = sorted_pair_on_top && low_window[0];
     rest_live = !drop_rest && sorted_rest_mantissa != 27'd0;
     rest_offset = signed'({2'd0, sorted_rest_scale}) - signed'({2'd0, sorted_high_scale}) - 11'sd1;
@@ -276,16 +289,86 @@ module pis_eval_lane (
       rest_shift = rest_offset < -11'sd63 ? 6'd63 : 6'(-rest_offset);
       anchor_scale = {1'b0, sorted_high_scale} + 10'd1;
     end
-    rest_shifted = {rest_live ? sorted_rest_mantissa : 27'd0, 34'd0} >> rest_shift;
-    rest_trailing = trailing_zeros({37'd0, sorted_rest_mantissa});
-    rest_lost = rest_live && rest_trailing + 7'd34 <= {1'b0, rest_shift};
     // which of the two is larger is open only while both stay exact in the frame
     order_open = rest_upper ? pair_shift <= 6'd3 : rest_shift <= 6'd33;
   end
 
-  logic [55:0] summed_pair;
+  logic [26:0] aligned_high_mantissa;
+  logic [55:0] aligned_low_window;
+  logic        aligned_subtract;
+  logic [29:0] aligned_reverse_difference;
+  logic        aligned_reversed;
+  logic        aligned_pair_sign;
+  logic [5:0]  aligned_pair_shift;
+  logic [26:0] aligned_rest_mantissa;
+  logic [5:0]  aligned_rest_shift;
+  logic        aligned_rest_sign;
+  logic        aligned_rest_upper;
+  logic        aligned_order_open;
+  logic [9:0]  aligned_scale;
+  logic        aligned_invalid;
+  logic        aligned_infinite;
+  logic        aligned_infinite_sign;
+  logic        aligned_negative_zero;
+
+  // an inexact pair sum on top leaves the rest too far below to move its rounding, so the
+  // rest is dropped, and an exact cancellation of the pair puts the rest on top whatever its
+  // scale
+  always_ff @(posedge stage_clock[2]) begin
+    aligned_high_mantissa <= sorted_high_mantissa;
+    aligned_low_window <= low_window;
+    aligned_subtract <= pair_subtract;
+    aligned_reverse_difference <= reverse_difference;
+    aligned_reversed <= pair_reversed;
+    aligned_pair_sign <= pair_reversed ? sorted_low_sign : sorted_high_sign;
+    aligned_pair_shift <= pair_shift;
+    aligned_rest_mantissa <= rest_live ? sorted_rest_mantissa : 27'd0;
+    aligned_rest_shift <= rest_shift;
+    aligned_rest_sign <= sorted_rest_sign;
+    aligned_rest_upper <= rest_upper;
+    aligned_order_open <= order_open;
+    aligned_scale <= anchor_scale;
+    aligned_invalid <= sorted_invalid;
+    aligned_infinite <= sorted_infinite;
+    aligned_infinite_sign <= sorted_infinite_sign;
+    aligned_negative_zero <= sorted_negative_zero;
+  end
+
+  // exact sum of the pair, then pair and rest in a 61-bit frame whose bit 60 has the anchor scale
+  // The bits that the pair's shift drops are found by a mask of the shift, which is ready
+  // before the sum.
+  logic [56:0] pair_carry_sum;
+  logic [55:0] pair_difference;
+  logic [55:0] pair_sum;
+  logic [60:0] pair_dropped;
+  logic [60:0] pair_shifted;
+  logic        pair_lost;
+  logic [60:0] pair_frame;
+  logic [60:0] pair_near;
+  logic [60:0] rest_shifted;
+  logic [6:0]  rest_trailing;
+  logic        rest_lost;
+
+  always_comb begin
+    pair_carry_sum = {1'b0, aligned_high_mantissa, 28'd0, 1'b1}
+                     + {aligned_low_window ^ {56{aligned_subtract}}, aligned_subtract};
+    pair_difference = pair_carry_sum[56:1];
+    pair_sum = aligned_reversed ? {1'b0, aligned_reverse_difference, 25'd0} : pair_difference;
+    for (int i = 0; i < 61; i++) begin
+      pair_dropped[i] = 6'(i) <= aligned_pair_shift;
+    end
+    pair_shifted = {pair_sum, 5'd0} >> aligned_pair_shift;
+    pair_lost = ({pair_sum, 5'd0} & pair_dropped) != 61'd0;
+    pair_frame = {pair_shifted[60:1], pair_lost};
+    pair_near = {pair_sum, 5'd0} >> aligned_pair_shift[1:0];
+    rest_shifted = {aligned_rest_mantissa, 34'd0} >> aligned_rest_shift;
+    rest_trailing = trailing_zeros({37'd0, aligned_rest_mantissa});
+    rest_lost = rest_trailing + 7'd34 <= {1'b0, aligned_rest_shift};
+  end
+
+  logic [60:0] summed_pair;
+  logic [60:0] summed_pair_near;
   logic        summed_pair_sign;
-  logic [5:0]  summed_pair_shift;
   logic [60:0] summed_rest;
   logic        summed_rest_sign;
   logic        summed_rest_upper;
@@ -296,35 +379,19 @@ module pis_eval_lane (
   logic        summed_infinite_sign;
   logic        summed_negative_zero;
 
-  // an inexact pair sum on top leaves the rest too far below to move its rounding, so the
-  // rest is dropped, and an exact cancellation of the pair puts the rest on top whatever its
-  // scale
-  always_ff @(posedge stage_clock[2]) begin
-    summed_pair <= pair_sum;
-    summed_pair_sign <= pair_sign;
-    summed_pair_shift <= pair_shift;
+  always_ff @(posedge stage_clock[3]) begin
+    summed_pair <= pair_frame;
+    summed_pair_near <= pair_near;
+    summed_pair_sign <= aligned_pair_sign;
     summed_rest <= {rest_shifted[60:1], rest_lost};
-    summed_rest_sign <= sorted_rest_sign;
-    summed_rest_upper <= rest_upper;
-    summed_order_open <= order_open;
-    summed_scale <= anchor_scale;
-    summed_invalid <= sorted_invalid;
-    summed_infinite <= sorted_infinite;
-    summed_infinite_sign <= sorted_infinite_sign;
-    summed_negative_zero <= sorted_negative_zero;
-  end
-
-  // pair and rest in a 61-bit frame whose bit 60 has the anchor scale
-  logic [60:0] pair_shifted;
-  logic        pair_lost;
-  logic [60:0] pair_frame;
-  logic [60:0] pair_near;
-
-  always_comb begin
-    pair_shifted = {summed_pair, 5'd0} >> summed_pair_shift;
-    pair_lost = summed_pair != 56'd0 && trailing_zeros({8'd0, summed_pair}) + 7'd5 <= {1'b0, summed_pair_shift};
-    pair_frame = {pair_shifted[60:1], pair_lost};
-    pair_near = {summed_pair, 5'd0} >> summed_pair_shift[1:0];
+    summed_rest_sign <= aligned_rest_sign;
+    summed_rest_upper <= aligned_rest_upper;
+    summed_order_open <= aligned_order_open;
+    summed_scale <= aligned_scale;
+    summed_invalid <= aligned_invalid;
+    summed_infinite <= aligned_infinite;
+    summed_infinite_sign <= aligned_infinite_sign;
+    summed_negative_zero <= aligned_negative_zero;
   end
 
   // second addition with guard and sticky, with the larger operand first where that is known
@@ -341,10 +408,10 @@ module pis_eval_lane (
   always_comb begin
     total_subtract = summed_pair_sign != summed_rest_sign;
     rest_first = total_subtract && !summed_order_open && summed_rest_upper;
-    forward_carry_sum = {{2'd0, pair_frame} ^ {63{rest_first}}, 1'b1}
+    forward_carry_sum = {{2'd0, summed_pair} ^ {63{rest_first}}, 1'b1}
                         + {{2'd0, summed_rest} ^ {63{total_subtract && !rest_first}}, total_subtract};
     forward_total = forward_carry_sum[63:1];
-    reverse_total = {2'd0, summed_rest} - {2'd0, pair_near};
+    reverse_total = {2'd0, summed_rest} - {2'd0, summed_pair_near};
     total_reversed = total_subtract && summed_order_open && !reverse_total[62];
     total = total_reversed ? reverse_total[61:0] : forward_total[61:0];
   end
@@ -357,7 +424,7 @@ module pis_eval_lane (
   logic        added_infinite_sign;
   logic        added_negative_zero;
 
-  always_ff @(posedge stage_clock[3]) begin
+  always_ff @(posedge stage_clock[4]) begin
     added_total <= total;
     added_scale <= summed_scale;
     added_sign <= (rest_first || total_reversed) ? summed_rest_sign : summed_pair_sign;
@@ -368,20 +435,45 @@ module pis_eval_lane (
   end
 
   // normalize, keeping the 24 result bits, the guard and the sticky
+  // The shift is taken in halving steps, each decided by the zeros at the top, so that the count
+  // and the shifted total come from one tree.
   logic [5:0]         leading_zeros;
   logic [5:0]         trailing;
+  logic [63:0]        shifting;
+  logic [5:0]         shift_count;
   logic [61:0]        total_normalized;
   logic signed [10:0] exponent;
 
   always_comb begin
-    leading_zeros = 6'd62;
-    for (int i = 0; i < 62; i++) begin
-      if (added_total[i]) begin
-        leading_zeros = 6'(61 - i);
-      end
+    shifting = {added_total, 2'b00};
+    shift_count = 6'd0;
+    if (shifting[63:32] == 32'd0) begin
+      shift_count[5] = 1'b1;
+      shifting = shifting << 32;
     end
+    if (shifting[63:48] == 16'd0) begin
+      shift_count[4] = 1'b1;
+      shifting = shifting << 16;
+    end
+    if (shifting[63:56] == 8'd0) begin
+      shift_count[3] = 1'b1;
+      shifting = shifting << 8;
+    end
+    if (shifting[63:60] == 4'd0) begin
+      shift_count[2] = 1'b1;
+      shifting = shifting << 4;
+    end
+    if (shifting[63:62] == 2'd0) begin
+      shift_count[1] = 1'b1;
+      shifting = shifting << 2;
+    end
+    if (!shifting[63]) begin
+      shift_count[0] = 1'b1;
+      shifting = shifting << 1;
+    end
+    leading_zeros = added_total == 62'd0 ? 6'd62 : shift_count;
     trailing = 6'(trailing_zeros({2'd0, added_total}));
-    total_normalized = added_total << leading_zeros;
+    total_normalized = shifting[63:2];
     exponent = signed'({1'b0, added_scale}) - 11'sd3 - signed'({5'd0, leading_zeros});
   end
 
@@ -395,7 +487,7 @@ module pis_eval_lane (
   logic               normalized_infinite_sign;
   logic               normalized_negative_zero;
 
-  always_ff @(posedge stage_clock[4]) begin
+  always_ff @(posedge stage_clock[5]) begin
     normalized_significand <= total_normalized[60:37];
     normalized_span <= {1'b0, leading_zeros} + {1'b0, trailing};
     normalized_zero <= added_total == 62'd0;
@@ -441,7 +533,7 @@ module pis_eval_lane (
     end
   end
 
-  always_ff @(posedge stage_clock[5]) begin
+  always_ff @(posedge stage_clock[6]) begin
     out_value <= result;
   end
 
