@@ -126,8 +126,10 @@ module galjoen_pis #(
   logic         slot_reserve;
   logic         slot_allocate;
   logic         slot_retire;
-  logic         pool_full_next;
-  logic         pool_over_next;
+  logic         pool_full_hold;
+  logic         pool_full_retire;
+  logic         pool_over_hold;
+  logic         pool_over_retire;
   logic         free_valid;
   logic [3:0]   free_slot;
   logic         token_ready;
@@ -154,8 +156,11 @@ module galjoen_pis #(
     .error_event       (pix_error_event),
     .reserve           (slot_reserve),
     .allocate          (slot_allocate),
-    .pool_full_next    (pool_full_next),
-    .pool_over_next    (pool_over_next),
+    .retire            (slot_retire),
+    .pool_full_hold    (pool_full_hold),
+    .pool_full_retire  (pool_full_retire),
+    .pool_over_hold    (pool_over_hold),
+    .pool_over_retire  (pool_over_retire),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .token_ready       (token_ready),
@@ -175,15 +180,17 @@ module galjoen_pis #(
   assign quad_tready = input_ready && pix_reset_n;
 
   pis_slot_alloc u_alloc (
-    .clk            (pix_clk),
-    .rst_n          (pix_reset_n),
-    .reserve        (slot_reserve),
-    .allocate       (slot_allocate),
-    .retire         (slot_retire),
-    .pool_full_next (pool_full_next),
-    .pool_over_next (pool_over_next),
-    .free_valid     (free_valid),
-    .free_slot      (free_slot)
+    .clk              (pix_clk),
+    .rst_n            (pix_reset_n),
+    .reserve          (slot_reserve),
+    .allocate         (slot_allocate),
+    .retire           (slot_retire),
+    .pool_full_hold   (pool_full_hold),
+    .pool_full_retire (pool_full_retire),
+    .pool_over_hold   (pool_over_hold),
+    .pool_over_retire (pool_over_retire),
+    .free_valid       (free_valid),
+    .free_slot        (free_slot)
   );
 
   // position selection

@@ -13,8 +13,11 @@ module pis_input (
 
   output logic         reserve,
   output logic         allocate,
-  input  logic         pool_full_next,
-  input  logic         pool_over_next,
+  input  logic         retire,
+  input  logic         pool_full_hold,
+  input  logic         pool_full_retire,
+  input  logic         pool_over_hold,
+  input  logic         pool_over_retire,
   input  logic         free_valid,
   input  logic [3:0]   free_slot,
 
@@ -88,10 +91,14 @@ module pis_input (
   logic               head_free;
   logic               head_valid_next;
   logic               skid_valid_next;
+  logic               ready_hold;
+  logic               ready_retire;
 
   assign head_free = !head_valid || consume;
   assign head_valid_next = !head_free || skid_valid || accept;
   assign skid_valid_next = head_free ? skid_valid && accept : skid_valid || accept;
+  assign ready_hold = config_valid && !skid_valid_next && !(pool_full_hold && !port_open_next) && !pool_over_hold;
+  assign ready_retire = config_valid && !skid_valid_next && !(pool_full_retire && !port_open_next) && !pool_over_retire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,7 +108,7 @@ module pis_input (
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
-      quad_ready <= config_valid && !skid_valid_next && !(pool_full_next && !port_open_next) && !pool_over_next;
+      quad_ready <= retire ? ready_retire : ready_hold;
     end
   end
 

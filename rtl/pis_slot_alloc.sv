@@ -4,8 +4,10 @@ module pis_slot_alloc (
   input  logic       reserve,
   input  logic       allocate,
   input  logic       retire,
-  output logic       pool_full_next,
-  output logic       pool_over_next,
+  output logic       pool_full_hold,
+  output logic       pool_full_retire,
+  output logic       pool_over_hold,
+  output logic       pool_over_retire,
   output logic       free_valid,
   output logic [3:0] free_slot
 );
@@ -50,21 +52,17 @@ module pis_slot_alloc (
   assign held_above_16 = reserved_held >= 5'd17;
   assign held_above_17 = reserved_held >= 5'd18;
 
+  // wc_ready comes late from the east edge, so the outcomes with and without a retire are both
+  // formed here, and the input stage picks one at its ready register
   always_comb begin
-    case ({reserve, retire})
-      2'b10: pool_full_next = held_above_14;
-      2'b01: pool_full_next = held_above_16;
-      default: pool_full_next = held_above_15;
-    endcase
+    pool_full_hold = reserve ? held_above_14 : held_above_15;
+    pool_full_retire = reserve ? held_above_15 : held_above_16;
   end
 
   // a wave counted beyond the pool waits for a slot
   always_comb begin
-    case ({reserve, retire})
-      2'b10: pool_over_next = held_above_15;
-      2'b01: pool_over_next = held_above_17;
-      default: pool_over_next = held_above_16;
-    endcase
+    pool_over_hold = reserve ? held_above_15 : held_above_16;
+    pool_over_retire = reserve ? held_above_16 : held_above_17;
   end
 
   always_ff @(posedge clk) begin
