@@ -9,10 +9,11 @@ synth = "build/synth/galjoen_pis.v"
 def = "$layout/galjoen_pis.def"
 gds = "$layout/galjoen_pis.gds"
 
-# revision 2.0: power recovered by the gated macro clocks, at the throughput of 1.1
+# revision 3.0 at 909 ps: 2.0's 75.0 mW at the same energy per cycle, with the macros' added
+# 13.5 mW and the 1.2 mW of leakage held fixed
 [[goal]]
 figure = "power_mw"
-max = 75.0
+max = 83.8
 
 [[goal]]
 figure = "bench_quads_per_kcycle"
