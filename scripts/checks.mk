@@ -274,7 +274,8 @@ check-model-correlation-bad:
 	@$(MAKE) --no-print-directory check-model-correlation CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/correlation_views \
 	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
 
-# pins of the hand-off LEF against those of the released 1.0 LEF, which the top was built to
+# pins of the hand-off LEF against those of the released 1.0 LEF, which the top was built to and
+# which releases 2.0 and 2.1 repeated byte for byte
 PIN_REFERENCE_LEF ?= views/release-1.0/$(TOP).lef
 
 check-lef-pins:
@@ -339,3 +340,20 @@ power-by-unit-bad:
 	@status=0; $(MAKE) --no-print-directory power-by-unit POWER_VCD=$(CHECKS_DIR)/bad/power_dump/activity.vcd \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad || status=$$?; \
 	rm -f $(CHECKS_DIR)/bad/power_dump/activity.vcd; exit $$status
+
+# failing endpoints by unit and path class at each corner, on CHECK_STAGE's layout or, with
+# CHECK_DB empty, on the synthesized netlist with ideal clocks; PATH_SLACK_MAX widens the table
+PATH_SLACK_MAX ?= 0
+PATH_LANE_STAGES ?= 6
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECKS_DIR)/path_classes
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+	    CORNER=$$corner DB=$(CHECK_DB) NETLIST=$(CHECK_SYNTH_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) \
+	    SLACK_MAX=$(PATH_SLACK_MAX) LANE_STAGES=$(PATH_LANE_STAGES) \
+	    REPORT=$(CHECKS_DIR)/path_classes/$$corner.txt timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) \
+	    scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes/$$corner.log 2>&1 \
+	    || { failed=1; echo "FAIL  path classes at $$corner, see $(CHECKS_DIR)/path_classes/$$corner.log"; continue; }; \
+	    cat $(CHECKS_DIR)/path_classes/$$corner.txt; echo; \
+	done; test $$failed -eq 0

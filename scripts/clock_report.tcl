@@ -172,18 +172,19 @@ dict for {interface ports} $interfaces {
 }
 
 # The top balanced each interface as one bus, so the mean arrival of its registers is held to
-# release-1's. The spread inside an interface is bounded by the skew limit already. Scan ports
+# release-6's. The spread inside an interface is bounded by the skew limit already. Scan ports
 # are listed but not held, because their chain ends move with every stitching and shift runs at
 # 100 MHz.
 set port_arrival_tolerance 10.0
-# means of run release-1, commit b54c2a2
+set reference_run release-6
+# means of release 2.1's layout (run release-6, commit f7a124c, rebuilt by make finish there)
 set release_port_arrival {
-  {quad_* in}  326.2
-  {quad_* out} 325.7
-  {rf_* in}    323.9
-  {rfw_* out}  328.1
-  {wc_* in}    319.5
-  {wc_* out}   323.7
+  {quad_* in}  325.8
+  {quad_* out} 328.5
+  {rf_* in}    325.9
+  {rfw_* out}  324.7
+  {wc_* in}    323.1
+  {wc_* out}   324.9
 }
 
 # report
@@ -199,7 +200,7 @@ dict for {clock values} $figures {
     $clock $pins $macro_pins $leaves $earliest $mean $latest $skew]
 }
 puts $report ""
-puts $report [format "%-12s %6s %9s %9s %8s %8s %9s %7s" "pix_clk port" ports registers earliest mean latest release-1 change]
+puts $report [format "%-12s %6s %9s %9s %8s %8s %9s %7s" "pix_clk port" ports registers earliest mean latest $reference_run change]
 foreach interface [lsort [dict keys $port_figures]] {
   set values [dict get $port_figures $interface]
   if {[dict exists $release_port_arrival $interface]} {
@@ -247,18 +248,18 @@ foreach interface [lsort [dict keys $port_figures]] {
   }
   incr checks
   if {![dict exists $release_port_arrival $interface]} {
-    verdict 0 [format "%s registers: mean %.1f ps, but release-1 has no figure for this interface" $interface $mean]
+    verdict 0 [format "%s registers: mean %.1f ps, but %s has no figure for this interface" $interface $mean $reference_run]
     continue
   }
   set reference [dict get $release_port_arrival $interface]
   verdict [expr {abs($mean - $reference) <= $port_arrival_tolerance}] \
-    [format "%s registers within %.0f ps of release-1's mean %.1f ps: mean %.1f ps (%+.1f) over %d registers" \
-    $interface $port_arrival_tolerance $reference $mean [expr {$mean - $reference}] $registers]
+    [format "%s registers within %.0f ps of %s's mean %.1f ps: mean %.1f ps (%+.1f) over %d registers" \
+    $interface $port_arrival_tolerance $reference_run $reference $mean [expr {$mean - $reference}] $registers]
 }
 dict for {interface reference} $release_port_arrival {
   if {![dict exists $port_figures $interface]} {
     incr checks
-    verdict 0 "$interface registers: release-1 has $reference ps, but the SDC has no such pix_clk interface"
+    verdict 0 "$interface registers: $reference_run has $reference ps, but the SDC has no such pix_clk interface"
   }
 }
 
