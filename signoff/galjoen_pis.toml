@@ -56,8 +56,8 @@ reason = "scan flip-flops replace the plain ones after the floorplan and the cha
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.26]
-output_ns = [0.0, 0.26]
+input_ns = [0.0, 0.227]
+output_ns = [0.0, 0.227]
 
 # In shift the tester drives and strobes every port at a quarter of the 10 ns period, as the scan ports.
 [[timing.port]]
