@@ -206,6 +206,178 @@ foreach entry $macro_feeds {
 }
 estimate_parasitics -placement
 
+# port register branches
+# The top balanced each port interface against release 2.1's tree, so the leaves whose registers
+# are mostly one interface's port registers are sized, a step at a time, until the interface's
+# mean arrival lies within port_offset_window of port_offset below the tree's mean. Its
+# parents are sized next where all of their leaves are the interface's.
+proc mean_of {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc port_registers {inputs outputs} {
+  set cells {}
+  if {$inputs ne ""} {
+    lappend cells {*}[get_fanout -from [get_ports $inputs] -endpoints_only -only_cells]
+  }
+  if {$outputs ne ""} {
+    lappend cells {*}[get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]
+  }
+  return [get_pins -of_objects [get_cells $cells -filter "is_sequential == true"] -filter "is_register_clock == true"]
+}
+
+proc step_master {inst step} {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $::tree_buffers $master]
+  if {$index < 0} {
+    return ""
+  }
+  return [lindex $::tree_buffers [expr {$index + $step}]]
+}
+
+set tree_pins [all_registers -clock [get_clocks pix_clk] -edge_triggered -clock_pins]
+foreach {interface inputs outputs} $port_interfaces {
+  set pins [port_registers $inputs $outputs]
+  set on_leaf [dict create]
+  foreach pin $pins {
+    dict incr on_leaf [get_full_name [get_nets -of_objects $pin]]
+  }
+  set leaves {}
+  dict for {net count} $on_leaf {
+    set db_net [$block findNet $net]
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {2 * $count >= $loads} {
+      lappend leaves [[$db_net getFirstOutput] getInst]
+    }
+  }
+
+  set parents [dict create]
+  foreach inst $leaves {
+    set parent [[input_net $inst] getFirstOutput]
+    if {$parent ne "NULL"} {
+      dict set parents [[$parent getInst] getName] [$parent getInst]
+    }
+  }
+  set own_parents {}
+  dict for {name parent} $parents {
+    set exclusive 1
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $leaves} {
+        set exclusive 0
+      }
+    }
+    if {$exclusive} {
+      lappend own_parents $parent
+    }
+  }
+
+  set start [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+  set offset $start
+  for {set round 0} {$round < 3 && abs($offset - $port_offset) > $port_offset_window} {incr round} {
+    set step [expr {$offset > $port_offset ? 1 : -1}]
+    set stepped {}
+    foreach inst $leaves {
+      set master [step_master $inst $step]
+      if {$master ne ""} {
+        lappend stepped [list $inst [[$inst getMaster] getName]]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    if {[llength $stepped] == 0} break
+    estimate_parasitics -placement
+    set next [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+    # a step that overshoots further than it started is taken back
+    if {abs($next - $port_offset) > abs($offset - $port_offset)} {
+      foreach entry $stepped {
+        lassign $entry inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      estimate_parasitics -placement
+      break
+    }
+    set offset $next
+  }
+
+  # A branch that is a tree level deeper than the rest stays late whatever its leaves' size, so
+  # its own parents may also hang one level higher, at the size that lands nearest the target.
+  set moved 0
+  if {abs($offset - $port_offset) > $port_offset_window && [llength $own_parents] > 0} {
+    set nets {}
+    set masters {}
+    foreach parent $own_parents {
+      lappend nets [input_net $parent]
+      lappend masters [[$parent getMaster] getName]
+    }
+    set choice [list 0 "" $offset]
+    foreach level {0 1} {
+      foreach parent $own_parents net $nets {
+        set target_net $net
+        if {$level == 1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+          set target_net [input_net [$driver getInst]]
+        }
+        [$parent findITerm A] connect $target_net
+      }
+      foreach master $tree_buffers {
+        foreach parent $own_parents {
+          $parent swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -placement
+        set miss [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+        if {abs($miss - $port_offset) < abs([lindex $choice 2] - $port_offset)} {
+          set choice [list $level $master $miss]
+        }
+      }
+    }
+    lassign $choice level master miss
+    foreach parent $own_parents net $nets old $masters {
+      set target_net $net
+      if {$level == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
+          set target_net [input_net [$driver getInst]]
+        }
+      }
+      [$parent findITerm A] connect $target_net
+      $parent swapMaster [[ord::get_db] findMaster [expr {$master eq "" ? $old : $master}]]
+    }
+    set moved $level
+
+    # a tree buffer left without loads goes, with its net
+    foreach net [lsort -unique $nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        set inst [$driver getInst]
+        puts "[$inst getName] drives nothing now and is removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+    estimate_parasitics -placement
+    set offset [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+  }
+
+  puts [format "%s registers: %d, %d leaves and %d parents of their own (moved up %d), %+.1f ps from the tree's mean, was %+.1f" \
+    $interface [llength $pins] [llength $leaves] [llength $own_parents] $moved $offset $start]
+}
+
 # insertion padding
 # A tree that comes out faster than the target takes buffers between its pin and its root, and
 # the size of the last one trims the mean arrival. pix_clk is padded to balance with the

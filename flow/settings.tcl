@@ -18,6 +18,9 @@ set target_utilization 0.54
 # outline was derived
 set freeze_cell_area 12069.6
 set utilization_tolerance 0.005
+# Revision 3.0 adds a lane stage inside the frozen outline, which its plan puts at about 55%;
+# a later netlist may fill the outline up to one point above that.
+set netlist_fill_limit 0.56
 set die_aspect 1.5
 set core_margin 2.16
 set macro_halo 1.08
@@ -90,6 +93,15 @@ set pad_buffer BUFx2_ASAP7_75t_R
 # threshold flavours.
 set pad_trims [concat {*}[lmap flavor $vt_flavors {lmap drive {2 4 8 12f} {string cat BUFx $drive _ASAP7_75t_ $flavor}}]]
 set pad_limit 12
+# Release 2.1 had each port interface's registers 2 to 5 ps below its tree's mean.
+set port_interfaces {
+  quad     {quad_tvalid quad_tdata[*]}  {quad_tready}
+  busy     {rf_busy[*]}                 {}
+  write    {}                           {rfw_valid rfw_slot[*] rfw_half rfw_reg[*] rfw_data[*]}
+  complete {wc_ready}                   {wc_valid wc_slot[*] wc_quads[*] wc_mask[*] wc_sample[*]}
+}
+set port_offset -3.5
+set port_offset_window 3.0
 set shift_corners {SS FF}
 set setup_margin 10
 set hold_margin 10

@@ -214,16 +214,16 @@ def main():
         cell_area += cells[master]["width"] * cells[master]["height"]
 
     # The outline was derived from the netlist of the RTL freeze of 1.0, whose cell area the
-    # settings keep. A later netlist in the same outline may fill it less, never more.
+    # settings keep. A later netlist in the same outline may fill it up to the settings' limit.
     freeze_area = float(settings["freeze_cell_area"])
     freeze_utilization = freeze_area / core_area
     report("starting utilization at freeze", abs(freeze_utilization - TARGET_UTILIZATION) <= tolerance,
            f"{100 * freeze_utilization:.2f}% of a {core_area:.1f} um2 core from {freeze_area:.1f} um2 of cells, "
            f"target {100 * TARGET_UTILIZATION:.0f}% within {100 * tolerance:.1f}")
     utilization = cell_area / core_area
-    report("netlist in the frozen outline", utilization <= TARGET_UTILIZATION + tolerance,
-           f"{100 * utilization:.2f}% from {cell_area:.1f} um2 of cells, at most "
-           f"{100 * (TARGET_UTILIZATION + tolerance):.1f}%")
+    fill_limit = float(settings["netlist_fill_limit"])
+    report("netlist in the frozen outline", utilization <= fill_limit,
+           f"{100 * utilization:.2f}% from {cell_area:.1f} um2 of cells, at most {100 * fill_limit:.1f}%")
 
     # outline
     core_box = [value / dbu for value in (core_x0, core_y0, core_x1, core_y1)]
