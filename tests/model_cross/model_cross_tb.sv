@@ -6,9 +6,9 @@
 module model_cross_tb;
 
   // signals and settings that the bench's files expect of their top; no clock ever toggles
-  realtime pix_period = 1.042;
+  realtime pix_period = 0.909;
   realtime fab_period = 2.5;
-  realtime pix_design_period = 1.042;
+  realtime pix_design_period = 0.909;
   realtime fab_design_period = 2.5;
 
   logic pix_clk = 0;

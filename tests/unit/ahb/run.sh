@@ -5,9 +5,9 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${1:-$root/rtl}
-out=$root/build/ahb/unit
+out=${OUT_DIR:-$root/build/ahb/unit}
 if [ $# -gt 0 ]; then
-    out=$root/build/ahb/unit_$(basename "$rtl")
+    out=${OUT_DIR:-$root/build/ahb/unit_$(basename "$rtl")}
 fi
 seeds="1 2 3"
 failed=0

@@ -2,7 +2,7 @@ module tb_pis_ahb;
 
   localparam int FAB_PERIOD = 2500;
 
-  localparam logic [31:0] ID_VALUE = 32'h5049_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5049_5302;
   localparam logic [31:0] SAMPLE_POS0_RESET = 32'hBD15_3FD1;
   localparam logic [31:0] SAMPLE_POS1_RESET = 32'h9773_F95B;
   localparam logic [31:0] PRIORITY_RESET = 32'h00FA_C688;
@@ -14,6 +14,7 @@ module tb_pis_ahb;
   localparam logic [11:0] ADDRESS_SAMPLE_POS0 = 12'h010;
   localparam logic [11:0] ADDRESS_SAMPLE_POS1 = 12'h014;
   localparam logic [11:0] ADDRESS_PRIORITY = 12'h018;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h01C;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] BUSY = 2'd1;
@@ -46,6 +47,7 @@ module tb_pis_ahb;
   logic        ahb_hresp;
   logic [63:0] sample_pos;
   logic [23:0] priority_order;
+  logic        force_center;
   logic        commit;
   logic        commit_pending = 1'b0;
   logic        config_valid = 1'b0;
@@ -73,6 +75,7 @@ module tb_pis_ahb;
     .ahb_hresp      (ahb_hresp),
     .sample_pos     (sample_pos),
     .priority_order (priority_order),
+    .force_center   (force_center),
     .commit         (commit),
     .commit_pending (commit_pending),
     .config_valid   (config_valid),
@@ -145,6 +148,7 @@ module tb_pis_ahb;
   logic [31:0] model_sample_pos0 = SAMPLE_POS0_RESET;
   logic [31:0] model_sample_pos1 = SAMPLE_POS1_RESET;
   logic [31:0] model_priority = PRIORITY_RESET;
+  logic [31:0] model_control = 32'd0;
   int          expected_commits = 0;
   int          expected_clears = 0;
   int          seen_commits = 0;
@@ -167,7 +171,7 @@ module tb_pis_ahb;
 
   function automatic logic legal_access(input transfer_t t);
     logic mapped;
-    mapped = t.address[11:5] == 7'd0 && t.address[4:2] != 3'd7 && t.address[1:0] == 2'd0;
+    mapped = t.address[11:5] == 7'd0 && t.address[1:0] == 2'd0;
     return mapped && t.size == 3'd2 && !(t.write && t.address[4:3] == 2'd0);
   endfunction
 
@@ -177,6 +181,7 @@ module tb_pis_ahb;
       ADDRESS_SAMPLE_POS0: return model_sample_pos0;
       ADDRESS_SAMPLE_POS1: return model_sample_pos1;
       ADDRESS_PRIORITY: return model_priority;
+      ADDRESS_CONTROL: return model_control;
       default: return 32'd0;
     endcase
   endfunction
@@ -237,6 +242,7 @@ module tb_pis_ahb;
         ADDRESS_SAMPLE_POS0: model_sample_pos0 = data_phase.data;
         ADDRESS_SAMPLE_POS1: model_sample_pos1 = data_phase.data;
         ADDRESS_PRIORITY: model_priority = {8'd0, data_phase.data[23:0]};
+        ADDRESS_CONTROL: model_control = {31'd0, data_phase.data[0]};
         ADDRESS_COMMIT: begin
           if (data_phase.data[0]) begin
             expected_commits++;
@@ -281,6 +287,7 @@ module tb_pis_ahb;
         model_sample_pos0 = SAMPLE_POS0_RESET;
         model_sample_pos1 = SAMPLE_POS1_RESET;
         model_priority = PRIORITY_RESET;
+        model_control = 32'd0;
         model_reset = 1'b0;
       end
       case (address_phase.address)
@@ -411,8 +418,10 @@ module tb_pis_ahb;
     push_read(ADDRESS_SAMPLE_POS0);
     push_read(ADDRESS_SAMPLE_POS1);
     push_read(ADDRESS_PRIORITY);
+    push_read(ADDRESS_CONTROL);
     drain();
-    if (sample_pos !== {SAMPLE_POS1_RESET, SAMPLE_POS0_RESET} || priority_order !== PRIORITY_RESET[23:0]) begin
+    if (sample_pos !== {SAMPLE_POS1_RESET, SAMPLE_POS0_RESET} || priority_order !== PRIORITY_RESET[23:0]
+        || force_center !== 1'b0) begin
       fail("configuration outputs differ from the reset values");
     end
   endtask
@@ -424,6 +433,8 @@ module tb_pis_ahb;
     push_write(ADDRESS_PRIORITY, 32'hFF12_3456);
     push_read(ADDRESS_PRIORITY);
     push_read(ADDRESS_SAMPLE_POS1);
+    push_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    push_read(ADDRESS_CONTROL);
     push_write(ADDRESS_COMMIT, 32'hFFFF_FFFE);
     push_write(ADDRESS_COMMIT, 32'h0000_0001);
     push_read(ADDRESS_STATUS);
@@ -431,8 +442,14 @@ module tb_pis_ahb;
     push_write(ADDRESS_ERROR, 32'hFFFF_FFF5);
     push_write(ADDRESS_ERROR, 32'h0000_0000);
     drain();
-    if (sample_pos !== {32'hCAFE_F00D, 32'h1234_5678} || priority_order !== 24'h12_3456) begin
+    if (sample_pos !== {32'hCAFE_F00D, 32'h1234_5678} || priority_order !== 24'h12_3456 || force_center !== 1'b1) begin
       fail("configuration outputs do not follow the registers");
+    end
+    push_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    push_read(ADDRESS_CONTROL);
+    drain();
+    if (force_center !== 1'b0) begin
+      fail("force_center does not follow CONTROL bit 0");
     end
     commit_pending = 1'b0;
 
@@ -474,7 +491,7 @@ module tb_pis_ahb;
     for (int i = 0; i < 7; i++) begin
       logic [11:0] address;
       case (i)
-        0: address = 12'h01C;
+        0: address = 12'h03C;
         1: address = 12'h020;
         2: address = 12'h030;
         3: address = 12'h110;
@@ -587,6 +604,7 @@ module tb_pis_ahb;
       endcase
       tag = next_tag - 1;
       push_read(ADDRESS_PRIORITY);
+      push_read(ADDRESS_CONTROL);
       while (!(data_valid && data_phase.tag == tag)) begin
         @(negedge fab_clk);
       end

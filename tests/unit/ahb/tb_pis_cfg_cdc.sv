@@ -1,10 +1,10 @@
 module tb_pis_cfg_cdc;
 
   localparam int FAB_PERIOD = 2500;
-  localparam int PIX_PERIOD = 1042;
+  localparam int PIX_PERIOD = 909;
   // the crossing paths are bounded to one pix_clk period by set_max_delay
-  localparam int CROSSING_DELAY = 1042;
-  localparam logic [87:0] RESET_CONFIG = {24'hFA_C688, 32'h9773_F95B, 32'hBD15_3FD1};
+  localparam int CROSSING_DELAY = 909;
+  localparam logic [88:0] RESET_CONFIG = {1'b0, 24'hFA_C688, 32'h9773_F95B, 32'hBD15_3FD1};
 
   logic        fab_clk = 1'b0;
   logic        pix_clk = 1'b0;
@@ -12,7 +12,7 @@ module tb_pis_cfg_cdc;
   logic        pix_rst_in_n = 1'b0;
   logic        fab_rst_n;
   logic        pix_rst_n;
-  logic [87:0] registers = RESET_CONFIG;
+  logic [88:0] registers = RESET_CONFIG;
   logic        fab_commit = 1'b0;
   logic        fab_commit_pending;
   logic        fab_config_valid;
@@ -20,6 +20,7 @@ module tb_pis_cfg_cdc;
   logic [2:0]  fab_error_clear = 3'd0;
   logic [63:0] pix_sample_pos;
   logic [23:0] pix_priority;
+  logic        pix_force_center;
   logic        pix_config_valid;
   logic        pix_capture_waiting;
   logic        pix_capture_allow = 1'b0;
@@ -42,6 +43,7 @@ module tb_pis_cfg_cdc;
     .fab_rst_n           (fab_rst_n),
     .fab_sample_pos      (registers[63:0]),
     .fab_priority        (registers[87:64]),
+    .fab_force_center    (registers[88]),
     .fab_commit          (fab_commit),
     .fab_commit_pending  (fab_commit_pending),
     .fab_config_valid    (fab_config_valid),
@@ -51,6 +53,7 @@ module tb_pis_cfg_cdc;
     .pix_rst_n           (pix_rst_n),
     .pix_sample_pos      (pix_sample_pos),
     .pix_priority        (pix_priority),
+    .pix_force_center    (pix_force_center),
     .pix_config_valid    (pix_config_valid),
     .pix_capture_waiting (pix_capture_waiting),
     .pix_capture_allow   (pix_capture_allow),
@@ -79,8 +82,8 @@ module tb_pis_cfg_cdc;
     return int'(random_word() % limit);
   endfunction
 
-  function automatic logic [87:0] random_config();
-    return 88'({random_word(), random_word(), random_word()});
+  function automatic logic [88:0] random_config();
+    return 89'({random_word(), random_word(), random_word()});
   endfunction
 
   // clocks at their real periods, with a phase drawn from the seed
@@ -104,7 +107,8 @@ module tb_pis_cfg_cdc;
     #1;
     #(pix_phase);
     forever begin
-      #(PIX_PERIOD / 2);
+      // half periods of 454 and 455 ps, since the timescale is 1 ps
+      #(pix_clk ? PIX_PERIOD - PIX_PERIOD / 2 : PIX_PERIOD / 2);
       if (pix_clk || !pix_pause) begin
         pix_clk = ~pix_clk;
       end
@@ -112,12 +116,12 @@ module tb_pis_cfg_cdc;
   end
 
   // every state the fab registers have held, in order
-  logic [87:0] states[$];
+  logic [88:0] states[$];
   int          commit_index = 0;
   int          copy_index = 0;
   int          captures = 0;
 
-  function automatic int find_state(input logic [87:0] value, input int from);
+  function automatic int find_state(input logic [88:0] value, input int from);
     for (int i = states.size() - 1; i >= from; i--) begin
       if (states[i] == value) begin
         return i;
@@ -139,7 +143,7 @@ module tb_pis_cfg_cdc;
   end
 
   // registers are written only out of reset
-  task automatic set_registers(input logic [87:0] value);
+  task automatic set_registers(input logic [88:0] value);
     @(negedge fab_clk);
     if (fab_rst_n) begin
       registers = value;
@@ -186,15 +190,15 @@ module tb_pis_cfg_cdc;
 
   // the pix copy changes only at a capture, to a whole state of the fab registers, never an older one
   logic        capture_edge = 1'b0;
-  logic [87:0] copy_edge = 88'd0;
-  logic [87:0] holding_edge = 88'd0;
+  logic [88:0] copy_edge = 89'd0;
+  logic [88:0] holding_edge = 89'd0;
   time         last_holding_change = 0;
   time         last_capture = 0;
-  logic [87:0] holding;
-  logic [87:0] copy;
+  logic [88:0] holding;
+  logic [88:0] copy;
 
-  assign holding = {dut.holding_priority, dut.holding_sample_pos};
-  assign copy = {pix_priority, pix_sample_pos};
+  assign holding = {dut.holding_control, dut.holding_priority, dut.holding_sample_pos};
+  assign copy = {pix_force_center, pix_priority, pix_sample_pos};
 
   always @(holding) begin
     last_holding_change = $time;
@@ -300,7 +304,7 @@ module tb_pis_cfg_cdc;
     end
   endtask
 
-  task automatic expect_copy(input logic [87:0] value, input string what);
+  task automatic expect_copy(input logic [88:0] value, input string what);
     if (copy !== value) begin
       fail($sformatf("%s: pix copy %h, expected %h", what, copy, value));
     end
@@ -350,7 +354,7 @@ module tb_pis_cfg_cdc;
   // configuration tests
   task automatic test_basic();
     for (int n = 0; n < 20; n++) begin
-      logic [87:0] value;
+      logic [88:0] value;
       value = random_config();
       set_registers(value);
       commit();
@@ -389,7 +393,7 @@ module tb_pis_cfg_cdc;
 
   task automatic test_write_during_transfer();
     for (int n = 0; n < 10; n++) begin
-      logic [87:0] value;
+      logic [88:0] value;
       int cycles;
       value = random_config();
       set_registers(value);
@@ -411,7 +415,7 @@ module tb_pis_cfg_cdc;
   // fab reset at every phase of a transfer, at a fifth of a fab cycle apart
   task automatic test_fab_reset_phases();
     for (int step = 0; step < 150; step++) begin
-      logic [87:0] value;
+      logic [88:0] value;
       int hold_cycles;
       value = random_config();
       set_registers(value);
@@ -445,7 +449,7 @@ module tb_pis_cfg_cdc;
   // pix reset at every phase of a transfer
   task automatic test_pix_reset_phases();
     for (int step = 0; step < 100; step++) begin
-      logic [87:0] value;
+      logic [88:0] value;
       value = random_config();
       set_registers(value);
       allow_mode = step % 4 == 1 ? 2 : 0;
@@ -460,7 +464,7 @@ module tb_pis_cfg_cdc;
     // an idle pix reset asks for the last snapshot, and no wave can open before it arrives
     allow_mode = 1;
     for (int n = 0; n < 10; n++) begin
-      logic [87:0] value;
+      logic [88:0] value;
       int cycles;
       value = copy;
       set_registers(random_config());
@@ -484,7 +488,7 @@ module tb_pis_cfg_cdc;
   task automatic test_pix_clock_pause();
     for (int n = 0; n < 6; n++) begin
       int captures_before;
-      logic [87:0] value;
+      logic [88:0] value;
       set_registers(random_config());
       captures_before = captures;
       commit();

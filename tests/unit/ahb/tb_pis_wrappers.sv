@@ -1,6 +1,6 @@
 module tb_pis_wrappers;
 
-  localparam int PERIOD = 1042;
+  localparam int PERIOD = 909;
 
   logic clk = 1'b0;
   logic rst_in_n = 1'b0;
@@ -31,7 +31,11 @@ module tb_pis_wrappers;
     .clk_out     (gated_clk)
   );
 
-  always #(PERIOD / 2) clk = ~clk;
+  // 909 ps from half periods of 454 and 455 ps, since the timescale is 1 ps
+  always begin
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD - PERIOD / 2) clk = 1'b0;
+  end
 
   int errors = 0;
   int pulses = 0;

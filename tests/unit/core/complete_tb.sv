@@ -2,14 +2,18 @@
 
 module complete_tb;
 
-  localparam int PERIOD = 1042;
+  localparam int PERIOD = 909;
   localparam int PIPELINE = 6;
   localparam int WAVES = 4096;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD / 2) clk = ~clk;
+  // 909 ps from half periods of 454 and 455 ps, since the timescale is 1 ps
+  always begin
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD - PERIOD / 2) clk = 1'b0;
+  end
 
   // token at the evaluation output, port writes and the sequencer
   logic         token_valid = 1'b0;
@@ -34,6 +38,7 @@ module complete_tb;
   pis_complete u_complete (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .token_valid   (token_valid),
     .token_quad    (token_quad),
     .token_slot    (token_slot),

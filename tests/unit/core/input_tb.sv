@@ -2,7 +2,7 @@
 
 module input_tb;
 
-  localparam int PERIOD = 1042;
+  localparam int PERIOD = 909;
   localparam int CONTROL_W = 27;
   localparam logic [63:0] DEFAULT_POSITIONS = 64'h9773_F95B_BD15_3FD1;
   localparam logic [23:0] DEFAULT_ORDER = 24'hFA_C688;
@@ -10,7 +10,11 @@ module input_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(PERIOD / 2) clk = ~clk;
+  // 909 ps from half periods of 454 and 455 ps, since the timescale is 1 ps
+  always begin
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD - PERIOD / 2) clk = 1'b0;
+  end
 
   // bench-driven inputs
   logic         quad_tvalid = 1'b0;
@@ -28,8 +32,10 @@ module input_tb;
   logic [2:0]   error_event;
   logic         reserve;
   logic         allocate;
-  logic         pool_full_next;
-  logic         pool_over_next;
+  logic         pool_full_hold;
+  logic         pool_full_retire;
+  logic         pool_over_hold;
+  logic         pool_over_retire;
   logic         free_valid;
   logic [3:0]   free_slot;
   logic         token_ready;
@@ -68,8 +74,11 @@ module input_tb;
     .error_event       (error_event),
     .reserve           (reserve),
     .allocate          (allocate),
-    .pool_full_next    (pool_full_next),
-    .pool_over_next    (pool_over_next),
+    .retire            (retire),
+    .pool_full_hold    (pool_full_hold),
+    .pool_full_retire  (pool_full_retire),
+    .pool_over_hold    (pool_over_hold),
+    .pool_over_retire  (pool_over_retire),
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .token_ready       (token_ready),
@@ -86,15 +95,17 @@ module input_tb;
   );
 
   pis_slot_alloc u_alloc (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .reserve        (reserve),
-    .allocate       (allocate),
-    .retire         (retire),
-    .pool_full_next (pool_full_next),
-    .pool_over_next (pool_over_next),
-    .free_valid     (free_valid),
-    .free_slot      (free_slot)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reserve          (reserve),
+    .allocate         (allocate),
+    .retire           (retire),
+    .pool_full_hold   (pool_full_hold),
+    .pool_full_retire (pool_full_retire),
+    .pool_over_hold   (pool_over_hold),
+    .pool_over_retire (pool_over_retire),
+    .free_valid       (free_valid),
+    .free_slot        (free_slot)
   );
 
   pis_select #(

@@ -68,11 +68,13 @@ run_bench() {
 run_bench input_tb 0 "test=repairs,seed=1 test=repairs,seed=2 test=slots,seed=3 test=capture,seed=4 test=random,seed=5 test=random,seed=6" \
   "$rtl/pis_input.sv" "$rtl/pis_slot_alloc.sv" "$rtl/pis_select.sv"
 
-run_bench complete_tb 0 "test=stream,seed=1 test=pauses,seed=2 test=toggle,seed=3 test=burst,seed=6 test=random,seed=4 test=random,seed=5" \
-  "$rtl/pis_complete.sv" "$rtl/pis_sram_128x64.sv" sim/fakeregfile_128x64.sv
-
-# the whole top with a short traffic, on the kit's cell models for the clock gates
+# the kit's cell models stand behind the clock gate wrapper
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+run_bench complete_tb 0 "test=stream,seed=1 test=pauses,seed=2 test=toggle,seed=3 test=burst,seed=6 test=random,seed=4 test=random,seed=5" \
+  "$rtl/pis_complete.sv" "$rtl/pis_clock_gate.sv" "$rtl/pis_sram_128x64.sv" sim/fakeregfile_128x64.sv "$cells"
+
+# the whole top with a short traffic
 run_bench top_tb 8 "test=mixed,seed=1 test=mixed,seed=2 test=center,seed=3" \
   $(ls "$rtl"/*.sv) sim/fakeregfile_128x64.sv "$cells"
 run_bench top_tb 6 "test=mixed,seed=4" $(ls "$rtl"/*.sv) sim/fakeregfile_128x64.sv "$cells"

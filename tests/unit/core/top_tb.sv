@@ -2,7 +2,7 @@
 
 module top_tb #(parameter int LANES = 8);
 
-  localparam int PIX_PERIOD = 1042;
+  localparam int PIX_PERIOD = 909;
   localparam int FAB_PERIOD = 2500;
   localparam int WAVES = 2048;
 
@@ -11,7 +11,11 @@ module top_tb #(parameter int LANES = 8);
   logic pix_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
 
-  always #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
+  // 909 ps from half periods of 454 and 455 ps, since the timescale is 1 ps
+  always begin
+    #(PIX_PERIOD / 2) pix_clk = 1'b1;
+    #(PIX_PERIOD - PIX_PERIOD / 2) pix_clk = 1'b0;
+  end
   always #(FAB_PERIOD / 2) fab_clk = ~fab_clk;
 
   logic         quad_tvalid = 1'b0;

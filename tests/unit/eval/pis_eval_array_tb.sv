@@ -6,6 +6,7 @@ module pis_eval_array_tb #(
   localparam int WORDS = 30;
   localparam int CAPACITY = 40000;
   localparam int BURST = 400;
+  localparam int LATENCY = 6;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -93,16 +94,16 @@ module pis_eval_array_tb #(
           errors++;
           $display("quad order: tag %0d where %0d was due", out_tag, record);
         end
-        if (LANES == 8 && edges != accepted + 5) begin
+        if (LANES == 8 && edges != accepted + LATENCY) begin
           errors++;
           $display("latency: quad %0d accepted at edge %0d left after edge %0d", record, accepted, edges);
         end
-        if (LANES != 8 && !evaluated && edges != ((accepted + 5 > last_out_edge + 1) ? accepted + 5 : last_out_edge + 1)) begin
+        if (LANES != 8 && !evaluated && edges != ((accepted + LATENCY > last_out_edge + 1) ? accepted + LATENCY : last_out_edge + 1)) begin
           errors++;
           $display("center quad %0d waited: accepted at edge %0d, left after edge %0d, previous after %0d",
                    record, accepted, edges, last_out_edge);
         end
-        if (edges < accepted + 5) begin
+        if (edges < accepted + LATENCY) begin
           errors++;
           $display("quad %0d left early", record);
         end

@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/eval/unit
+out=${OUT_DIR:-build/eval/unit}
 mkdir -p "$out"
 
 # the kit's own cell models, read where they lie, stand behind the clock gate wrapper

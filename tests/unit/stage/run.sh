@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/stage/unit
+out=${OUT_DIR:-build/stage/unit}
 mkdir -p "$out"
 
 # the clock gate wrapper instantiates a kit cell, whose model is read as a library

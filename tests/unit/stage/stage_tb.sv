@@ -1,6 +1,6 @@
 module stage_tb;
 
-  localparam int HALF_PERIOD = 521;
+  localparam int PERIOD = 909;
   localparam int MAX_CYCLES = 40000;
 
   logic         clk;
@@ -35,9 +35,13 @@ module stage_tb;
   logic [11:0]  rfw_reg;
   logic [511:0] rfw_data;
 
+  // 909 ps from half periods of 454 and 455 ps, since the timescale is 1 ps
   initial begin
     clk = 1'b0;
-    forever #HALF_PERIOD clk = !clk;
+    forever begin
+      #(PERIOD / 2) clk = 1'b1;
+      #(PERIOD - PERIOD / 2) clk = 1'b0;
+    end
   end
 
   pis_stage u_stage (
