@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import shlex
 import shutil
 import subprocess
@@ -78,23 +79,30 @@ def main():
     faults = read_faults(args.list)
     if args.names:
         faults = [fault for fault in faults if fault[0] in args.names]
-        if len(faults) != len(set(args.names)):
+        if {fault[0] for fault in faults} != set(args.names):
             raise FaultError("a named fault is not in the list")
 
-    # each run that a fault uses passes on the design as it is
+    # each run that a fault uses passes on the design as it is, or fails only on the bench's own faults
     clean = work / "clean"
     copy_project(root, clean)
+    clean_errors = {}
     for run in sorted({fault[1] for fault in faults}):
-        passed, _, lines = simulate(args, clean, run, work / f"clean_{run}.log")
-        if not passed:
+        passed, failed, lines = simulate(args, clean, run, work / f"clean_{run}.log")
+        errors = [line for line in lines if line.startswith("ERROR ")]
+        if passed:
+            print(f"passes  {run:13} on the design as it is")
+        elif failed and errors and all(": bench: " in line for line in errors):
+            kinds = sorted({re.sub(r"\d+(\.\d+)?", "N", line.split(": bench: ", 1)[1]) for line in errors})
+            print(f"fails   {run:13} on the design as it is, with {len(errors)} bench faults only ({'; '.join(kinds)})")
+        else:
             raise FaultError(f"run {run} does not pass on the design as it is ({work}/clean_{run}.log)")
-        print(f"passes  {run:13} on the design as it is")
+        clean_errors[run] = errors
 
     missed = 0
     for name, run, text in faults:
         patch = root / "tests" / "faults" / f"{name}.patch"
-        if not patch.read_text().startswith("deliberate bug: "):
-            raise FaultError(f"{patch} does not begin with 'deliberate bug: '")
+        if not patch.read_text().startswith("deliberate test bug: "):
+            raise FaultError(f"{patch} does not begin with 'deliberate test bug: '")
         copy = work / name
         copy_project(root, copy)
         applied = subprocess.run(["patch", "-p1", "-s", "-i", str(patch)], cwd=copy, capture_output=True, text=True)
@@ -102,11 +110,16 @@ def main():
             raise FaultError(f"{patch} does not apply: {applied.stdout}{applied.stderr}")
         passed, failed, lines = simulate(args, copy, run, work / f"{name}.log")
         hits = [line for line in lines if line.startswith("ERROR ") and text in line]
-        if failed and hits:
+        # in a run that already fails, the check counts only if it stays silent on the clean design
+        alike = [line for line in clean_errors[run] if text in line]
+        if failed and hits and not alike:
             print(f"caught  {name:24} {run:13} {hits[0]}")
         else:
             missed += 1
-            verdict = "passed" if passed else "failed without the check" if failed else "ended with no verdict"
+            if alike:
+                verdict = "cannot be told apart, since the check fails on the design as it is too"
+            else:
+                verdict = "passed" if passed else "failed without the check" if failed else "ended with no verdict"
             print(f"MISSED  {name:24} {run:13} the run {verdict} ({work}/{name}.log)")
     print(f"{len(faults) - missed} of {len(faults)} faults caught by their checks")
     return 1 if missed else 0

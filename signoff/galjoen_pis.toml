@@ -92,3 +92,48 @@ reason = "lockup latches where a scan chain passes from fab_clk to pix_clk regis
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ, and the block treats both alike"
+
+# deliberate bugs, each caught by the bench run that holds its check
+[[fault]]
+patch = "tests/faults/grant_pointer_held.patch"
+fails = "bench:run/test=busy"
+
+[[fault]]
+patch = "tests/faults/slot_release_late.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/pix_reset_keeps_slot.patch"
+fails = "bench:run/test=pix_reset"
+
+[[fault]]
+patch = "tests/faults/reset_release_early.patch"
+fails = "bench:run/test=pix_reset"
+
+[[fault]]
+patch = "tests/faults/clear_wins.patch"
+fails = "bench:run/test=repair"
+
+[[fault]]
+patch = "tests/faults/clear_hold_off_short.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/waiting_clear_kept.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/reset_snapshot_early.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/reset_commit_clear.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/quads_stop_in_fab_reset.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/commit_dropped.patch"
+fails = "bench:run/test=config"
