@@ -291,8 +291,8 @@ check-lef-pins-bad:
 	@! cmp -s $(CHECK_VIEWS_DIR)/$(TOP).lef $(CHECKS_DIR)/bad/pins/$(TOP).lef
 	@$(MAKE) --no-print-directory check-lef-pins CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/pins CHECKS_DIR=$(CHECKS_DIR)/bad
 
-# A mutant of the evaluation lane that no test can reveal is proved equal to the lane instead.
-# The bad input is a mutant of the same count that the arithmetic run catches.
+# The lane's pair_lost, taken from a trailing-zero count of the pair sum that reads 29 as 25, is
+# proved to change no output of the lane. The bad input is a mutant of the same count that must fail.
 .PHONY: mutant-proof mutant-proof-bad
 
 mutant-proof:

@@ -7,10 +7,26 @@ from pathlib import Path
 
 LANE = "rtl/pis_eval_lane.sv"
 CLOCK_GATE = "rtl/pis_clock_gate.sv"
+MASK_LINE = "    pair_lost = ({pair_sum, 5'd0} & pair_dropped) != 61'd0;"
 COUNT_LINE = "        count = 7'(i);"
 
-# mutations of the trailing-zero count that decides whether the pair of smaller terms loses its
-# lowest bit; each one changes the copy of the count that only that decision reads
+# The lane finds the pair bits that its shift drops with a mask. The copy takes pair_lost from a
+# priority count of the pair sum's trailing zeros instead, which gives the same bit, and mutates
+# that count. The mutations are those of the pair count that the lane had before the mask.
+PAIR_COUNT = """  function automatic logic [6:0] pair_trailing_zeros(input logic [63:0] value);
+    logic [6:0] count;
+    count = 7'd64;
+    for (int i = 63; i >= 0; i--) begin
+      if (value[i]) begin
+        count = 7'(i);
+      end
+    end
+    return count;
+  endfunction
+"""
+PAIR_LOST = ("    pair_lost = pair_sum != 56'd0 && pair_trailing_zeros({8'd0, pair_sum}) + 7'd5 <= "
+             "{1'b0, aligned_pair_shift};")
+
 MUTATIONS = {
     "pair-count-29": ("count 29 read as 25",
                       "        count = i == 29 ? 7'(i) ^ 7'd4 : 7'(i);"),
@@ -36,16 +52,13 @@ class CheckError(Exception):
 
 
 def mutated_lane(source, mutation):
-    start = source.find("  function automatic logic [6:0] trailing_zeros(")
-    end = source.find("endfunction", start) + len("endfunction")
-    if start < 0 or end < start or source[start:end].count(COUNT_LINE) != 1:
-        raise CheckError(f"{LANE} has no trailing_zeros function of the expected form")
-    copy = source[start:end].replace("trailing_zeros", "trailing_zeros_pair").replace(COUNT_LINE, mutation)
-    call = "trailing_zeros({8'd0, summed_pair})"
-    if source.count(call) != 1:
-        raise CheckError(f"{LANE} has no single pair count '{call}'")
-    text = source[:end] + "\n\n" + copy + source[end:]
-    text = text.replace(call, "trailing_zeros_pair({8'd0, summed_pair})")
+    if source.count(MASK_LINE) != 1:
+        raise CheckError(f"{LANE} has no single pair_lost of the form '{MASK_LINE.strip()}'")
+    anchor = "  // operand decode\n"
+    if source.count(anchor) != 1:
+        raise CheckError(f"{LANE} has no single '{anchor.strip()}' to place the count before")
+    text = source.replace(MASK_LINE, PAIR_LOST)
+    text = text.replace(anchor, PAIR_COUNT.replace(COUNT_LINE, mutation) + "\n" + anchor)
     return text.replace("module pis_eval_lane (", "module pis_eval_lane_mutant (", 1)
 
 

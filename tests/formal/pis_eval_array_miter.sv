@@ -2,7 +2,7 @@ module pis_eval_array_miter #(
   parameter  int MUTATED_LANE = 5,
   localparam int LANES = 6,
   localparam int TAG_W = 71,
-  localparam int DEPTH = 6
+  localparam int DEPTH = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -126,6 +126,8 @@ module pis_eval_array_miter #(
   // invariants for the induction: the copies hold the same quads and dispatch the same jobs
   always_comb begin
     if (started) begin
+      // fails when DEPTH is no longer the array's own
+      assert (original_out_valid == u_original.delay_valid[DEPTH-1]);
       assert (u_original.g_packed.head_valid == u_mutant.g_packed.head_valid);
       assert (u_original.g_packed.next_valid == u_mutant.g_packed.next_valid);
       assert (u_original.g_packed.progress == u_mutant.g_packed.progress);

@@ -13,18 +13,18 @@ module pis_eval_lane (
   output logic [31:0] out_value
 );
 
-  logic [5:1]  valid;
+  logic [6:1]  valid;
   logic [31:0] result;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[4:1], in_valid};
+      valid <= {valid[5:1], in_valid};
     end
   end
 
-  assign out_valid = valid[5];
+  assign out_valid = valid[6];
   assign out_value = result;
 
 endmodule
