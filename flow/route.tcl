@@ -42,12 +42,19 @@ write_timing_summary $reports/global_route.rpt
 # Sign-off found the scan enable's last inverters 4% over the slew limit after extraction, and
 # hold buffers put in after the electrical repair over it as well, so the repair keeps a 10%
 # margin and runs again after the hold repair.
+# Case analysis holds scan_en at 0 in func, so its nets carry no slew there, and sign-off found
+# its inverter tree 40% over the limit; the electrical repair therefore runs with the case lifted.
 set slew_margin 10
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 if {[set edges [overflow_edges $reports/congestion_repaired.rpt]] > 0} {
