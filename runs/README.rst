@@ -46,6 +46,14 @@ release-3 sign-off         d055c32      +38.8   0     +7.2   0        0 / 0     
 release-4 sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0      10,236        PASS
 release-5 sign-off         918bd6b      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
 release-6 sign-off         f7a124c      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
+retime    2.1 at 909 ps    f7a124c      -103.0  -94k  +8.1   -        -          -             - [10]_
+synth-2   synthesis        2fb2cc5      -12.8   -     -      -        -          11,341        - [11]_
+r30-1     finish           9f9f459      +22.1   0     +5.5   0        0          -             -
+r30-1     sign-off timing  9f9f459      +29.4   0     +6.8   0        -          -             FAIL [12]_
+r30-2     finish           7a93969      +19.4   0     +5.2   0        0          -             -
+r30-2     sign-off         0b55aad      +24.5   0     +6.5   0        0 / 0      10,867        FAIL [13]_
+r30-3     finish           01f20e5      +19.8   0     +4.9   0        0          -             -
+r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -66,6 +74,15 @@ release-6 sign-off         f7a124c      +38.8   0     +7.2   0        0 / 0     
 .. [8] The sign-off passed, but make signoff failed on the head_buffer proof, whose harness did
    not elaborate with the gated macro wrapper (record release-3).
 .. [9] Revision 2.1, under the release bars (record release-5).
+.. [10] Release 2.1's layout, rebuilt at its commit, timed with the func SDC of 909 ps by
+   ``scripts/path_classes.tcl`` (record retime-2.1). TNS is -94,532 ps.
+.. [11] Revision 3.0 from here on. Synthesis at 909 ps, ideal clocks and no wires, worst lane
+   stage; gatesyn's own layout estimate missed by 60 ps on a wave-complete output.
+.. [12] ``--only timing``; sdc failed on the scan ports' func bound of 1,042 ps (record r30-layout).
+.. [13] A run on r30-2's layout at commit 0b55aad's configuration, in which r30-2's views were
+   committed; electrical failed on the scan enable tree, record on the figures of 2.1, and bench,
+   coverage, mutants, gatesim and faults stood open (record r30-layout).
+.. [14] ``--only electrical,slack``.
 
 Records
 -------
@@ -106,6 +123,13 @@ Record                        Run
 ``proof-lane-mutants.rst``    two lane survivors of the seed 11 draw, lane 3's pair count without
                               bit 2 and lane 1's in_valid without its reset, proved to change no
                               output of the block
+``retime-2.1.rst``            release 2.1's layout timed at 909 ps, failing endpoints by unit and
+                              path class, which set the RTL work of revision 3.0
+``r30-layout.rst``            r30-1 to r30-3, the first layouts at 909 ps: the scan ports' func
+                              bound, the completion unit's clock branch and the scan enable's slew
+``proof-909.rst``             the formal proofs at 909 ps (six-stage lane, seven-stage side band,
+                              the pair count replaced by a mask) and the mutants check, which
+                              did not judge while the repair and fab_reset runs fail
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the

@@ -15,8 +15,8 @@ ps), with parasitics extracted from the routed wires, one session a corner, and
     TT  setup: none failing, worst +89.6 ps                   hold: none failing, worst +15.6 ps
     FF  setup: none failing, worst +145.1 ps                  hold: none failing, worst +8.1 ps
 
-Failing setup endpoints at SS by class. The lane stages of 2.1 end on the registers sorted_,
-summed_, added_ and normalized_ (stages 1 to 4). Classes with no failing endpoint show the worst
+Failing setup endpoints at SS by class. The lane stages of 2.1 end on the registers ``sorted_``,
+``summed_``, ``added_`` and ``normalized_`` (stages 1 to 4). Classes with no failing endpoint show the worst
 slack of a second run that listed every endpoint under +150 ps.
 
 ================================== ========= ======== ========== =============================================
