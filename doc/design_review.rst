@@ -7,7 +7,10 @@ now in the Galjoen-PIS specification or the reason for none, and the test or run
 Rows 1 to 12 are the findings of the review. Rows S1 to S6 come from a second reading of the plan
 and are held to the same standard. Rows 13 to 15 are the findings of the review of revision 2.0
 (Galjoen-PIS specification, section Revision 2.0), which worked the gated macro clocks through
-operation, resets, scan and the budgets. Test names are runs of the top-level testbench
+operation, resets, scan and the budgets. Rows 16 to 20 are the findings of the review of revision
+3.0 (Galjoen-PIS specification, section Revision 3.0), which worked the 909 ps plan through the port
+budgets, the grant loop, the added lane stage, the crossings, scan, power and the outline. The 3.0
+release run has not been made, so the rows that name it are not yet covered. Test names are runs of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -197,3 +200,52 @@ operation, resets, scan and the budgets. Test names are runs of the top-level te
      - power by unit (``make power-by-unit``), whose groups sum to its total with leakage inside
        them: 92.231 mW on release-1's layout against sign-off's 92.025, 72.125 mW on 2.0's
        against 71.929 (records power-baseline and release-3)
+   * - 16
+     - Outside shares scaled with the period assume that the neighbours' fixed delays shrink. A
+       register-file path that used its whole 573 ps rf_busy share, with 90 ps of clock-to-q,
+       still needs 90 + 483 x 0.872 = 511 ps at 909 ps against a scaled share of 500 ps (375
+       against 364 for quad_*, 466 against 455 for wc_*).
+     - medium
+     - The outside shares stay at the requirements' figures in ps, and the block takes the whole
+       133 ps (inside 461, 305, 305, 357 and 357 ps). The locked limits keep the port budgets and
+       change only the period and the crossings' bound.
+     - sign-off timing of the 3.0 release run under the unchanged port budgets (not yet run)
+   * - 17
+     - At 909 ps wc_ready has 357 ps inside. Its capture registers may sit 30 ps below the mean
+       arrival and lose about 15 ps to the clock derate, so logic built to the whole share
+       misses, and the path cannot be registered.
+     - medium
+     - About 310 ps for wc_ready's logic. wc_ready only selects between next states formed a
+       cycle ahead (wc_valid, buffer advance, the slot release and, in 3.0, the input's ready
+       register). The slot release keeps the interface's timing, since changing it would be an
+       interface change with its own review.
+     - wc_ready paths at every corner in the 3.0 release run (not yet run), and the testbench's
+       free-slot check, which runs in every run
+   * - 18
+     - Scaling all of 2.0's 75.0 mW goal with the clock gives 86.0 mW, although 13.5 mW of added
+       macro power and 1.2 mW of leakage do not depend on it. That is 2.2 mW looser than the same
+       energy per cycle.
+     - medium
+     - The goal is at most 14.7 + 60.3 x 1,042 / 909 = 83.8 mW on the workload at 909 ps, and the
+       estimate scales only the dynamic part (80.3 mW before the added stage).
+     - sign-off power goal of the 3.0 configuration and the power by unit against release-6, both
+       in the 3.0 release run (not yet run)
+   * - 19
+     - The added stage's cost left out the center values and control carried beside the lanes
+       (about 300 bits). Without the same added stage they would be written a cycle apart from
+       the lane results, and two quads would compete for one group's write port.
+     - low
+     - The side band is one register deeper with the lanes, and the plan counts its power (about
+       0.7 mW, loading on every quad). The register count and power come from the synthesized
+       netlist and the workload run before the layout.
+     - testbench on the RTL (every run's write compare and the register-file model's check of
+       one write a cycle), the same runs on the final netlist in sign-off's gate simulation, and
+       the power by unit (the last two not yet run)
+   * - 20
+     - The plan took the loop slack and the port arrivals from "release-4", which reads as a
+       release that does not exist, since the releases are 1.0 to 2.1.
+     - low
+     - The baseline is release 2.1, commit f7a124c, run release-6, whose layout is byte for byte
+       that of run release-4.
+     - the specification's section Revision 3.0 and the 3.0 records, which name release-6's
+       figures

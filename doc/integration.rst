@@ -10,6 +10,108 @@ specification. The figures below come from the signed-off layout of revision 2.0
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
 
+Changes for the top in revision 3.0
+-----------------------------------
+
+Revision 3.0 runs pix_clk at 909 ps (1.1 GHz at SS, 0.63 V, 100 C), the faster speed grade of the
+shader engine, with the function, ports, pins, register map, outline and supply straps of
+revision 2.1. A top takes it in place of 2.1 without a change of floorplan or wiring (Galjoen-PIS
+specification, section Revision 3.0). Revision 3.0 is not yet signed off, and the views in views/
+are still those of 2.0 and 2.1 until its release run. Figures of 2.1 below are those of its
+release run, release-6 (commit f7a124c), whose layout is that of release-4. Entries marked "to be
+filled" come from the 3.0 release run.
+
+Port timing at 909 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's share of every port stays at its figure in ps, because the neighbours' clock-to-q and
+the wires between blocks do not shrink with the period. The block takes the whole 133 ps out of
+its own share.
+
+=========================================== ========= ============= ================ ================
+Ports                                       Clock     Top's share   Block's share    Block's share
+                                                                    at 1,042         at 909
+=========================================== ========= ============= ================ ================
+quad_tvalid, quad_tdata in, quad_tready out pix_clk   417           594              461
+rf_busy in                                  pix_clk   573           438              305
+rfw_* out                                   pix_clk   573           438              305
+wc_* out                                    pix_clk   521           490              357
+wc_ready in                                 pix_clk   521           490              357
+ahb_* in and out                            fab_clk   1,100         1,369            1,369
+scan_en, scan_in in, scan_out out           shift     2,500         7,469            7,469
+=========================================== ========= ============= ================ ================
+
+The top re-times its own paths at 909 ps with the 3.0 Liberty views, since every arc of the block
+moves, but its boundary budgets stay as they are. wc_ready must still settle within 521 ps of the
+clock edge and must not depend on wc_valid or the message in the same cycle. The reset inputs are
+bounded to 909 ps of wire and logic, and the configuration crossing works with pix_clk at any
+frequency up to 1.1 GHz within the clock range of the specification.
+
+Clock arrival at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion window of 300 to 350 ps at SS and the 80 ps skew are those of 2.1, and the block's
+pix_clk pin is balanced as before. Each interface's mean arrival at its port registers stays
+within 10 ps of release-6's, so that the top's balance of the block's clock pin still holds.
+
+============================== ============ ============ ==========
+Port registers (mean, SS, ps)  release-6    3.0          Change
+============================== ============ ============ ==========
+quad_* inputs                  325.8        to be filled to be filled
+quad_tready                    328.5        to be filled to be filled
+rf_busy                        325.9        to be filled to be filled
+rfw_* outputs                  324.7        to be filled to be filled
+wc_ready                       323.1        to be filled to be filled
+wc_* outputs                   324.9        to be filled to be filled
+============================== ============ ============ ==========
+
+The release-6 column is that of the 2.0 layout in `Clocks`_, which release-6 rebuilt byte for
+byte. The 3.0 column comes from the project's clock check (``make checks``) on the finished layout
+of the 3.0 release run.
+
+Power and drop at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the same activity per cycle the block draws more power at 909 ps, because only the macros'
+added 13.5 mW and the 1.2 mW of leakage stay fixed. The specification expects about 82 mW with the
+added lane stage, and the sign-off goal is at most 83.8 mW at TT on the workload. The drop rises
+with the current and must stay within the block's 1.5% a rail, and the top's grid keeps the other
+1.5% as in `Power`_.
+
+=============================== ================ ================ ================== =================
+Figure                          Limit            release-6        3.0                Left to the top
+=============================== ================ ================ ================== =================
+block power, typical corner     83.8 mW (goal)   71.9 mW          to be filled       -
+VDD drop                        1.5% (10.5 mV)   0.73% (5.12 mV)  to be filled       1.5% (10.5 mV)
+VSS drop                        1.5% (10.5 mV)   0.70% (4.89 mV)  to be filled       1.5% (10.5 mV)
+=============================== ================ ================ ================== =================
+
+The supply pins are the M9 straps of `Power`_, unchanged in number, width and place.
+
+Views of 3.0
+~~~~~~~~~~~~
+
+``make views`` writes the views of 3.0 in the same way as those of 2.0 (see `Hand-off views`_),
+and they replace 2.1's in views/ when 3.0 is signed off.
+
+============== ===========================================================================
+View           Revision 3.0
+============== ===========================================================================
+GDS            the 3.0 layout, top cell galjoen_pis, outline 125.712 x 188.568 um
+LEF            pins equal to 2.1's in direction, use and shape, held by ``make
+               check-lef-pins`` against 1.0's released LEF, which 2.0 and 2.1 kept
+Liberty        SS, TT and FF, each written in a session with its own corner alone, from the
+               func constraints at 909 ps
+netlist        routed netlist of 3.0, with its own scan chain order
+SPEF           parasitics of the 3.0 layout, one file a corner
+SDC            func at 909 ps for pix_clk, with the crossings and the reset inputs bounded
+               to 909 ps, and shift unchanged at 10,000 ps
+============== ===========================================================================
+
+The layout stitches its scan chains anew, so a top's test patterns take the chain order of the
+3.0 layout. The timing model correlation of `Timing model correlation`_ is redone on the 3.0 views
+(to be filled).
+
 Changes for the top in revision 2.0
 -----------------------------------
 

@@ -22,7 +22,8 @@ Clocks and resets
 ========== ====== ============================================================================
 Port       Dir    Description
 ========== ====== ============================================================================
-pix_clk    in     1,042 ps. All ports except AHB and scan are synchronous to its rising edge.
+pix_clk    in     909 ps (1,042 ps up to release 2.1). All ports except AHB and scan are synchronous
+                  to its rising edge.
 fab_clk    in     2,500 ps, asynchronous to pix_clk. AHB ports are synchronous to it.
 pix_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
 fab_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.

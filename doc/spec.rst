@@ -9,7 +9,8 @@ target bank is free. A wave-complete message then reports the wave's coverage to
 sequencer. Configuration arrives over AHB-Lite on fab_clk.
 
 The GPU holds eight copies, and the block is hardened once as one hard macro on ASAP7 with a
-period of 1,042 ps (0.96 GHz at SS, 0.63 V, 100 C). It holds nine fakeregfile_128x64 macros and
+period of 909 ps (1.1 GHz at SS, 0.63 V, 100 C) from revision 3.0 on, and of 1,042 ps (0.96 GHz)
+up to release 2.1. It holds nine fakeregfile_128x64 macros and
 more standard cells than the requirements estimate (see `Cell and flip-flop budget`_). The ports,
 the register map and all behaviour seen at them are defined in the Galjoen-PIS interface, which
 governs where this document differs. This document gives the design behind them, its floorplan
@@ -338,16 +339,16 @@ so a stale acknowledge can rise up to 2 Tp after the fall. The fab side's hold-o
 cycles (HOLD_OFF) bases its next start on the acknowledge that the first synchronizer stage
 samples 6 fab_clk edges after a configuration request falls, or 7 edges after the first edge of a
 fab reset. A stale acknowledge that rises after that sample is taken for the acknowledge of the
-next transfer, whose request can then fall before the pix side has seen it. With the 1,042 ps
+next transfer, whose request can then fall before the pix side has seen it. With the 909 ps
 bound on every crossing path the condition is
 
 .. code-block:: text
 
-   2 Tp + 1.042 ns < 6 Tf
+   2 Tp + 0.909 ns < 6 Tf
 
-At Tp = 2.5 Tf this leaves Tf - 1.042 ns, at least 1.46 ns at 400 MHz, for the setup and
+At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
 resolution of that stage. A slower fab_clk only lengthens the hold-offs. At the fast end the
-snapshot reaches the pix copy within 1,042 ps, inside the two pix_clk cycles that pass between
+snapshot reaches the pix copy within 909 ps, inside the two pix_clk cycles that pass between
 the request and the capture that it causes.
 
 Clocks and modes
@@ -356,7 +357,7 @@ Clocks and modes
 ============ ================ ================ ==========================================
 Mode         pix_clk          fab_clk          Notes
 ============ ================ ================ ==========================================
-func         1,042 ps         2,500 ps         asynchronous, each crossing bounded by
+func         909 ps           2,500 ps         asynchronous, each crossing bounded by
                                                set_max_delay, scan_en = 0
 shift        10,000 ps        10,000 ps        scan_en = 1, both clocks in phase and
                                                timed together
@@ -983,6 +984,269 @@ floorplan check holds the first figure to 54% within 0.5 and the second to at mo
 The RTL of 2.0 is frozen at commit 94afd7a, the last commit that changed rtl/. The first layout of
 2.0, r20-1, was placed from it at commit f0a019c.
 
+Revision 3.0
+------------
+
+Revision 3.0 is the function of revision 2.1 closed at a pix_clk period of 909 ps (1.1 GHz at SS,
+0.63 V, 100 C), the shader engine's faster speed grade, at which each engine takes 4.4 Gpixel/s.
+It replaces 2.1 at the top without a change of floorplan or wiring. The ports, pin sides and pin
+positions, the register map and ID (0x50495302), the nine macros, the outline (125.712 x
+188.568 um), the floorplan regions, the IR share, the SLVT cap, the scan plan and the shift mode
+are those of 2.1. fab_clk stays at 2,500 ps and the AHB budget at 1,100 ps. The baseline is
+release 2.1 at commit f7a124c, and every figure of 2.1 in this section is that of its release
+run, release-6, whose layout is byte for byte that of release-4. Release 2.1 stays buildable from
+its own commit.
+
+Where an earlier section gives the pix_clk period as 1,042 ps (0.96 GHz), or a budget derived from
+it, revision 3.0 takes the figures of this section.
+
+Stage budget at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stage between two flip-flops has 909 - 31 = 878 ps. Less about 90 ps of clock-to-q and 30 ps of
+setup (SDFHx1, LVT, SS, derated), about 758 ps remain for logic and wire, against 890 ps at
+1,042 ps. The worst path of release-6 at SS was a lane stage with +38.8 ps at 1,042 ps, so at
+909 ps the lanes miss by about 95 ps before any change. Every lane stage is therefore built to fit
+758 ps in synthesis with margin (see `Evaluation lane in six stages`_). Placement regions and
+sizing come before threshold swaps, and SLVT goes only on cells of paths that still fail.
+
+Port budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outside share of each port stays at the requirements' figure in ps, because the neighbours'
+clock-to-q and the top's wires between blocks do not shrink with the period. Shares scaled with
+the period would assume that they do. A register-file path that used its whole 573 ps of rf_busy,
+with 90 ps of clock-to-q, would still need 90 + 483 x 909 / 1,042 = 511 ps against a scaled share
+of 500 ps (Galjoen-PIS design review, finding 16). The block therefore takes the whole 133 ps out
+of its own shares, and the top keeps its boundary budgets.
+
+=================================== ========= ============ ============ =======================================
+Ports                               Outside   Inside at    Inside at    Path
+                                              1,042        909
+=================================== ========= ============ ============ =======================================
+quad_tvalid, quad_tdata             417       594          461          pin to the input register
+quad_tready                         417       594          461          flip-flop AND reset to the pin
+rf_busy                             573       438          305          pin to busy_q
+rfw_*                               573       438          305          output registers to the pins
+wc_* outputs                        521       490          357          message registers to the pins
+wc_ready                            521       490          357          pin to the registers whose next
+                                                                        state it selects
+ahb_* inputs and outputs (fab_clk)  1,100     1,369        1,369        unchanged
+scan_in, scan_out (shift)           2,500     7,469        7,469        unchanged
+=================================== ========= ============ ============ =======================================
+
+Times are in ps, counted from the mean clock arrival at the block's registers, with the minimum
+delay of every port at 0. All ports except wc_ready start or end at a flip-flop beside the pin,
+so their inside share holds the pin wire and at most shallow logic. The worst output path of
+release-6 at SS (u_complete.lane_select to wc_mask[90]) had +162.3 ps against 490 ps and would
+keep about +29 ps against 357 ps.
+
+wc_ready is used in its own cycle, since a registered ready would let one message be taken twice.
+Its capture registers may sit up to 30 ps below the mean arrival that the budget counts from,
+which the sign-off clock checks allow, and lose about 15 ps to the clock derate. Its logic
+therefore has about 310 ps of the 357 ps (Galjoen-PIS design review, finding 17). wc_ready only
+selects between next states that are formed a cycle ahead. The completion unit's registers that it
+selects for stand beside the wc_* pins on the port registers' branch of the tree. quad_ready is the
+port register of quad_tready on the west edge, so wc_ready crosses the block to reach it, and only
+the last multiplexer in front of that register lies on its path.
+
+=================================== ================================ ==========================================
+Register                            Unit                             Next states formed ahead
+=================================== ================================ ==========================================
+wc_valid                            u_complete                       next wave done, or the current state
+message buffer pointer and lane     u_complete                       the head buffer and the one after it
+selects (head_buffer, lane_select)
+slot release (retire_q)             u_alloc                          the handshake itself (wc_valid and
+                                                                     wc_ready)
+input ready register (quad_ready)   u_input                          ready with and without a retire (new in
+                                                                     3.0, see `Ready register`_)
+=================================== ================================ ==========================================
+
+The slot release keeps the timing that the Galjoen-PIS interface states: a slot freed by a message
+can be given to a wave that opens at the next edge. Changing that would be an interface change and
+needs its own review.
+
+Grant loop at 909 ps
+~~~~~~~~~~~~~~~~~~~~
+
+========================================================================== ======== ========
+Item                                                                       1,042    909
+========================================================================== ======== ========
+period                                                                     1,042    909
+setup uncertainty                                                          -31      -31
+macro address setup, 50 ps with the 10% derate of a typical-only view      -55      -55
+clock-to-q of busy_q, heads and pointer (SDFHx1, LVT, SS, 5% derate)       -90      -90
+clock arrival of the macros against the loop registers, whole skew target  -80      -80
+address distribution to eight macros spread across the block (estimate)    -120     -120
+left for the pick, the pop and the address multiplexer                     666      533
+========================================================================== ======== ========
+
+The loop to the macro address pins had +212.9 ps at SS in release-6, so about +80 ps is expected
+there at 909 ps before any sizing. The loop is one cycle by the register file's schedule and is not
+pipelined. Its x1 and x2 cells are sized, and the scheduler keeps its place between the channels.
+
+Power at 909 ps
+~~~~~~~~~~~~~~~
+
+Of release-6's 71.9 mW at TT on the workload, the 13.5 mW that the sign-off limits add for the nine
+macros and the 1.2 mW of leakage do not depend on the clock. The other 57.2 mW is energy per cycle
+and scales with the frequency. At the same activity per cycle the block draws
+
+.. code-block:: text
+
+   14.7 + 57.2 x 1,042 / 909 = 80.3 mW
+
+The added lane stage costs about 1,000 flip-flops behind the lanes' clock gates (about 1.0 mW)
+and one more side-band stage, which loads on every quad (about 0.7 mW), so about 82 mW is
+expected before sizing. The goal holds 2.0's 75.0 mW at the same energy per cycle and scales only
+its dynamic part (Galjoen-PIS design review, finding 18):
+
+.. code-block:: text
+
+   14.7 + (75.0 - 14.7) x 1,042 / 909 = 83.8 mW
+
+The goal is at most 83.8 mW by the sign-off power check on the workload simulated at 909 ps, with
+the limits' 1.5 mW an instance still added, so upsizing and SLVT have about 1.8 mW. If the static
+drop rises in proportion to the block power, VDD reads about 0.73% x 82 / 71.9 = 0.83%, inside the
+block's 1.5% share. The workload stays at 827 quads per 1,000 cycles and the center stream at
+1,000, because the lanes' latency limits neither rate.
+
+Crossings at 909 ps
+~~~~~~~~~~~~~~~~~~~
+
+Every crossing path and both reset inputs are bounded to one pix_clk period, 0.909 ns. The
+insertion window of 300 to 350 ps at SS and the 80 ps skew are unchanged, because the neighbours'
+trees stay balanced at 350 ps. pix_clk arrival at the port registers stays within 10 ps of
+release-6's, interface by interface.
+
+The crossings are rate-free handshakes, and the hold-off counts fab_clk cycles, so the faster
+pix_clk changes no crossing rule. The clock range of `Clock range`_ holds with pix_clk at most
+1.1 GHz, and its condition becomes
+
+.. code-block:: text
+
+   2 Tp + 0.909 ns < 6 Tf
+
+At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
+resolution of the sampling stage. At the fast end the snapshot reaches the pix copy within 909 ps,
+inside the two pix_clk cycles between the request and the capture that it causes.
+
+Evaluation lane in six stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.1 the lane had five stages (sorted\_, summed\_, added\_, normalized\_ and out_value). The
+pair's alignment, its exact sum and the comparisons that choose the frame shared the summed\_
+stage, and the pair's shift into the frame lay in front of the second addition. In 3.0 the
+alignment and comparisons have a stage of their own (aligned\_), and the pair sum stage also takes
+the pair's frame shift. The registers of rtl/pis_eval_lane.sv carry the stage prefixes.
+
+====== ============= ================================================================== ===========
+Stage  Registers     Work                                                               Arithmetic
+====== ============= ================================================================== ===========
+1      sorted\_      decode of the three operands, the products as the sum of two       stage 1
+                     multiples of the significand, special results, order of the terms
+                     by scale, choice of the pair nearest in scale
+2      aligned\_     the low term of the pair aligned in the 56-bit window with its     stage 2
+                     sticky bit, the short reverse difference and the exact zero of
+                     the pair, the drop rule, the anchor and the shifts of the pair and
+                     the rest into the 61-bit frame, whether their order is open
+3      summed\_      the exact pair sum, shifted into the frame, with the bits that the stages 2, 3
+                     shift drops as its sticky bit, and the rest shifted into the frame
+4      added\_       the second addition with guard and sticky, the larger operand      stage 3
+                     first where that is known, the short reverse difference where the
+                     order is open
+5      normalized\_  leading and trailing zero counts, normalization, exponent          stage 4
+6      out_value     rounding, carry, overflow, flush, special results                  stage 5
+====== ============= ================================================================== ===========
+
+The last column names the stage of section Arithmetic that holds the same rules. Every rule of that
+section holds unchanged, and only its numbering of the stages is that of 2.1. A lane result is the
+same bit for bit as in 2.1, which the arith run checks against the reference model.
+
+Two counts were priority chains in 2.1 and are trees in 3.0. The trailing-zero count, used for
+the low term's sticky bit, the rest's lost bits and the span of the total, halves its search in
+six steps (32, 16, 8, 4, 2 and 1 bits). The leading-zero count of stage 5 takes the same halving
+steps on the total itself, so that the count and the normalizing shift come from one tree. The
+sticky bit of the pair's frame shift no longer counts the trailing zeros of the sum. It is the OR
+of the sum under a mask of the shift, and the mask is ready before the sum.
+
+Each stage has its own clock gate, enabled by the valid of the stage before, as in 2.1. The side
+band of rtl/pis_eval_array.sv, which carries each quad's center values, tag and control beside the
+lanes, is one register deeper (DEPTH 7 at 6 lanes, 6 at 8 lanes), so that a quad's centroid and
+center words still reach the staging write registers in one cycle (Galjoen-PIS design review,
+finding 19). At 6 lanes a side-band stage holds 340 bits: the 256 bits of center values, the
+71-bit tag, the valid, the mode and center flags and the dispatch record.
+
+Ready register
+~~~~~~~~~~~~~~
+
+quad_ready depends on the slot release, because a slot freed at a handshake can be given at the
+next edge. In 2.1 the slot allocator chose the pool-full and pool-over outcomes by the retire
+(wc_valid and wc_ready), and the input stage built the next state of quad_ready from them, so
+wc_ready passed through that logic. In 3.0 pis_slot_alloc forms both outcomes with and without a
+retire (pool_full_hold, pool_full_retire, pool_over_hold and pool_over_retire), pis_input forms
+the ready state for each, and the retire selects between them in the last multiplexer in front
+of quad_ready. The register's value in every cycle is that of 2.1. In release-6 the path from
+wc_ready to quad_ready was already the worst setup path at TT and FF (+229.6 and +287.8 ps at
+1,042 ps).
+
+Latency
+~~~~~~~
+
+Every quad reaches the staging write registers one edge later than in 2.1, whatever its mode,
+because the lanes and the side band each gained one register. At 8 lanes the evaluation takes
+edges 3 to 8 of `Pipeline`_, the words are rotated into the write registers at edge 9, written at
+edge 10 and the mask word is read at edge 11. The earliest grant for a half closed by the quad of
+edge 0 is in cycle 10 and its write is on the port in cycle 13. At 6 lanes a centroid or both-mode
+quad that finds the window empty reaches the write registers at edge 11, and a half reaches the
+port 15 to 16 cycles after its closing quad is accepted. A wave holds its slot one cycle longer.
+
+None of these is a port event. The port cycle rules stay exactly as the Galjoen-PIS interface
+states them: a write in cycle n goes to a bank whose rf_busy bit was 0 in cycle n-4, a grant in
+cycle m writes in cycle m+3, and a half-row reaches the port within the register file's bound of 5
+cycles after the mask that cleared it. The edges of the input stage are unchanged, among them the
+first quad at the fifth edge after a long pix reset and the error event at the third edge after
+its quad.
+
+Testbench at 909 ps
+~~~~~~~~~~~~~~~~~~~
+
+The testbench of 2.1 is locked for this revision and runs at the new period, with the fast end of
+the clock range at Tp = 0.909 ns against Tf = 25 ns. Two of its runs fail at 0.909 ns on faults of
+the testbench itself, on the RTL of 2.1 as well as on that of 3.0, and the design is not changed
+for them. Both are listed in tb/pending.
+
+- repair and fab_reset report "reserved quad accepted at X ns, planned for Y ns". The bench drives
+  pix_clk with a half period of 0.4545 ns, which the 1 ns / 1 ps timescale rounds to 455 ps, so
+  the simulated clock runs at 910 ps. The bench plans the edge of a reserved quad as a multiple of
+  0.909 ns from an earlier edge and allows 1 ps, so its plan drifts by 1 ps a cycle from the
+  simulated edges.
+- fab_reset also reports the bench fault "waiting clear: the reset comes too late to meet the
+  waiting clear". The task waits for its reserved quad on pix_clk edges and then expects to stand
+  no later than the fourth fab_clk edge after it queued the two clears. How the pix_clk edges fall
+  against fab_clk decides whether it does, so the fault comes and goes with the period and with
+  the design's traffic.
+
+The other ten runs pass at 0.909 ns, and all twelve pass at 1.042 ns (record releases, section
+Revision 3.0 so far). The simulated period of 910 ps lies within the 1% that the sign-off bench
+check allows for the design's period.
+
+Results
+~~~~~~~
+
+The figures of revision 3.0 come from its release run and are not yet measured. To be filled:
+
+- synthesis at 909 ps with ideal clocks: cells and flip-flops against 2.1's 60,613 and 12,491, and
+  the worst slack of each of the six lane stages,
+- setup and hold slack of each mode and corner, and the wc_ready paths at every corner,
+- the ten worst grant-loop paths at each corner, with the worst at SS against the expected +80 ps,
+- pix_clk insertion and skew at SS, and the port registers' mean arrival against release-6 by
+  interface,
+- power at TT on the workload against 83.8 mW, the power by unit against release-6, and the static
+  drop of each rail against 1.5%,
+- the starting utilization that the netlist gives in the fixed outline, and the SLVT share,
+- the workload and the center stream on the RTL and the final netlist.
+
 Verification
 ------------
 
@@ -1016,7 +1280,7 @@ fab_reset      fab_rst_n alone at each phase of a transfer and during AHB access
                the first cycle after a release, a clear held by the hold-off, and a center
                stream through a reset. The transfer phases are repeated at both ends of the
                clock range (Tp = 6.25 ns against Tf = 2.5 ns, and Tf = 25 ns against
-               Tp = 1.042 ns). At the slow pix_clk end an ERROR clear that a one-cycle reset
+               Tp = 0.909 ns). At the slow pix_clk end an ERROR clear that a one-cycle reset
                cuts short is followed by a clear in the first cycle after the release, at
                every alignment of the two clocks.
 config         configuration writes and COMMIT during traffic, each wave wholly one
@@ -1033,6 +1297,10 @@ center_stream  a long run of center-mode waves with no busy bank, at least 990
 ahb            the register map, unsupported accesses and the ERROR response
 short_waves    waves of one to seven quads, zero lanes and zero message fields
 ============== ===========================================================================
+
+Every run drives pix_clk at the period of the design, which make and the sign-off command pass as
+``+period_ns``. It is 0.909 ns from revision 3.0 on and was 1.042 ns up to revision 2.1 (see
+`Testbench at 909 ps`_).
 
 Two checks run in every run. Grant order takes a bank queue's head as eligible once it closed 20
 cycles before the grant and its busy_q bit was clear. Each write must then come from the first

@@ -7,7 +7,7 @@ Each evaluation lane computes one coordinate of one pixel at its chosen sample,
 
 where X is the coordinate's FP32 value at the pixel center, a and b are its FP32 derivatives in
 x and y, and sx and sy are the sample offset as signed 4-bit integers (-8 to 7) in 1/16 pixel.
-The sum is formed exactly and rounded once, to nearest even. The lane is a pipeline of five
+The sum is formed exactly and rounded once, to nearest even. The lane is a pipeline of six
 register stages that accepts one evaluation per cycle.
 
 Inputs
@@ -82,9 +82,9 @@ larger than every term of scale k - 4 or less.
 Datapath
 ~~~~~~~~
 
-Positions are counted in two frames. In the pair window of stage 2, bit i has the weight
+Positions are counted in two frames. In the pair window of stages 2 and 3, bit i has the weight
 2^(kh-185+i), where kh is the scale of the higher term of the pair. In the result frame of
-stages 3 to 5, bit j has the weight 2^(q-191+j), where q is the anchor scale chosen in stage 2.
+stages 3 to 6, bit j has the weight 2^(q-191+j), where q is the anchor scale chosen in stage 2.
 In both, bit 0 is a sticky bit that is set when any bit falls below bit 1.
 
 ======= ================================================= ==========================================
@@ -93,14 +93,20 @@ Stage   Work                                              Register
 1       decode, special results, products, order of the   high term (sign, scale, mantissa), low term
         terms, choice of the pair                         (sign, mantissa), gap (6 bits, held at
                                                           63), rest (sign, scale, mantissa), flags
-2       pair sum in the 56-bit window, exact zero of the  pair sum (56), its sign and shift (6), rest
-        pair, anchor and alignment of the rest, drop rule in the frame (61), anchor scale (10),
-                                                          order flags, flags
-3       pair in the 61-bit frame, second addition         total (62), sign, anchor, flags
-4       leading and trailing zero counts, normalization   24 bits, span (7), exponent (11), zero,
+2       low term aligned in the 56-bit window, exact      high mantissa, low window (56), reversed
+        zero and order of the pair, anchor of the rest,   difference (30), pair sign, both shifts
+        drop rule, both shifts                            (6 each), rest mantissa, anchor (10), flags
+3       pair sum, pair and rest in the 61-bit frame       pair frame (61), pair shifted by its two
+                                                          low shift bits (61), rest frame (61), signs,
+                                                          order flags, anchor, flags
+4       second addition                                   total (62), sign, anchor, flags
+5       leading and trailing zero counts, normalization   24 bits, span (7), exponent (11), zero,
                                                           sign, flags
-5       rounding, carry, overflow, flush, special results result (32)
+6       rounding, carry, overflow, flush, special results result (32)
 ======= ================================================= ==========================================
+
+Up to revision 2.1 the lane had five stages: stage 2 held the work of stages 2 and 3 above less
+the pair's frame shift, which stage 3 did before the second addition. The arithmetic is unchanged.
 
 Stage 1. The terms are ordered by scale alone into A, B and C, with ties in input order, because
 the scales are ready long before the products. Zero terms have scale 0 and sort last. With the
@@ -108,7 +114,7 @@ gaps d1 = kA - kB and d2 = kB - kC, the pair is A, B when d1 <= d2 and B, C othe
 third term is the rest, and g is the gap of the pair. The flags carry NaN, infinity and its sign,
 and whether every term is -0.
 
-Stage 2, pair sum. The high mantissa stands at window bits 54 to 28. The low mantissa stands
+Stages 2 and 3, pair sum. The high mantissa stands at window bits 54 to 28. The low mantissa stands
 there too and is shifted right by g, and every bit that would fall to bit 0 or below sets bit 0.
 Bit 55 takes the carry. The window holds the magnitude of the sum. Only a difference with g of 3
 or less can have the larger low mantissa, so bits 54 to 25 of the two are compared, and when the
@@ -119,21 +125,21 @@ both are equal.
 Stage 2, rest. Let r = kR - (kh + 1). The rest is dropped (taken as zero) when the pair is A, B
 and bit 0 of the pair window is set. A rest that is not dropped and not zero is upper when the
 pair is an exact zero or r > 0. Then the anchor is q = kR, the rest stands unshifted at frame
-bits 60 to 34, and the pair is shifted right by r in stage 3. Otherwise q = kh + 1, the pair
+bits 60 to 34, and the pair is shifted right by r in stage 3, where a mask of the shift gives its sticky bit. Otherwise q = kh + 1, the pair
 window stands unshifted at frame bits 60 to 5, and the rest is shifted right by -r, with the
 sticky bit. Shifts are held at 63. The order of the two operands is open when the rest is upper
 and r <= 3, or when the pair is upper and -r <= 33. Elsewhere the upper operand is the larger.
 
-Stage 3. A sum of equal signs is added. A difference puts the rest first when the rest is upper
+Stage 4. A sum of equal signs is added. A difference puts the rest first when the rest is upper
 and the order is not open, and the pair first otherwise. While the order is open, the reverse
 difference, rest minus the pair shifted by the two low bits of its shift, is taken when it is not
 negative. The total is a magnitude with the sign of the larger operand.
 
-Stage 4. With l leading zeros and t trailing zeros in the 62-bit total, the leading one is bit
+Stage 5. With l leading zeros and t trailing zeros in the 62-bit total, the leading one is bit
 h = 61 - l, and the register keeps the 23 bits below it and the guard bit h - 24. Bit h has the
 weight 2^(q-191+h), so the biased exponent before rounding is q - 3 - l.
 
-Stage 5. A bit below the guard is set exactly when the set bits of the total span 26 places or
+Stage 6. A bit below the guard is set exactly when the set bits of the total span 26 places or
 more, that is when l + t <= 36. The result rounds up when the guard is set and the lowest kept
 bit or that sticky is set. Rounding up 23 ones carries into the exponent. A rounded biased
 exponent of 255 or more gives infinity and one of 0 or less gives zero, both with the sign of the
@@ -172,7 +178,7 @@ W = \|P ± Q\| exactly. If g >= 28, then d1 >= 28 and d2 >= 28 (g is the smaller
 is below 2^(kh-158), W ~u1 \|P ± Q\| by fact 2, and the guard unit of \|P ± Q\|, which exceeds
 2^(kh-135), is at least 2^(kh-159) >= u1.
 
-The cases below cover every input without special values, and in each the total of stage 3 is
+The cases below cover every input without special values, and in each the total of stage 4 is
 the exact V, or T ~u2 \|V\| with u2 no more than the guard unit of \|V\|, so that fact 1 gives the
 correctly rounded V.
 
