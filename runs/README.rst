@@ -77,7 +77,7 @@ r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -         
 .. [10] Release 2.1's layout, rebuilt at its commit, timed with the func SDC of 909 ps by
    ``scripts/path_classes.tcl`` (record retime-2.1). TNS is -94,532 ps.
 .. [11] Revision 3.0 from here on. Synthesis at 909 ps, ideal clocks and no wires, worst lane
-   stage; gatesyn's own layout estimate missed by 60 ps on a wave-complete output.
+   stage; synthesis's own layout estimate missed by 60 ps on a wave-complete output.
 .. [12] ``--only timing``; sdc failed on the scan ports' func bound of 1,042 ps (record r30-layout).
 .. [13] A run on r30-2's layout at commit 0b55aad's configuration, in which r30-2's views were
    committed; electrical failed on the scan enable tree, record on the figures of 2.1, and bench,
