@@ -76,7 +76,7 @@ foreach register $stage_registers {
 }
 set rules [list \
   {wc_ready          {^wc_ready$}                      {.}} \
-  {grant_loop        {^u_sched\.(busy_q|last_q|head)}  {^(u_sched\.|u_stage\W.*\W(raddr_in|ren_in)|u_stage\W.*u_read_gate)}} \
+  {grant_loop        {^u_sched\.(busy_q|last_q|head)}  {^(u_sched\.|u_stage\W.*(u_macro|u_read_gate))}} \
   {input_ports       {^[a-z_]+(\[\d+\])?$}             {.}} \
   {output_ports      {.}                               {^[a-z_]+(\[\d+\])?$}} \
   {macro_reads       {u_macro$}                        {.}} \
