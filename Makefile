@@ -230,6 +230,28 @@ proof-read-valid proof-read-valid-bad proof-group-write proof-group-write-bad:
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/stage_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/stage_$(TASK)/status)" = $(VERDICT)
 
+# formal proofs on two surviving mutants of the evaluation lane: rest_live stuck at 1 in rest_upper,
+# and the rest's trailing-zero count reading 6 or 7 as 5, each change no output of the lane; each -bad
+# run gives the mutant's copy a change of the same net that reaches out_value and passes only on a
+# counterexample
+.PHONY: proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-bad
+
+proof-rest-upper: TASK := upper
+proof-rest-upper: VERDICT := PASS
+proof-rest-upper-bad: TASK := upper_bad
+proof-rest-upper-bad: VERDICT := FAIL
+proof-rest-trailing: TASK := trailing
+proof-rest-trailing: VERDICT := PASS
+proof-rest-trailing-bad: TASK := trailing_bad
+proof-rest-trailing-bad: VERDICT := FAIL
+
+proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-bad:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/rest_$(TASK) lane_rest.sby $(TASK) \
+	    > $(CURDIR)/$(FORMAL_DIR)/rest_$(TASK).log 2>&1 || { tail -20 $(CURDIR)/$(FORMAL_DIR)/rest_$(TASK).log; exit 1; }
+	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/rest_$(TASK).log
+	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/rest_$(TASK)/status)" = $(VERDICT)
+
 # full rebuild to the finished layout, then every sign-off check under the release bars, and the
 # power by unit beside the figure of the sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
@@ -246,6 +268,8 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory proof-buffer-quads || status=1; \
 	$(MAKE) --no-print-directory proof-read-valid || status=1; \
 	$(MAKE) --no-print-directory proof-group-write || status=1; \
+	$(MAKE) --no-print-directory proof-rest-upper || status=1; \
+	$(MAKE) --no-print-directory proof-rest-trailing || status=1; \
 	$(MAKE) --no-print-directory model-cross || status=1; \
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \

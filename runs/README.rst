@@ -127,6 +127,9 @@ Record                        Run
                               path class, which set the RTL work of revision 3.0
 ``r30-layout.rst``            r30-1 to r30-3, the first layouts at 909 ps: the scan ports' func
                               bound, the completion unit's clock branch and the scan enable's slew
+``mutants-904.rst``           the mutants of revision 3.0 drawn at a bench period of 0.904 ns
+                              (default, seed 3, seed 11), with the two new lane survivors proved
+                              to change no output
 ``proof-909.rst``             the formal proofs at 909 ps (six-stage lane, seven-stage side band,
                               the pair count replaced by a mask) and the mutants check, which
                               did not judge while the repair and fab_reset runs fail
