@@ -1,19 +1,19 @@
 name,figure,value
 galjoen_pis,bench_center_quads_per_kcycle,1000
 galjoen_pis,bench_quads_per_kcycle,827
-galjoen_pis,cell_area_um2,10235.5
+galjoen_pis,cell_area_um2,10868.1
 galjoen_pis,core_area_um2,22353.1
 galjoen_pis,die_area_um2,23705.3
 galjoen_pis,excepted_endpoints,228
 galjoen_pis,exceptions,10
-galjoen_pis,hold_slack_ns,0.007218
-galjoen_pis,max_delays_ns,1.042
-galjoen_pis,period_ns,1.042
-galjoen_pis,power_mw,71.9289
-galjoen_pis,setup_slack_ns,0.038833
-galjoen_pis,synth_cells,60613
-galjoen_pis,timed_endpoints,53384
-galjoen_pis,wire_length_um,417937
+galjoen_pis,hold_slack_ns,0.006455
+galjoen_pis,max_delays_ns,0.909
+galjoen_pis,period_ns,0.909
+galjoen_pis,power_mw,83.0384
+galjoen_pis,setup_slack_ns,0.023545
+galjoen_pis,synth_cells,61316
+galjoen_pis,timed_endpoints,60310
+galjoen_pis,wire_length_um,434205
 galjoen_pis-eco1,bench_center_quads_per_kcycle,1000
 galjoen_pis-eco1,bench_quads_per_kcycle,827
 galjoen_pis-eco1,cell_area_um2,10397.2
