@@ -107,8 +107,9 @@ Record                        Run
                               under the release bars, and two more DRC draws
 ``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
                               deliberate bugs, the mutant draws of 2.1 and the model cross-check
-``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-4
+``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-7
                               (generated), with the worst path to a read gate's enable
+``grant_paths_release-4.rst`` the same of release-4, whose layout release-6 rebuilt for 2.1
 ``grant_paths_release-1.rst`` the same of release-1, as generated then
 ``proof-lane-valid.rst``      lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
                               output that the staging uses

@@ -153,7 +153,7 @@ shift  FF       +4,908.0 / +7.1    +4,910.1 / +7.2
 ====== ======== ================== ==================
 
 The grant loop's ten worst paths at each corner, split into launch clock, cell delay, wire delay
-and capture clock, are in runs/grant_paths.rst, with the worst path to a read gate's enable. The
+and capture clock, are in runs/grant_paths_release-4.rst, with the worst path to a read gate's enable. The
 worst path starts at the scheduler's head-valid bits and ends on a read-address pin of a staging
 macro, and no read-gate enable is among the ten worst at any corner. The loop lost 136 ps against
 release-1 because its path is built of x1 and x2 cells that no repair sized at this margin.
