@@ -209,7 +209,8 @@ release run has not been made, so the rows that name it are not yet covered. Tes
      - The outside shares stay at the requirements' figures in ps, and the block takes the whole
        133 ps (inside 461, 305, 305, 357 and 357 ps). The locked limits keep the port budgets and
        change only the period and the crossings' bound.
-     - sign-off timing of the 3.0 release run under the unchanged port budgets (not yet run)
+     - sign-off timing of release-7 under the unchanged port budgets: every port path met at SS,
+       TT and FF, worst setup +23.5 ps at SS
    * - 17
      - At 909 ps wc_ready has 357 ps inside. Its capture registers may sit 30 ps below the mean
        arrival and lose about 15 ps to the clock derate, so logic built to the whole share
@@ -219,8 +220,9 @@ release run has not been made, so the rows that name it are not yet covered. Tes
        cycle ahead (wc_valid, buffer advance, the slot release and, in 3.0, the input's ready
        register). The slot release keeps the interface's timing, since changing it would be an
        interface change with its own review.
-     - wc_ready paths at every corner in the 3.0 release run (not yet run), and the testbench's
-       free-slot check, which runs in every run
+     - wc_ready paths of the release-7 layout at every corner (+19.5 ps at SS, +120.7 at TT,
+       +173.6 at FF, by ``make path-classes``), and the testbench's free-slot check, which runs in
+       every run
    * - 18
      - Scaling all of 2.0's 75.0 mW goal with the clock gives 86.0 mW, although 13.5 mW of added
        macro power and 1.2 mW of leakage do not depend on it. That is 2.2 mW looser than the same
@@ -228,8 +230,8 @@ release run has not been made, so the rows that name it are not yet covered. Tes
      - medium
      - The goal is at most 14.7 + 60.3 x 1,042 / 909 = 83.8 mW on the workload at 909 ps, and the
        estimate scales only the dynamic part (80.3 mW before the added stage).
-     - sign-off power goal of the 3.0 configuration and the power by unit against release-6, both
-       in the 3.0 release run (not yet run)
+     - sign-off power goal of the 3.0 configuration (83.04 mW in release-7) and the power by unit
+       against release-6 (Galjoen-PIS specification, section Revision 3.0)
    * - 19
      - The added stage's cost left out the center values and control carried beside the lanes
        (about 300 bits). Without the same added stage they would be written a cycle apart from
@@ -239,8 +241,9 @@ release run has not been made, so the rows that name it are not yet covered. Tes
        0.7 mW, loading on every quad). The register count and power come from the synthesized
        netlist and the workload run before the layout.
      - testbench on the RTL (every run's write compare and the register-file model's check of
-       one write a cycle), the same runs on the final netlist in sign-off's gate simulation, and
-       the power by unit (the last two not yet run)
+       one write a cycle), the same runs on the final netlist in sign-off's gate simulation (ten
+       of twelve pass; the other two fail on the locked bench's own faults at 909 ps), and the
+       power by unit (u_eval +1.65 mW beyond the clock's scaling)
    * - 20
      - The plan took the loop slack and the port arrivals from "release-4", which reads as a
        release that does not exist, since the releases are 1.0 to 2.1.

@@ -1234,18 +1234,76 @@ check allows for the design's period.
 Results
 ~~~~~~~
 
-The figures of revision 3.0 come from its release run and are not yet measured. To be filled:
+The figures below are those of the release run of 3.0, release-7, which rebuilt the layout of
+r30-3 (records r30-layout and release-7), against release-6 for 2.1.
 
-- synthesis at 909 ps with ideal clocks: cells and flip-flops against 2.1's 60,613 and 12,491, and
-  the worst slack of each of the six lane stages,
-- setup and hold slack of each mode and corner, and the wc_ready paths at every corner,
-- the ten worst grant-loop paths at each corner, with the worst at SS against the expected +80 ps,
-- pix_clk insertion and skew at SS, and the port registers' mean arrival against release-6 by
-  interface,
-- power at TT on the workload against 83.8 mW, the power by unit against release-6, and the static
-  drop of each rail against 1.5%,
-- the starting utilization that the netlist gives in the fixed outline, and the SLVT share,
-- the workload and the center stream on the RTL and the final netlist.
+Synthesis at 909 ps gave 61,316 cells with 14,228 registers, against 60,613 and 12,491 for 2.1, so
+the sixth lane stage and its side band added 1,737 registers and 703 cells. With ideal clocks and
+no wires the six lane stages had -12.8, +70.2, +26.9, -4.2, +46.5 and +112.6 ps at SS, and the
+layout's repair closed the two that missed. The netlist fills the frozen outline at 55.6%.
+
+Worst slack by mode and corner, in ps, by sign-off:
+
+====== ======== ================== ==================
+Mode   Corner   release-6 (1,042)  release-7 (909)
+====== ======== ================== ==================
+func   SS       +38.8 / +24.3      +23.5 / +18.6
+func   TT       +229.6 / +15.2     +120.3 / +12.3
+func   FF       +287.8 / +7.2      +167.9 / +6.5
+shift  SS       +4,786.3 / +24.3   +443.5 / +18.6
+shift  TT       +4,868.9 / +15.2   +597.7 / +12.3
+shift  FF       +4,910.1 / +7.2    +683.4 / +6.5
+====== ======== ================== ==================
+
+Each cell gives setup and then hold. The shift mode's setup fell because the crossings' bound of
+one pix period also applies there. By path class at SS, the worst ends are wc_ready to the input's
+ready register (+19.5 ps), lane stage 1 (+19.8), lane stages 3 to 5 (+27.7, +30.5, +32.3), the
+quad inputs (+33.9) and lane stage 2 (+42.3). wc_ready's worst path has +19.5 ps at SS, +120.7 at
+TT and +173.6 at FF. The grant loop's worst path, from a scheduler head-valid bit to a staging
+macro's read address, has +83.4 ps at SS against the +80 ps that the budget above expects, +314.6
+at TT and +445.0 at FF (runs/grant_paths.rst).
+
+pix_clk arrives at 319.1 to 348.6 ps at SS with 29.5 ps of skew, and each port interface's mean
+register arrival lies within 6.6 ps of release-6's (Galjoen-PIS integration notes, section
+Revision 3.0). SLVT is 8.28% of the cells.
+
+Power at TT on the workload is 83.04 mW against the goal of 83.8 mW, with sequential cells 18.9,
+combinational cells 11.2, clock network 7.3 and macros 45.6 (13.5 of it the limits' 1.5 mW an
+instance). The workload ran for 11,207 ns against 12,826 at 1,042 ps. The bench's timescale
+rounds its half period to 455 ps, so the run's clock is 910 ps and the figure lies about 0.1%
+below that of an exact 909 ps run. The static drop is 0.86% on VDD and 0.79% on VSS, inside the
+block's 1.5%.
+
+Power by unit at TT, each column from ``make power-by-unit`` on the finished layout of its run,
+and the column "scaled" is r20-4's figure with its dynamic part at 909 ps, the macros' 1.5 mW an
+instance held fixed:
+
+===================== =========== =========== =========== ==========
+Group (mW)            r20-4       scaled      r30-3       beyond
+                      (1,042)     to 909      (909)       scaling
+===================== =========== =========== =========== ==========
+u_stage               38.212      42.05       41.903      -0.15
+u_eval                13.212      15.15       16.800      +1.65
+u_complete            7.845       8.77        8.995       +0.22
+u_input               1.891       2.17        2.196       +0.03
+u_sched               1.485       1.70        1.718       +0.02
+u_export              1.351       1.55        1.573       +0.02
+u_select              1.129       1.29        1.308       +0.02
+other units           0.274       0.31        0.301       -0.01
+clock tree            5.512       6.32        7.146       +0.83
+hold buffers          0.705       0.81        0.977       +0.17
+port buffers          0.506       0.58        0.601       +0.02
+total                 72.125      80.70       83.517      +2.82
+sign-off power check  71.929      -           83.038      -
+===================== =========== =========== =========== ==========
+
+The speed grade cost 11.4 mW, 8.6 of it the clock rate itself. Of the 2.8 mW beyond it, 1.65 lies
+in u_eval, whose sixth stage holds 1,737 more registers behind the lanes' clock gates, and 0.83 in
+the clock tree, which drives them and whose port branches were sized. The script reads 0.58% above
+sign-off, since it runs its own workload simulation on the finished stage's parasitics.
+
+The workload reaches 827 quads per 1,000 cycles on the RTL and on the final netlist, and the
+center stream 1,000, as in 2.1.
 
 Verification
 ------------
