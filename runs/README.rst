@@ -54,6 +54,7 @@ r30-2     finish           7a93969      +19.4   0     +5.2   0        0         
 r30-2     sign-off         0b55aad      +24.5   0     +6.5   0        0 / 0      10,867        FAIL [13]_
 r30-3     finish           01f20e5      +19.8   0     +4.9   0        0          -             -
 r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
+release-7 sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0      10,868        FAIL [15]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -83,6 +84,9 @@ r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -         
    committed; electrical failed on the scan enable tree, record on the figures of 2.1, and bench,
    coverage, mutants, gatesim and faults stood open (record r30-layout).
 .. [14] ``--only electrical,slack``.
+.. [15] Revision 3.0 under the release bars, ``make signoff`` in a fresh clone: every check but
+   bench, coverage, mutants, gatesim and faults passed, which the locked bench's two runs that fail
+   at 909 ps hold open (record release-7). DRC draws at seeds 5 and 7 found no violation either.
 
 Records
 -------
@@ -124,6 +128,8 @@ Record                        Run
 ``proof-lane-mutants.rst``    two lane survivors of the seed 11 draw, lane 3's pair count without
                               bit 2 and lane 1's in_valid without its reset, proved to change no
                               output of the block
+``release-7.rst``             release-7, clean-checkout sign-off of revision 3.0 under the release
+                              bars, and two more DRC draws
 ``retime-2.1.rst``            release 2.1's layout timed at 909 ps, failing endpoints by unit and
                               path class, which set the RTL work of revision 3.0
 ``r30-layout.rst``            r30-1 to r30-3, the first layouts at 909 ps: the scan ports' func
@@ -140,8 +146,9 @@ Record                        Run
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-6, revision 2.1 under the release bars, written from its report by ``make
-signoff_excerpt``. ``signoff_excerpt_release-4.txt`` holds the same for release-4, revision 2.0.
+release-7, revision 3.0 under the release bars, written from its report by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-6.txt`` holds the
+same for release-6, revision 2.1, and ``signoff_excerpt_release-4.txt`` for release-4, revision 2.0.
 ``signoff_excerpt_release-1.txt`` holds the same for release-1. Its control-draw mutants figure,
 19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
 reported 20 of 20 because the sign-off command set the survivor aside without proof
