@@ -31,7 +31,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=smoke",
       "+test=arith",
