@@ -68,7 +68,7 @@ $(EQUIV_DIR)/proved: $(STAMP_DIR)/equiv.stamp
 	touch $@
 
 # testbench runs on the RTL, one for each plusargs entry of design.json
-BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_DIR ?= $(BUILD_DIR)/bench
 BENCH_TOP ?= $(call design_field,["bench"]["top"])
 BENCH_FILES ?= $(call design_field,["bench"]["files"])
 BENCH_INCLUDES ?= $(call design_field,["bench"]["inc"])
@@ -99,6 +99,13 @@ bench:
 	    fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$number -gt 0 && test $$failed -eq 0
+
+# every bench run at pix clock periods around the target, one make bench each, side by side
+BENCH_PERIODS ?= 0.902 0.904 0.908 0.909 0.910 0.912 0.916 1.042
+.PHONY: bench-periods
+bench-periods:
+	rm -rf $(BUILD_DIR)/bench_periods
+	python3 scripts/bench_periods.py --work $(BUILD_DIR)/bench_periods $(BENCH_PERIODS)
 
 # each deliberate bug of tests/faults in a copy of the sources, caught by the check it names
 .PHONY: bench-faults
