@@ -55,6 +55,7 @@ r30-2     sign-off         0b55aad      +24.5   0     +6.5   0        0 / 0     
 r30-3     finish           01f20e5      +19.8   0     +4.9   0        0          -             -
 r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
 release-7 sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0      10,868        FAIL [15]_
+release-8 sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0      10,868        PASS [16]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -87,6 +88,9 @@ release-7 sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0     
 .. [15] Revision 3.0 under the release bars, ``make signoff`` in a fresh clone: every check but
    bench, coverage, mutants, gatesim and faults passed, which the locked bench's two runs that fail
    at 909 ps hold open (record release-7). DRC draws at seeds 5 and 7 found no violation either.
+.. [16] Revision 3.0 under the release bars, ``make signoff`` in a fresh clone, after the bench's
+   time precision became 100 fs (record bench-909); the layout is byte-identical to a rebuild of
+   release-7's commit. DRC draws at seeds 13 and 17 found no violation either (record release-8).
 
 Records
 -------
@@ -140,16 +144,24 @@ Record                        Run
 ``proof-909.rst``             the formal proofs at 909 ps (six-stage lane, seven-stage side band,
                               the pair count replaced by a mask) and the mutants check, which
                               did not judge while the repair and fab_reset runs fail
+``bench-909.rst``             bench-909, the twelve bench runs at eleven pix periods with the
+                              100 fs time precision, on the RTL of 3.0 and of 2.1, and the
+                              fab_reset run's waiting-clear weakness
+``release-8.rst``             release-8, clean-checkout sign-off of revision 3.0 under the release
+                              bars (PASS), the seed 3 and 11 mutant draws at 909 ps and two more
+                              DRC draws
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-7, revision 3.0 under the release bars, written from its report by
-``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-6.txt`` holds the
-same for release-6, revision 2.1, and ``signoff_excerpt_release-4.txt`` for release-4, revision 2.0.
-``signoff_excerpt_release-1.txt`` holds the same for release-1. Its control-draw mutants figure,
+release-8, revision 3.0 under the release bars, written from its report by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-7.txt`` holds the
+same for release-7, the run of 3.0 that the bench's 1 ps precision held open,
+``signoff_excerpt_release-6.txt`` for release-6, revision 2.1, and
+``signoff_excerpt_release-4.txt`` for release-4, revision 2.0. ``signoff_excerpt_release-1.txt``
+holds the same for release-1. Its control-draw mutants figure,
 19 of 20, is release-1's. A later clean-checkout sign-off of commit cbab5ea, on the same sources,
 reported 20 of 20 because the sign-off command set the survivor aside without proof
 (``release-1.rst``).

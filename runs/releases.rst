@@ -338,4 +338,9 @@ bars allow no open item, so ``make signoff``, which runs it with ``--release``, 
 these two runs fail.
 
 Not run here: synthesis, layout, sign-off and the gate-level runs of 3.0, which its release run
-will give.
+would give.
+
+Since this section was written, the bench's time precision became 100 fs (commit 038cac4). The
+reserved-quad drift is gone and all twelve runs pass at 0.909 ns; the waiting-clear fault still
+comes and goes with the period (record bench-909). Revision 3.0 was then signed off under the
+release bars in release-8 (record release-8).

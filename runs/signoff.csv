@@ -9,7 +9,7 @@ galjoen_pis,exceptions,10
 galjoen_pis,hold_slack_ns,0.006455
 galjoen_pis,max_delays_ns,0.909
 galjoen_pis,period_ns,0.909
-galjoen_pis,power_mw,83.0384
+galjoen_pis,power_mw,83.1503
 galjoen_pis,setup_slack_ns,0.023545
 galjoen_pis,synth_cells,61316
 galjoen_pis,timed_endpoints,60310
