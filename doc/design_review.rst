@@ -209,7 +209,7 @@ release run has not been made, so the rows that name it are not yet covered. Tes
      - The outside shares stay at the requirements' figures in ps, and the block takes the whole
        133 ps (inside 461, 305, 305, 357 and 357 ps). The locked limits keep the port budgets and
        change only the period and the crossings' bound.
-     - sign-off timing of release-7 under the unchanged port budgets: every port path met at SS,
+     - sign-off timing of release-8 under the unchanged port budgets: every port path met at SS,
        TT and FF, worst setup +23.5 ps at SS
    * - 17
      - At 909 ps wc_ready has 357 ps inside. Its capture registers may sit 30 ps below the mean
@@ -230,7 +230,7 @@ release run has not been made, so the rows that name it are not yet covered. Tes
      - medium
      - The goal is at most 14.7 + 60.3 x 1,042 / 909 = 83.8 mW on the workload at 909 ps, and the
        estimate scales only the dynamic part (80.3 mW before the added stage).
-     - sign-off power goal of the 3.0 configuration (83.04 mW in release-7) and the power by unit
+     - sign-off power goal of the 3.0 configuration (83.15 mW in release-8) and the power by unit
        against release-6 (Galjoen-PIS specification, section Revision 3.0)
    * - 19
      - The added stage's cost left out the center values and control carried beside the lanes

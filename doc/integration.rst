@@ -18,9 +18,9 @@ shader engine, with the function, ports, pins, register map, outline and supply 
 revision 2.1. A top takes it in place of 2.1 without a change of floorplan or wiring (Galjoen-PIS
 specification, section Revision 3.0). Figures of 2.1 below are those of its release run,
 release-6 (commit f7a124c), whose layout is that of release-4, and figures of 3.0 those of its
-release run, release-7. Revision 3.0 is not signed off, because two runs of the locked testbench
-fail at 909 ps on faults of the bench (see the README), and its views in views/ are those of the
-release-7 layout.
+release run, release-8 (commit 5716dbf), which signed it off under the release bars. Its layout is
+byte-identical to that of release-7 and r30-3, whose views are those in views/, and the release
+run's rebuilt check held them to the committed ones.
 
 Port timing at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~

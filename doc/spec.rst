@@ -1212,30 +1212,29 @@ Testbench at 909 ps
 ~~~~~~~~~~~~~~~~~~~
 
 The testbench of 2.1 is locked for this revision and runs at the new period, with the fast end of
-the clock range at Tp = 0.909 ns against Tf = 25 ns. Two of its runs fail at 0.909 ns on faults of
-the testbench itself, on the RTL of 2.1 as well as on that of 3.0, and the design is not changed
-for them. Both are listed in tb/pending.
+the clock range at Tp = 0.909 ns against Tf = 25 ns. Its time precision is 100 fs (timescale
+1 ns / 100 fs), so that the half period of 454.5 ps and the planned edges of its reserved quads,
+which count 909 ps a cycle, are exact. With the 1 ps precision of 2.1 the half period became
+455 ps, the plans drifted by 1 ps a cycle, and the repair and fab_reset runs failed at 0.909 ns on
+faults of the bench itself, on 2.1's RTL as well. The bench's files differ from 2.1's in the
+timescale line alone, and the simulated pix_clk now runs at exactly 909 ps.
 
-- repair and fab_reset report "reserved quad accepted at X ns, planned for Y ns". The bench drives
-  pix_clk with a half period of 0.4545 ns, which the 1 ns / 1 ps timescale rounds to 455 ps, so
-  the simulated clock runs at 910 ps. The bench plans the edge of a reserved quad as a multiple of
-  0.909 ns from an earlier edge and allows 1 ps, so its plan drifts by 1 ps a cycle from the
-  simulated edges.
-- fab_reset also reports the bench fault "waiting clear: the reset comes too late to meet the
-  waiting clear". The task waits for its reserved quad on pix_clk edges and then expects to stand
-  no later than the fourth fab_clk edge after it queued the two clears. How the pix_clk edges fall
-  against fab_clk decides whether it does, so the fault comes and goes with the period and with
-  the design's traffic.
-
-The other ten runs pass at 0.909 ns, and all twelve pass at 1.042 ns (record releases, section
-Revision 3.0 so far). The simulated period of 910 ps lies within the 1% that the sign-off bench
-check allows for the design's period.
+All twelve runs pass at 0.909 ns and at 1.042 ns. A known weakness of the bench stays: the
+fab_reset run's waiting-clear scenario, whose fab-cycle plan reaches the reset a fab cycle late
+at some ratios of pix_clk to its 2.5 ns fab_clk and then reports the bench fault "waiting clear:
+the reset comes too late to meet the waiting clear". Of the pix periods 0.902, 0.904, 0.908,
+0.909, 0.910, 0.912, 0.916 and 1.042 ns it fails at 0.902, 0.908, 0.910 and 0.916 ns, identically
+on the RTL of 2.1 and of 3.0, and every other run passes at all eight (record bench-909,
+``make bench-periods``). It also fails at 0.920 ns on 3.0's RTL and at 0.930 ns on 2.1's, so it
+moves with the design's traffic as well as with the period. The run file stays locked in this revision, so the scenario is not
+changed, and revision 3.0 is judged at 0.909 ns, where it passes.
 
 Results
 ~~~~~~~
 
-The figures below are those of the release run of 3.0, release-7, which rebuilt the layout of
-r30-3 (records r30-layout and release-7), against release-6 for 2.1.
+The figures below are those of the release run of 3.0, release-8, which signed it off under the
+release bars and rebuilt the layout of r30-3 byte for byte (records r30-layout and release-8),
+against release-6 for 2.1.
 
 Synthesis at 909 ps gave 61,316 cells with 14,228 registers, against 60,613 and 12,491 for 2.1, so
 the sixth lane stage and its side band added 1,737 registers and 703 cells. With ideal clocks and
@@ -1245,7 +1244,7 @@ layout's repair closed the two that missed. The netlist fills the frozen outline
 Worst slack by mode and corner, in ps, by sign-off:
 
 ====== ======== ================== ==================
-Mode   Corner   release-6 (1,042)  release-7 (909)
+Mode   Corner   release-6 (1,042)  release-8 (909)
 ====== ======== ================== ==================
 func   SS       +38.8 / +24.3      +23.5 / +18.6
 func   TT       +229.6 / +15.2     +120.3 / +12.3
@@ -1267,11 +1266,10 @@ pix_clk arrives at 319.1 to 348.6 ps at SS with 29.5 ps of skew, and each port i
 register arrival lies within 6.6 ps of release-6's (Galjoen-PIS integration notes, section
 Revision 3.0). SLVT is 8.28% of the cells.
 
-Power at TT on the workload is 83.04 mW against the goal of 83.8 mW, with sequential cells 18.9,
-combinational cells 11.2, clock network 7.3 and macros 45.6 (13.5 of it the limits' 1.5 mW an
-instance). The workload ran for 11,207 ns against 12,826 at 1,042 ps. The bench's timescale
-rounds its half period to 455 ps, so the run's clock is 910 ps and the figure lies about 0.1%
-below that of an exact 909 ps run. The static drop is 0.86% on VDD and 0.79% on VSS, inside the
+Power at TT on the workload is 83.15 mW against the goal of 83.8 mW, with sequential cells 18.9,
+combinational cells 11.2, clock network 7.3 and macros 45.7 (13.5 of it the limits' 1.5 mW an
+instance). The workload ran for 11,196 ns with pix_clk at exactly 909 ps, against 12,826 ns at
+1,042 ps. The static drop is 0.86% on VDD and 0.79% on VSS, inside the
 block's 1.5%.
 
 Power by unit at TT, each column from ``make power-by-unit`` on the finished layout of its run,
@@ -1279,28 +1277,30 @@ and the column "scaled" is r20-4's figure with its dynamic part at 909 ps, the m
 instance held fixed:
 
 ===================== =========== =========== =========== ==========
-Group (mW)            r20-4       scaled      r30-3       beyond
+Group (mW)            r20-4       scaled      release-8   beyond
                       (1,042)     to 909      (909)       scaling
 ===================== =========== =========== =========== ==========
-u_stage               38.212      42.05       41.903      -0.15
-u_eval                13.212      15.15       16.800      +1.65
-u_complete            7.845       8.77        8.995       +0.22
-u_input               1.891       2.17        2.196       +0.03
-u_sched               1.485       1.70        1.718       +0.02
-u_export              1.351       1.55        1.573       +0.02
-u_select              1.129       1.29        1.308       +0.02
+u_stage               38.212      42.05       41.930      -0.12
+u_eval                13.212      15.15       16.744      +1.59
+u_complete            7.845       8.77        9.001       +0.23
+u_input               1.891       2.17        2.198       +0.03
+u_sched               1.485       1.70        1.699       -0.00
+u_export              1.351       1.55        1.571       +0.02
+u_select              1.129       1.29        1.309       +0.02
 other units           0.274       0.31        0.301       -0.01
-clock tree            5.512       6.32        7.146       +0.83
+clock tree            5.512       6.32        7.142       +0.82
 hold buffers          0.705       0.81        0.977       +0.17
-port buffers          0.506       0.58        0.601       +0.02
-total                 72.125      80.70       83.517      +2.82
-sign-off power check  71.929      -           83.038      -
+port buffers          0.506       0.58        0.602       +0.02
+total                 72.125      80.70       83.472      +2.77
+sign-off power check  71.929      -           83.150      -
 ===================== =========== =========== =========== ==========
 
-The speed grade cost 11.4 mW, 8.6 of it the clock rate itself. Of the 2.8 mW beyond it, 1.65 lies
-in u_eval, whose sixth stage holds 1,737 more registers behind the lanes' clock gates, and 0.83 in
-the clock tree, which drives them and whose port branches were sized. The script reads 0.58% above
-sign-off, since it runs its own workload simulation on the finished stage's parasitics.
+The speed grade cost 11.3 mW, 8.6 of it the clock rate itself. Of the 2.8 mW beyond it, 1.6 lies
+in u_eval, whose sixth stage holds 1,737 more registers behind the lanes' clock gates, and 0.8 in
+the clock tree, which drives them and whose port branches were sized. The script reads 0.39% above
+sign-off, since it runs its own workload simulation on the finished stage's parasitics. On the
+same layout in release-7, with the bench's clock at 910 ps, the script read 83.517 mW (record
+release-7).
 
 The workload reaches 827 quads per 1,000 cycles on the RTL and on the final netlist, and the
 center stream 1,000, as in 2.1.
@@ -1532,6 +1532,16 @@ The command set lane 5's in_valid aside without proof in release-5 (20 of 20) an
 release-6. Set aside by the command's own rule, without proof, and redrawn: one mutant of the
 default control draw of release-4, one of the seed 3 all-modules draw and three of the seed 11 control draw. One
 mutant of each control draw with a seed was proved equivalent by the command itself.
+
+At 909 ps (revision 3.0) the three draws were made by the command on the RTL of 3.0 with the
+bench at 100 fs: the default draw in the release run release-8, 29 of 30 and 20 of 20, and the
+draws with seeds 3 and 11 at commit 5716dbf, 29 of 30 and 19 of 20 and 27 of 30 and 19 of 20
+(record release-8). The survivors are those that record mutants-904 found at a bench period of
+0.904 ns, each answered by its proof: 28, lane 0's rest_upper without rest_live (make
+proof-rest-upper), and seed 11's 20, lane 2's rest trailing-zero count (make
+proof-rest-trailing), are new in the six-stage lane, and the others are 2.1's survivors under
+new numbers. In the default control draw the command set lane 5's in_valid stuck at 1 aside by
+its rule and redrew it, as in release-5.
 
 Each finding of the Galjoen-PIS design review is listed there with the test or run that covers
 it.
