@@ -1,5 +1,5 @@
 bench-909, the twelve bench runs at pix periods around 909 ps with a time precision of 100 fs
-============================================================================================
+=============================================================================================
 
 bench-909 ran ``make bench-periods`` (scripts/bench_periods.py) at commit 5716dbf: the twelve
 runs of design.json in the four-state simulator, once for each pix_clk period, on the RTL of
