@@ -120,7 +120,9 @@ module galjoen_pis_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", pix_period));
+    void'($value$plusargs("fab_period_ns=%f", fab_period));
     pix_design_period = pix_period;
+    fab_design_period = fab_period;
     trace = $test$plusargs("trace");
     void'($value$plusargs("error_lines=%d", error_lines));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 1;

@@ -29,12 +29,18 @@ bit checking_pix = 0;
 realtime pix_release_time = 0;
 
 int pix_release_edge = 0;
+realtime pix_release_edge_time = 0;
+realtime pix_edge_time = 0;
 
 always @(posedge pix_clk) begin
   pix_cycle++;
+  pix_edge_time = $realtime;
   if (!pix_rst_n) pix_since_release = 0;
   else if (pix_since_release < 1000) pix_since_release++;
-  if (pix_rst_n && pix_since_release == 2) pix_release_edge = pix_cycle;
+  if (pix_rst_n && pix_since_release == 2) begin
+    pix_release_edge = pix_cycle;
+    pix_release_edge_time = $realtime;
+  end
 end
 
 // quad source
@@ -289,9 +295,11 @@ int fab_since_release = 0;
 int fab_assert_cycle = -1;
 bit checking_fab = 0;
 realtime fab_release_time = 0;
+realtime fab_edge_time = 0;
 
 always @(posedge fab_clk) begin
   fab_cycle++;
+  fab_edge_time = $realtime;
   if (!fab_rst_n) fab_since_release = 0;
   else if (fab_since_release < 1000) fab_since_release++;
 end

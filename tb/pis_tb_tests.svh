@@ -541,8 +541,12 @@ task automatic pix_reset_with_control_access(int cycles, logic [31:0] data, bit 
     @(posedge fab_clk);
     #(0.01);
   end
-  if (pix_since_release != 2)
-    bench_fault($sformatf("CONTROL write taken %0d pix edges after the pix release", pix_since_release - 2));
+
+  // judged by the times of the two edges, because a pix edge can follow the fab edge by less
+  // than the step above
+  if (fab_edge_time <= pix_release_edge_time || fab_edge_time > pix_release_edge_time + pix_period + 0.001)
+    bench_fault($sformatf("CONTROL write taken %0.3f ns after the pix release took effect, outside its first cycle",
+                          fab_edge_time - pix_release_edge_time));
 
   ahb_wait(commit ? committed : read);
   count_config_checks++;
@@ -726,13 +730,6 @@ endtask
 
 int event_quads = 0;
 realtime event_time = 0;
-realtime pix_edge_time = 0;
-
-always @(posedge pix_clk) pix_edge_time = $realtime;
-
-realtime fab_edge_time = 0;
-
-always @(posedge fab_clk) fab_edge_time = $realtime;
 
 // An error bit is set at the third edge after its quad is accepted (the repair cycle, then the
 // event register), as the specification's section Configuration and crossing gives.
@@ -745,9 +742,12 @@ function automatic realtime pix_edge_after(realtime at, int n);
   return pix_edge_time + (edges + n - 1) * pix_period;
 endfunction
 
-// one reserved-mode quad, accepted at the pix edge of the given time on an idle input
+// One reserved-mode quad, accepted at the pix edge of the given time on an idle input. The quad
+// is handed to the source at a pix step, because a caller on fab_clk can be anywhere in the pix
+// cycle and a quad given after the monitor's edge would be offered a cycle late.
 task automatic reserved_quad_at(realtime edge_time, output realtime accepted);
   int quads;
+  pix_step();
   while (pix_edge_time + 3 * pix_period < edge_time) pix_step();
   if (pix_edge_time + 2 * pix_period > edge_time + 0.001 || offer_valid || order_fifo.size() > 0)
     bench_fault("reserved quad: the edge is too near or the input is busy");
@@ -898,26 +898,44 @@ endtask
 // The event after the first clear has taken effect must then stay set.
 task automatic waiting_clear_dropped_by_fab_reset();
   logic [31:0] value;
-  int queued;
   int first;
   int second;
+  int waiting_edge;
+  realtime write_end;
   realtime clear_edge;
   realtime accepted;
+  bit quad_done;
   send_wave(MODE_RESERVED, 1, 1, COVER_MIXED);
   wait_source_idle();
   pix_wait(40);
   fab_step();
-  queued = fab_cycle;
-  clear_edge = pix_edge_after(fab_edge_time + 3 * fab_period, 3);
   ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, first);
   ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h4, 0, second);
-  reserved_quad_at(clear_edge - pix_period, accepted);
-  ahb_wait(second);
-  while (fab_cycle < queued + 4) fab_step();
-  if (item_taken_edge[first % AHB_ITEMS] != queued + 2 || item_taken_edge[second % AHB_ITEMS] != queued + 3)
-    bench_fault("waiting clear: the two clears were not taken back to back at the planned edges");
-  if (fab_cycle > queued + 4) bench_fault("waiting clear: the reset comes too late to meet the waiting clear");
+
+  // event after the first clear
+  wait (item_taken_edge[first % AHB_ITEMS] >= 0);
+  write_end = fab_edge_time + (item_taken_edge[first % AHB_ITEMS] + 1 - fab_cycle) * fab_period;
+  clear_edge = pix_edge_after(write_end, 3);
+  quad_done = 0;
+  fork
+    begin
+      reserved_quad_at(clear_edge - pix_period, accepted);
+      quad_done = 1;
+    end
+  join_none
+
+  // The reset is asserted in the cycle after the second clear's data phase ends, counted on
+  // fab_clk from that end alone. The first clear's handshake takes longer than one fab cycle at
+  // any ratio of the clocks, so the second clear is still waiting then.
+  wait (item_done[second % AHB_ITEMS]);
+  waiting_edge = item_taken_edge[second % AHB_ITEMS] + 1;
+  if (item_taken_edge[second % AHB_ITEMS] != item_taken_edge[first % AHB_ITEMS] + 1)
+    bench_fault("waiting clear: the two clears were not taken back to back");
+  while (fab_cycle < waiting_edge) fab_step();
+  if (fab_cycle != waiting_edge) bench_fault("waiting clear: the reset comes too late to meet the waiting clear");
   fab_reset_pulse(2);
+  wait (quad_done);
+
   repeat (40) fab_step();
   ahb_read(12'h008, value);
   count_config_checks++;
