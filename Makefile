@@ -73,6 +73,7 @@ BENCH_TOP ?= $(call design_field,["bench"]["top"])
 BENCH_FILES ?= $(call design_field,["bench"]["files"])
 BENCH_INCLUDES ?= $(call design_field,["bench"]["inc"])
 BENCH_PERIOD_NS ?= $(call design_field,["clocks"][0]["period_ns"])
+BENCH_FAB_PERIOD_NS ?= $(call design_field,["clocks"][1]["period_ns"])
 BENCH_TIMESCALE ?= $(call design_field,["bench"].get("timescale"))
 MACRO_MODELS ?= $(shell python3 -c 'import tomllib; config = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
     print(" ".join(file for macro in config.get("macro", []) for file in macro.get("model", [])))')
@@ -90,7 +91,7 @@ bench:
 	    if $(SIM) $(SIM_OPTS) $(foreach dir,$(RTL_INCLUDES) $(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) \
 	            $(RTL_FILES) $(filter-out $(BENCH_FILES),$(MACRO_MODELS)) $(BENCH_FILES) $(SIM_LIBRARIES) \
 	            $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE)) --top $(BENCH_TOP) \
-	            $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	            $$plusargs +period_ns=$(BENCH_PERIOD_NS) +fab_period_ns=$(BENCH_FAB_PERIOD_NS) > $$log 2>&1 \
 	            && tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "pass  $$plusargs"; \
 	    else \
@@ -100,12 +101,15 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$number -gt 0 && test $$failed -eq 0
 
-# every bench run at pix clock periods around the target, one make bench each, side by side
+# every bench run at each pair of pix and fab clock periods, one make bench each, side by side
 BENCH_PERIODS ?= 0.902 0.904 0.908 0.909 0.910 0.912 0.916 1.042
+BENCH_FAB_PERIODS ?= 2.5
+BENCH_JOBS ?= 4
 .PHONY: bench-periods
 bench-periods:
 	rm -rf $(BUILD_DIR)/bench_periods
-	python3 scripts/bench_periods.py --work $(BUILD_DIR)/bench_periods $(BENCH_PERIODS)
+	python3 scripts/bench_periods.py --work $(BUILD_DIR)/bench_periods --jobs $(BENCH_JOBS) \
+	    --fab $(BENCH_FAB_PERIODS) -- $(BENCH_PERIODS)
 
 # each deliberate bug of tests/faults in a copy of the sources, caught by the check it names
 .PHONY: bench-faults
