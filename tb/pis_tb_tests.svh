@@ -544,8 +544,10 @@ task automatic pix_reset_with_control_access(int cycles, logic [31:0] data, bit 
 
   // judged by the times of the two edges, because a pix edge can follow the fab edge by less
   // than the step above
-  if (fab_edge_time <= pix_release_edge_time || fab_edge_time > pix_release_edge_time + pix_period + 0.001)
-    bench_fault($sformatf("CONTROL write taken %0.3f ns after the pix release took effect, outside its first cycle",
+  if (pix_release_edge_time < pix_release_time || fab_edge_time <= pix_release_edge_time)
+    bench_fault("CONTROL write taken before the pix release took effect");
+  else if (fab_edge_time > pix_release_edge_time + pix_period + 0.001)
+    bench_fault($sformatf("CONTROL write taken %0.3f ns after the pix release took effect, after its first cycle",
                           fab_edge_time - pix_release_edge_time));
 
   ahb_wait(commit ? committed : read);
