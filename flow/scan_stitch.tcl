@@ -99,11 +99,26 @@ foreach inst $flops {
   }
   dict set second_of $inst $found
 }
+puts "synchronizer first stages [dict size $second_of]"
+
+# A spare group's two flops are stitched as a pair too, so that the pair can later serve as a
+# synchronizer whose first stage feeds only its second.
+set spare_pairs 0
+foreach inst $flops {
+  if {![regexp $spare_pair [plain [$inst getName]] -> group]} continue
+  set second [$block findInst spare_${group}_flop_1]
+  if {$second eq "NULL" || ![info exists flop_clock($second)] || $flop_clock($second) ne $flop_clock($inst)} {
+    error "spare group $group has no second flop on $flop_clock($inst)"
+  }
+  dict set second_of $inst $second
+  incr spare_pairs
+}
+puts "spare flop pairs $spare_pairs"
+
 set paired [dict create]
 dict for {first second} $second_of {
   dict set paired $second 1
 }
-puts "synchronizer first stages [dict size $second_of]"
 
 # units in x order
 set units {}

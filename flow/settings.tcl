@@ -62,6 +62,30 @@ set clock_wire_layer M5
 set density_margin 0.12
 set port_buffer BUFx4_ASAP7_75t_R
 
+# spare cells
+# A group holds what a small control change needs: a register pair, gates for its next-state
+# and select terms, and buffers to carry a new wire across a region.
+set spare_cells {
+  flop  SDFHx1_ASAP7_75t_R  2
+  nand  NAND2x1_ASAP7_75t_R 2
+  nor   NOR2x1_ASAP7_75t_R  2
+  inv   INVx1_ASAP7_75t_R   2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  buf   BUFx2_ASAP7_75t_R   2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 25
+# a grid square whose free rows are less than this share holds no group of its own
+set spare_free_share 0.5
+set spare_units {
+  u_ahb      4 fab_clk
+  u_alloc    2 pix_clk
+  u_sched    2 pix_clk
+  u_complete 2 pix_clk
+}
+set spare_pair {^spare_(\d+)_flop_0$}
+
 # scan
 set chain_count 16
 set chain_tolerance 0.05

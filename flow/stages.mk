@@ -32,7 +32,8 @@ $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,pdn,$(call flow_db,floorplan)))
 $(eval $(call flow_stage,scan_replace,$(call flow_db,pdn)))
 $(eval $(call flow_stage,global_place,$(call flow_db,scan_replace)))
-$(eval $(call flow_stage,scan_stitch,$(call flow_db,global_place)))
+$(eval $(call flow_stage,spares,$(call flow_db,global_place)))
+$(eval $(call flow_stage,scan_stitch,$(call flow_db,spares)))
 $(eval $(call flow_stage,detail_place,$(call flow_db,scan_stitch)))
 
 # From the clock tree on, the stages also time and repair the shift mode.
@@ -152,7 +153,8 @@ placement_picture: $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).png
 .PHONY: floorplan_check
 floorplan_check: $(call flow_db,detail_place)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
-	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
 
 # The same check must fail on a copy of the layout with one quad pin moved to the east edge.
 .PHONY: floorplan_check_moved_pin
@@ -161,7 +163,8 @@ floorplan_check_moved_pin: $(call flow_db,detail_place)
 	  '/^ *- quad_tdata\[0\] / {moved = 1} moved && /PLACED/ {sub(/\( -?[0-9]+ /, "( " east " "); moved = 0} {print}' \
 	  $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def > $(BUILD_DIR)/detail_place/moved_pin.def
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
-	  --def $(BUILD_DIR)/detail_place/moved_pin.def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+	  --def $(BUILD_DIR)/detail_place/moved_pin.def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
 
 # It must also fail on a copy whose die is one row taller than the frozen outline.
 .PHONY: floorplan_check_taller_die
@@ -170,7 +173,8 @@ floorplan_check_taller_die: $(call flow_db,detail_place)
 	  > $(BUILD_DIR)/detail_place/taller_die.def
 	! cmp -s $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def $(BUILD_DIR)/detail_place/taller_die.def
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
-	  --def $(BUILD_DIR)/detail_place/taller_die.def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+	  --def $(BUILD_DIR)/detail_place/taller_die.def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
 
 # It must fail on settings whose frozen netlist is 5% larger, and on a netlist that holds every
 # cell twice, which no longer fits the outline.
@@ -180,12 +184,33 @@ floorplan_check_freeze_area: $(call flow_db,detail_place)
 	  > $(BUILD_DIR)/detail_place/large_freeze.tcl
 	! cmp -s flow/settings.tcl $(BUILD_DIR)/detail_place/large_freeze.tcl
 	! python3 scripts/check_floorplan.py --settings $(BUILD_DIR)/detail_place/large_freeze.tcl --netlist $(FLOW_NETLIST) \
-	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
 
 floorplan_check_double_netlist: $(call flow_db,detail_place)
 	cat $(FLOW_NETLIST) $(FLOW_NETLIST) > $(BUILD_DIR)/detail_place/double_netlist.v
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(BUILD_DIR)/detail_place/double_netlist.v \
-	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt
+	  --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
+
+# It must fail on a copy in which a spare gate's input hangs on the first flop of its group's
+# pair, and on one in which the layout lacks a group that the record names.
+.PHONY: floorplan_check_spare_load floorplan_check_spare_missing
+floorplan_check_spare_load: $(call flow_db,detail_place)
+	awk '/^ *- spare_00_flop_0_qn / {sub(/spare_00_flop_0_qn/, "& ( spare_00_nand_0 A )")} {print}' \
+	  $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def > $(BUILD_DIR)/detail_place/spare_load.def
+	! cmp -s $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def $(BUILD_DIR)/detail_place/spare_load.def
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	  --def $(BUILD_DIR)/detail_place/spare_load.def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
+
+floorplan_check_spare_missing: $(call flow_db,detail_place)
+	awk '/^ *- spare_05_/ {skip = 1} skip && /;/ {skip = 0; next} !skip {print}' \
+	  $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def > $(BUILD_DIR)/detail_place/spare_missing.def
+	! cmp -s $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def $(BUILD_DIR)/detail_place/spare_missing.def
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl --netlist $(FLOW_NETLIST) \
+	  --def $(BUILD_DIR)/detail_place/spare_missing.def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
+	  --spares $(BUILD_DIR)/spares/spares.txt
 
 routed_picture: $(BUILD_DIR)/finish/routed.png
 	mkdir -p doc/images

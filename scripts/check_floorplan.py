@@ -52,11 +52,19 @@ def plain(name):
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
+    lines = iter(open(path))
+    for line in lines:
         match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
+            if value == "{":
+                block = []
+                for inner in lines:
+                    if inner.strip() == "}":
+                        break
+                    block.append(inner.strip())
+                value = " ".join(block)
+            elif value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
             settings[match.group(1)] = value.replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
     return settings
@@ -147,15 +155,144 @@ def layer_index(name):
     return LAYERS.index(name) if name in LAYERS else len(LAYERS)
 
 
+def check_spares(settings, record_path, components, cells, nets, pin_net, chains, clock_of, scan_pattern,
+                 lockup_master, pins):
+    fields = settings["spare_cells"].split()
+    kinds = {fields[i]: (fields[i + 1], int(fields[i + 2])) for i in range(0, len(fields), 3)}
+    tie = settings["spare_tie"]
+    fields = settings["spare_units"].split()
+    unit_groups = {fields[i]: (int(fields[i + 1]), fields[i + 2]) for i in range(0, len(fields), 3)}
+    expected = {f"{kind}_{i}": master for kind, (master, count) in kinds.items() for i in range(count)}
+    expected["tie"] = tie
+    expected["flop_tie"] = tie
+
+    # groups in the record against the layout
+    record = {}
+    for line in open(record_path):
+        parts = line.split()
+        if len(parts) != 5:
+            report("spare record", False, f"unparsed line: {line.strip()}")
+            return
+        record[parts[0]] = {"region": parts[1], "clock": parts[2]}
+    spares = {name: item for name, item in components.items() if name.startswith("spare_")}
+    found = {}
+    strays = []
+    for name, item in spares.items():
+        match = re.match(r"(spare_\d+)_(\w+)$", name)
+        if not match or match.group(1) not in record or match.group(2) not in expected:
+            strays.append(name)
+            continue
+        found.setdefault(match.group(1), {})[match.group(2)] = item["master"]
+    incomplete = [group for group in record if found.get(group) != expected]
+    by_kind = {kind: sum(1 for group in found.values() for member in group if re.fullmatch(rf"{kind}_\d+", member))
+               for kind in kinds}
+    by_region = {}
+    for group in record.values():
+        by_region[group["region"]] = by_region.get(group["region"], 0) + 1
+    wrong_units = [unit for unit, (count, clock) in unit_groups.items()
+                   if by_region.get(unit, 0) != count
+                   or any(group["clock"] != clock for group in record.values() if group["region"] == unit)]
+    unknown_regions = [region for region in by_region if region != "grid" and region not in unit_groups]
+    report("spare groups", record and not strays and not incomplete and not wrong_units and not unknown_regions,
+           f"{len(record)} groups ({', '.join(f'{region} {count}' for region, count in sorted(by_region.items()))}), "
+           f"{', '.join(f'{count} {kind}' for kind, count in by_kind.items())}, {len(strays)} stray spares, "
+           f"{len(incomplete)} incomplete groups" + (f", units {wrong_units} off their settings" if wrong_units else ""))
+
+    # clocks and ties
+    flops = [f"{group}_{member}" for group in found for member in found[group] if re.fullmatch(r"flop_\d+", member)]
+    clocks = {}
+    wrong_clock = []
+    for name in flops:
+        clock = clock_of(name)
+        clocks[clock] = clocks.get(clock, 0) + 1
+        if clock != record[name.rsplit("_", 2)[0]]["clock"]:
+            wrong_clock.append(name)
+    untied = []
+    for name in spares:
+        group = name.rsplit("_", 2)[0] if not name.endswith("_tie") else None
+        master = cells.get(components[name]["master"], {})
+        for pin, kind in master.get("pins", {}).items():
+            if kind != "INPUT" or (name in flops and pin in ("CLK", "SE", "SI")):
+                continue
+            net = pin_net.get((name, pin))
+            drivers = [inst for inst, other in nets.get(net, []) if inst != "PIN"
+                       and components.get(inst, {}).get("master") == tie]
+            if len(drivers) != 1 or not drivers[0].startswith((group or "") + "_"):
+                untied.append(f"{name}/{pin}")
+    report("spare clocks and ties", not wrong_clock and not untied,
+           f"{', '.join(f'{count} flops on {clock}' for clock, count in sorted(clocks.items(), key=str))}, "
+           f"{len(wrong_clock)} on another clock than their region's, {len(untied)} inputs not on their group's tie"
+           + (f", such as {(wrong_clock + untied)[0]}" if wrong_clock or untied else ""))
+
+    # outputs
+    # A spare gate drives nothing, and a spare flop only the scan path: a scan input, a lockup
+    # latch or a scan output, through buffers at most.
+    def scan_only(net, depth=0):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if not pin.startswith("scan_out"):
+                    return False
+                continue
+            master = components.get(inst, {}).get("master", "")
+            direction = cells.get(master, {}).get("pins", {}).get(pin, "INOUT")
+            if direction != "INPUT":
+                continue
+            if scan_pattern.match(master) and pin == "SI" or master == lockup_master and pin == "D":
+                continue
+            if re.match(r"BUF|HB", master) and depth < 6 and not inst.startswith("spare_"):
+                outputs = [pin_net.get((inst, out)) for out, kind in cells[master]["pins"].items() if kind == "OUTPUT"]
+                if all(scan_only(out, depth + 1) for out in outputs if out):
+                    continue
+            return False
+        return True
+
+    loaded = []
+    for name in spares:
+        if name.endswith("_tie"):
+            continue
+        master = cells.get(components[name]["master"], {})
+        for pin, kind in master.get("pins", {}).items():
+            if kind != "OUTPUT" or (name, pin) not in pin_net:
+                continue
+            net = pin_net[(name, pin)]
+            if name in flops:
+                if not scan_only(net):
+                    loaded.append(f"{name}/{pin}")
+            elif any(other != (name, pin) for other in nets.get(net, [])):
+                loaded.append(f"{name}/{pin}")
+    report("spare outputs", not loaded,
+           f"{len(loaded)} spare outputs reach more than the scan path" + (f", such as {loaded[0]}" if loaded else ""))
+
+    # pairs
+    position = {}
+    for index, chain in enumerate(chains):
+        for step, (kind, name) in enumerate(chain):
+            position[name] = (index, step)
+    off_chain = [name for name in flops if name not in position]
+    broken = []
+    for group in found:
+        first, second = f"{group}_flop_0", f"{group}_flop_1"
+        sinks = [member for member in nets.get(pin_net.get((first, "QN")), []) if member != (first, "QN")]
+        chained = (first in position and second in position and position[second][0] == position[first][0]
+                   and position[second][1] == position[first][1] + 1)
+        if sinks != [(second, "SI")] or not chained:
+            broken.append(group)
+    report("spare pairs", not off_chain and not broken,
+           f"{len(flops)} spare flops, {len(off_chain)} off the chains, "
+           f"{len(found) - len(broken)} of {len(found)} pairs stitched first into second alone"
+           + (f", such as {(off_chain + broken)[0]}" if off_chain or broken else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", required=True)
     arguments = parser.parse_args()
 
-    for path in (arguments.settings, arguments.netlist, arguments.def_file, arguments.chains, LIMITS):
+    for path in (arguments.settings, arguments.netlist, arguments.def_file, arguments.chains, arguments.spares, LIMITS):
         if not os.path.isfile(path):
             print(f"FAIL  inputs: {path} is missing")
             return 2
@@ -519,6 +656,9 @@ def main():
     record_lengths = [recorded.get(index, 0) for index in range(CHAIN_COUNT)]
     report("chain record", record_lengths == lengths,
            "matches the layout" if record_lengths == lengths else f"records {record_lengths}, layout has {lengths}")
+
+    check_spares(settings, arguments.spares, components, cells, nets, pin_net, chains, clock_of, scan_pattern,
+                 lockup_master, pins)
 
     print(f"{len(failures)} of the checks failed" if failures else "all floorplan and scan targets met")
     return 1 if failures else 0
