@@ -374,8 +374,61 @@ foreach {interface inputs outputs} $port_interfaces {
     set offset [expr {[mean_of $pins] - [mean_of $tree_pins]}]
   }
 
-  puts [format "%s registers: %d, %d leaves and %d parents of their own (moved up %d), %+.1f ps from the tree's mean, was %+.1f" \
-    $interface [llength $pins] [llength $leaves] [llength $own_parents] $moved $offset $start]
+  # A few registers that share their leaves with other registers get a leaf of their own. It
+  # hangs on the first one's old leaf net or on the net above it, at the size that lands nearest the
+  # target, and stays only if it lands nearer than they were.
+  set own_leaf 0
+  if {abs($offset - $port_offset) > $port_offset_window && [llength $leaves] == 0} {
+    set old_net [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+    set old_leaf [[$old_net getFirstOutput] getInst]
+    set x 0
+    set y 0
+    set loads {}
+    foreach pin $pins {
+      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend loads [get_full_name $pin]
+    }
+    set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+    set old_nets [lmap pin $loads {[$block findITerm $pin] getNet}]
+    foreach pin $loads {
+      [$block findITerm $pin] connect $old_net
+    }
+    set leaf [insert_buffer -buffer_cell [lindex $tree_buffers 0] -load_pins $loads \
+      -buffer_name ${interface}_clock -net_name ${interface}_clock -location $location]
+    set leaf [$block findInst [get_full_name $leaf]]
+    set choice [list "" "" $offset]
+    foreach net [list $old_net [input_net $old_leaf]] {
+      [$leaf findITerm A] connect $net
+      foreach master $tree_buffers {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set miss [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+        if {abs($miss - $port_offset) < abs([lindex $choice 2] - $port_offset)} {
+          set choice [list $net $master $miss]
+        }
+      }
+    }
+    lassign $choice net master miss
+    if {$net eq ""} {
+      foreach pin $loads old $old_nets {
+        [$block findITerm $pin] connect $old
+      }
+      set own_net [[$leaf findITerm Y] getNet]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $own_net
+    } else {
+      [$leaf findITerm A] connect $net
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      set own_leaf 1
+    }
+    estimate_parasitics -placement
+    set offset [expr {[mean_of $pins] - [mean_of $tree_pins]}]
+  }
+
+  puts [format "%s registers: %d, %d leaves and %d parents of their own (moved up %d, own leaf %d), %+.1f ps from the tree's mean, was %+.1f" \
+    $interface [llength $pins] [llength $leaves] [llength $own_parents] $moved $own_leaf $offset $start]
 }
 
 # insertion padding
