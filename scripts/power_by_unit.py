@@ -22,6 +22,7 @@ FLOW_GROUPS = [
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^scan_lockup_"), "scan lockup latches"),
 ]
+SPARES = (re.compile(r"^spare_\d+_"), "spare cells")
 CLOCK_TREE = "clock tree"
 FILL = "fill and taps"
 TOP_LEVEL = "top level"
@@ -189,6 +190,8 @@ def assign_units(cells, drivers, loads):
         flow = next((label for pattern, label in FLOW_GROUPS if pattern.match(name)), None)
         if match:
             group[name] = vote_unit[name] = match.group(1)
+        elif SPARES[0].match(name):
+            group[name] = SPARES[1]
         elif kind == "physical":
             group[name] = FILL
         elif clock_network:
