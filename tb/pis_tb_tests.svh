@@ -77,6 +77,15 @@ task automatic pix_wait(int cycles);
   repeat (cycles) pix_step();
 endtask
 
+// Time of the n-th pix edge after a time, with pix_clk at a fixed period. An edge at that very
+// time is not after it, as a flop on that edge still takes the old value, so half the time
+// precision is added before rounding.
+function automatic realtime pix_edge_after(realtime at, int n);
+  int edges;
+  edges = int'($floor((at - pix_edge_time + 0.00005) / pix_period)) + 1;
+  return pix_edge_time + (edges + n - 1) * pix_period;
+endfunction
+
 task automatic wait_source_idle();
   int start;
   start = pix_cycle;
@@ -526,8 +535,11 @@ task automatic pix_reset_with_control_access(int cycles, logic [31:0] data, bit 
   #(pix_period * 0.2);
   pix_rst_n = 0;
   repeat (cycles) pix_step();
-  fab_step();
-  fab_edge = $realtime - fab_period * 0.1;
+
+  // a fab edge that meets a pix edge lies in no single pix cycle, so the write takes a later one
+  do fab_step();
+  while (pix_edge_after(fab_edge_time + 2 * fab_period - 0.001, 1) < fab_edge_time + 2 * fab_period + 0.001);
+  fab_edge = fab_edge_time;
   ahb_queue(1, 2'b10, 1, 12'h01C, 3'd2, data, 0, written);
   ahb_queue(1, 2'b10, 0, 12'h01C, 3'd2, 32'h0, 0, read);
   if (commit) ahb_queue(1, 2'b10, 1, 12'h00C, 3'd2, 32'h1, 0, committed);
@@ -737,13 +749,6 @@ realtime event_time = 0;
 // event register), as the specification's section Configuration and crossing gives.
 localparam int ERROR_EVENT_EDGES = 3;
 
-// time of the n-th pix edge after a time, with pix_clk at a fixed period
-function automatic realtime pix_edge_after(realtime at, int n);
-  int edges;
-  edges = int'($floor((at - pix_edge_time) / pix_period)) + 1;
-  return pix_edge_time + (edges + n - 1) * pix_period;
-endfunction
-
 // One reserved-mode quad, accepted at the pix edge of the given time on an idle input. The quad
 // is handed to the source at a pix step, because a caller on fab_clk can be anywhere in the pix
 // cycle and a quad given after the monitor's edge would be offered a cycle late.
@@ -840,7 +845,7 @@ task automatic clear_across_fab_reset(int trials);
     repeat (40) fab_step();
     ahb_read(12'h008, value);
     count_config_checks++;
-    if (event_time == 0 || event_time > cleared - pix_period)
+    if (event_time == 0 || event_time > cleared - pix_period + 0.00005)
       bench_fault($sformatf("clear trial %0d: the event was not taken a pix cycle before the clear", trial));
     else if (value[2] !== 1'b0)
       fail($sformatf("clear trial %0d: RESERVED_MODE reads 1 after a clear written after the fab reset", trial));
