@@ -150,6 +150,9 @@ Record                        Run
 ``release-8.rst``             release-8, clean-checkout sign-off of revision 3.0 under the release
                               bars (PASS), the seed 3 and 11 mutant draws at 909 ps and two more
                               DRC draws
+``bench-ratio.rst``           bench-ratio, the twelve bench runs at 60 pairs of pix and fab periods
+                              before and after the mixed-clock scenarios were made independent of
+                              the clock ratio, and a 1 ps sweep of the four runs that mix the clocks
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
