@@ -1211,23 +1211,44 @@ its quad.
 Testbench at 909 ps
 ~~~~~~~~~~~~~~~~~~~
 
-The testbench of 2.1 is locked for this revision and runs at the new period, with the fast end of
-the clock range at Tp = 0.909 ns against Tf = 25 ns. Its time precision is 100 fs (timescale
-1 ns / 100 fs), so that the half period of 454.5 ps and the planned edges of its reserved quads,
-which count 909 ps a cycle, are exact. With the 1 ps precision of 2.1 the half period became
-455 ps, the plans drifted by 1 ps a cycle, and the repair and fab_reset runs failed at 0.909 ns on
-faults of the bench itself, on 2.1's RTL as well. The bench's files differ from 2.1's in the
-timescale line alone, and the simulated pix_clk now runs at exactly 909 ps.
+The testbench of 2.1 runs at the new period, with the fast end of the clock range at Tp =
+0.909 ns against Tf = 25 ns. Its time precision is 100 fs (timescale 1 ns / 100 fs), so that the
+half period of 454.5 ps and the planned edges of its reserved quads, which count 909 ps a cycle,
+are exact. With the 1 ps precision of 2.1 the half period became 455 ps, the plans drifted by
+1 ps a cycle, and the repair and fab_reset runs failed at 0.909 ns on faults of the bench itself,
+on 2.1's RTL as well. In revision 3.0 the bench was locked, and its files differed from 2.1's in
+the timescale line alone.
 
-All twelve runs pass at 0.909 ns and at 1.042 ns. A known weakness of the bench stays: the
-fab_reset run's waiting-clear scenario, whose fab-cycle plan reaches the reset a fab cycle late
-at some ratios of pix_clk to its 2.5 ns fab_clk and then reports the bench fault "waiting clear:
-the reset comes too late to meet the waiting clear". Of the pix periods 0.902, 0.904, 0.908,
-0.909, 0.910, 0.912, 0.916 and 1.042 ns it fails at 0.902, 0.908, 0.910 and 0.916 ns, identically
-on the RTL of 2.1 and of 3.0, and every other run passes at all eight (record bench-909,
-``make bench-periods``). It also fails at 0.920 ns on 3.0's RTL and at 0.930 ns on 2.1's, so it
-moves with the design's traffic as well as with the period. The run file stays locked in this revision, so the scenario is not
-changed, and revision 3.0 is judged at 0.909 ns, where it passes.
+From revision 3.1 on, the bench does not depend on the ratio of the two clocks. A scenario that
+mixes them takes the time at which it acts from an edge that it has observed, and counts cycles
+only on the clock on which it acts. The fab_reset run's waiting-clear scenario queues two clears
+of RESERVED_MODE back to back. Its reserved quad is planned from the fab edge at which the AHB
+monitor takes the first clear's address phase, so that the quad's error event comes two pix edges
+after the first clear has taken effect, and the quad runs beside the fab side. fab_rst_n is
+asserted in the fab cycle after the second clear's data phase ends, as the monitor sees it. The
+first clear's handshake then still holds the second clear, because it takes at least two fab
+cycles for its acknowledge alone. In 3.0 the scenario counted four fab cycles from the queueing of
+the clears and waited for its quad on pix edges first. When the quad came before the second
+clear's end had been seen, the scenario resumed on the fab edge before the bench's fab cycle
+count had advanced, stepped a cycle too far and reported the bench fault "waiting clear: the
+reset comes too late to meet the waiting clear" at some periods, among them 0.902, 0.908, 0.910,
+0.916 and 0.920 ns with fab_clk at 2.5 ns (records bench-909 and bench-ratio).
+
+The other mixed-clock scenarios were read for the same fault, and three more points changed. A
+reserved quad is handed to the quad source at a pix step, since a caller on fab_clk can stand
+anywhere in the pix cycle. The pix_reset run places its CONTROL write on a fab edge that no pix
+edge meets, because such an edge lies in no single pix cycle, and judges the write by the times
+of that fab edge and of the pix edge at which the release took effect. In the bench's plans a pix
+edge at the very time of a fab edge does not see what that fab edge changes, as in the RTL's
+simulation.
+
+The bench takes the fab_clk period as ``+fab_period_ns``, 2.5 ns by default, and ``make
+bench-periods`` runs every run at each pair of BENCH_PERIODS and BENCH_FAB_PERIODS. All twelve
+runs pass on the RTL at 60 pairs: pix periods of 0.900 to 0.930 ns in steps of 2 ps, 0.95, 1.0,
+1.042 and 1.1 ns, each with fab periods of 2.4, 2.5 and 2.6 ns. The bench of 3.0 failed 23 of
+those 720 runs, each on a bench fault. The fab_reset, pix_reset, repair and config runs also pass
+at every pix period from 0.900 to 1.100 ns in steps of 1 ps at those fab periods (record
+bench-ratio).
 
 Results
 ~~~~~~~
@@ -1337,7 +1358,7 @@ fab_reset      fab_rst_n alone at each phase of a transfer and during AHB access
                ahb_hready also driven by another slave. Writes of CONTROL and SAMPLE_POS0 in
                the first cycle after a release, a clear held by the hold-off, and a center
                stream through a reset. The transfer phases are repeated at both ends of the
-               clock range (Tp = 6.25 ns against Tf = 2.5 ns, and Tf = 25 ns against
+               clock range (Tp = 2.5 Tf, 6.25 ns at Tf = 2.5 ns, and Tf = 25 ns against
                Tp = 0.909 ns). At the slow pix_clk end an ERROR clear that a one-cycle reset
                cuts short is followed by a clear in the first cycle after the release, at
                every alignment of the two clocks.
@@ -1358,7 +1379,9 @@ short_waves    waves of one to seven quads, zero lanes and zero message fields
 
 Every run drives pix_clk at the period of the design, which make and the sign-off command pass as
 ``+period_ns``. It is 0.909 ns from revision 3.0 on and was 1.042 ns up to revision 2.1 (see
-`Testbench at 909 ps`_).
+`Testbench at 909 ps`_). fab_clk runs at 2.5 ns, the period that make passes as
+``+fab_period_ns`` from design.json and that the bench takes when the plusarg is absent, as in
+the sign-off command's runs.
 
 Two checks run in every run. Grant order takes a bank queue's head as eligible once it closed 20
 cycles before the grant and its busy_q bit was clear. Each write must then come from the first
