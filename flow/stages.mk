@@ -212,6 +212,37 @@ floorplan_check_spare_missing: $(call flow_db,detail_place)
 	  --def $(BUILD_DIR)/detail_place/spare_missing.def --chains $(BUILD_DIR)/scan_stitch/chains.txt \
 	  --spares $(BUILD_DIR)/spares/spares.txt
 
+# base layers
+# A metal-only change must land on the base layers that were taped out, so the digest of the
+# released 3.1 layout is committed and a rebuilt start is compared with it, not with itself.
+BASE_DIGEST ?= views/release-3.1/$(FLOW_DESIGN).base.txt
+BASE_DEF ?= $(BUILD_DIR)/finish/$(FLOW_DESIGN).def
+.PHONY: base_digest base_digest_check base_digest_check_moved
+base_digest:
+	@test -n "$(RUN)" || { echo "give the release run and its commit: make base_digest RUN='release-N at abc1234'"; exit 1; }
+	mkdir -p $(dir $(BASE_DIGEST))
+	python3 scripts/base_digest.py write --def $(BASE_DEF) --source "$(RUN)" > $(BASE_DIGEST).new
+	mv $(BASE_DIGEST).new $(BASE_DIGEST)
+
+base_digest_check:
+	python3 scripts/base_digest.py compare --def $(BASE_DEF) --digest $(BASE_DIGEST)
+
+# The comparison must fail on a copy of the start in which one spare flop sits a site further east.
+base_digest_check_moved:
+	mkdir -p $(BUILD_DIR)/base_digest
+	awk '/^ *- spare_00_flop_0 / {match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; \
+	  sub(/\( [0-9]+ /, "( " x " ")} {print}' \
+	  $(BASE_DEF) > $(BUILD_DIR)/base_digest/moved.def
+	! cmp -s $(BASE_DEF) $(BUILD_DIR)/base_digest/moved.def
+	! python3 scripts/base_digest.py compare --def $(BUILD_DIR)/base_digest/moved.def --digest $(BASE_DIGEST)
+
+# map of the spare groups: grid groups red, groups beside units orange, fab_clk groups blue
+.PHONY: spare_map
+spare_map: $(call flow_db,detail_place) scripts/spare_map.py
+	mkdir -p doc/images
+	python3 scripts/spare_map.py --def $(BUILD_DIR)/detail_place/$(FLOW_DESIGN).def \
+	  --spares $(BUILD_DIR)/spares/spares.txt --macro fakeregfile_128x64:8.36:33.6 --out doc/images/spares.png
+
 routed_picture: $(BUILD_DIR)/finish/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/routed.png
