@@ -425,6 +425,67 @@ region widths are derived in `Region widths`_. This is a first floorplan. It is 
 first placement's utilization and congestion maps and by the grant-loop paths, and changed where
 they show a better arrangement.
 
+Spare cells
+~~~~~~~~~~~
+
+From revision 3.1 on, the base layers hold spare cells, so that a later revision can change a
+few gates of the block in the metal and via masks alone. The spares are sized by the change that
+the shader-engine driver is expected to need first, a status bit of the pix side read over AHB,
+and by what a small control change takes in general:
+
+- a pix_clk register for the new state, with its next-state term of two to five inputs (a zero
+  test of the slot allocator's five-bit wave count takes two NOR2, one NAND2 and an inverter),
+- a two-flop synchronizer on fab_clk and one more term in the AHB read multiplexer (an AOI22
+  or OAI22 pair),
+- buffers for a new wire from the middle of the core to the AHB registers on the south edge,
+  about 100 um, which an x1 gate cannot drive within the slew limit.
+
+A group therefore holds 12 cells, and two tie-low cells tie its inputs:
+
+============= ===================== ===== ==========================================================
+Kind          Cell                  Count Use
+============= ===================== ===== ==========================================================
+flop          SDFHx1_ASAP7_75t_R    2     register pair, a two-flop synchronizer, or two registers
+nand, nor     NAND2x1, NOR2x1       2, 2  next-state and decode terms
+inv           INVx1                 2     polarity
+aoi22, oai22  AOI22x1, OAI22x1      1, 1  multiplexer terms
+buf           BUFx2                 2     repeaters for a new wire across a region
+tie           TIELOx1               2     one for the flops' data inputs, one for the gates' inputs
+============= ===================== ===== ==========================================================
+
+The flops are the design's own scan type and threshold flavour. The gates are RVT x1 cells,
+which the flow may use (the xp sizes are dont_use), so that a change is timed with the cells that
+synthesis would have picked. A group takes two rows of 3.24 um (1.69 um2 of cells), and the
+two rows keep every pair of a group within about 3 um.
+
+Groups stand on a grid of 25 um pitch: the core (121.4 x 184.1 um) is cut into 5 columns and
+7 rows of squares of 24.3 x 26.3 um, and a square whose rows are at least half free of macros,
+halos and channel blockages gets one group, near its middle. Six squares over the macro columns
+are less than half free, so 29 squares hold a group, and any point of the free rows is within
+about 18 um of one. Ten more groups stand beside the units whose control logic a change is most
+likely to touch: four beside the AHB registers, whose flops are on fab_clk, and two each beside
+the slot allocator, the scheduler and the completion unit. That gives 39 groups: 468 spare
+cells and 78 ties, 66 um2 or 0.3% of the core, with 70 spare flops on pix_clk and 8 on fab_clk.
+
+The stage spares runs after global placement. It cuts each row into bins of ten sites, marks a
+bin taken where a fixed cell, a macro with its 1.08 um halo or a channel blockage covers it, and
+reads from the placement how full each bin is. Each group goes into the free two-row window near
+its target that has the least placed cell area, a quarter pitch of distance counting as one full
+window, and a taken window and one bin around it leave the free map. Spares are placed fixed in
+the orientation of their rows. Their instance names are spare_NN_KIND_I (spare_07_nand_1), with
+spare_NN_tie and spare_NN_flop_tie for the ties, and the stage records each group's region,
+clock and place (spares.txt in the stage's folder).
+
+Logic spares and ties are dont_touch, so that repair neither removes nor resizes them. The spare
+flops are left free, because a dont_touch flop stops the tree builder. They hang on their
+region's clock, and their scan enable is scan_en and their data input is tied, so that a change
+needs neither clock nor scan wiring. Scan stitching treats a group's two flops as a pair, the
+first's output into the second's scan input and nowhere else, like the synchronizers, so that a
+pair can become a two-flop synchronizer whose first stage feeds only its second, and no chain
+turns to its lockup latch at a pair's first flop (Galjoen-PIS design review, finding 23). The
+fab_clk pairs join their chain on the fab side of its lockup latch. Equivalence sees the spares
+as cells that the synthesized netlist lacks and that drive nothing in the functional mode.
+
 Power grid
 ----------
 
