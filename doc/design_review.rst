@@ -9,8 +9,12 @@ and are held to the same standard. Rows 13 to 15 are the findings of the review 
 (Galjoen-PIS specification, section Revision 2.0), which worked the gated macro clocks through
 operation, resets, scan and the budgets. Rows 16 to 20 are the findings of the review of revision
 3.0 (Galjoen-PIS specification, section Revision 3.0), which worked the 909 ps plan through the port
-budgets, the grant loop, the added lane stage, the crossings, scan, power and the outline. The 3.0
-release run has not been made, so the rows that name it are not yet covered. Test names are runs of the top-level testbench
+budgets, the grant loop, the added lane stage, the crossings, scan, power and the outline. Rows 21
+to 25 are the findings of the review of the plan for revisions 3.1 and 3.2, the spare cells and the
+first metal-only change (Galjoen-PIS specification, section Spare cells), which worked the IDLE
+status bit, its resets, the synchronizer that a spare pair must form, the ECO route and the
+base-layer check through concrete cases. Revision 3.2 is not yet made, so the rows that name its
+testbench, its ECO stage or its sign-off are not yet covered. Test names are runs of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -74,7 +78,8 @@ release run has not been made, so the rows that name it are not yet covered. Tes
      - The data cross from a holding register that fab reset does not clear and that loads only
        while the request and the synchronized acknowledge are low. After a reset the fab side
        waits for the acknowledge to read low, and the pix side captures once for each request.
-     - fab_reset (reset at each phase of a transfer, the pix copy wholly old or wholly new)
+     - fab_reset (reset at each phase of a transfer, the pix copy wholly old or wholly new), also
+       at 60 pairs of pix and fab periods (record bench-ratio)
    * - 7
      - A fully covered pixel with I = 0x00000001 wrote an unflushed denormal, and I = 0x7FA00000 a
        non-canonical NaN.
@@ -241,9 +246,10 @@ release run has not been made, so the rows that name it are not yet covered. Tes
        0.7 mW, loading on every quad). The register count and power come from the synthesized
        netlist and the workload run before the layout.
      - testbench on the RTL (every run's write compare and the register-file model's check of
-       one write a cycle), the same runs on the final netlist in sign-off's gate simulation (ten
-       of twelve pass; the other two fail on the locked bench's own faults at 909 ps), and the
-       power by unit (u_eval +1.65 mW beyond the clock's scaling)
+       one write a cycle), the same runs on the final netlist in sign-off's gate simulation
+       (twelve of twelve at 909 ps in release-8), all twelve on the RTL at 60 pairs of pix and fab
+       periods (record bench-ratio), and the power by unit (u_eval +1.65 mW beyond the clock's
+       scaling)
    * - 20
      - The plan took the loop slack and the port arrivals from "release-4", which reads as a
        release that does not exist, since the releases are 1.0 to 2.1.
@@ -252,3 +258,57 @@ release run has not been made, so the rows that name it are not yet covered. Tes
        that of run release-4.
      - the specification's section Revision 3.0 and the 3.0 records, which name release-6's
        figures
+   * - 21
+     - Wave A's message is taken at edge r and wave B's first quad is accepted at the same edge.
+       A's slot is free after r, but B's slot is given only at r+1, so an IDLE bit formed from the
+       slot free bits is 1 from r+1 to r+2 with a quad inside. An open repair into an idle block
+       gives its slot two cycles later still, and a driver that then asserts pix reset drops the
+       wave.
+     - high
+     - IDLE is idle_q, loaded each pix cycle from the port-side wave count (the slot allocator's
+       count of waves from their first quad at the port) being zero, so it has no gap between two
+       waves. The bound is stated from the last handshake, 1 pix plus 3 fab cycles.
+     - not yet covered: the IDLE checks of the 3.2 testbench, including a wave that opens as the
+       last message is taken and an open repair into an idle block
+   * - 22
+     - After pix reset's release at edge R, idle_q rises at R+1 and the synchronized bit follows
+       2.5 to 7.5 ns later, so a read at the first fab edge after R+1 returns 0 where the plan said
+       1. With pix_clk stopped, a pix reset leaves IDLE at 1 where the plan said 0.
+     - medium
+     - Both edges are stated with the synchronizer's bound (1 pix plus 3 fab cycles), and IDLE keeps
+       its value while pix_clk is stopped.
+     - not yet covered: the 3.2 testbench's reads in the first fab cycle after each reset's
+       release and during each reset alone in mid-traffic
+   * - 23
+     - A spare flop stitched alone also drives the next scan input or a lockup latch, so the ECO
+       cannot make it the first stage of IDLE's synchronizer without failing the crossings check,
+       and a check that no spare drives a net would fail on all 78 stitched spare flops.
+     - medium
+     - A group's two flops are stitched as a pair, the first's output into the second's scan input
+       alone, and no chain turns to its lockup latch at a pair's first flop. The floorplan and
+       scan check accepts spare outputs that drive the scan path alone.
+     - the floorplan and scan check of 3.1 (make floorplan_check: 39 of 39 pairs stitched first
+       into second alone, no spare output beyond the scan path, and a failure on a copy with a
+       spare input on a pair's first flop); the crossings check of 3.2 with idle_q listed as a
+       synchronizer is not yet run
+   * - 24
+     - The router also moves neighbouring wires and clock trunks. A new wire from the slot
+       allocator to the south edge crosses pix_clk branches, and a 5 um detour on M5 ahead of
+       50 fF adds about 5 ps, beyond 3.0's 1.4 ps margin at the latest clock pin and into the port
+       registers' 10 ps, while the frozen check would not see it.
+     - medium
+     - The ECO routes only the new and changed nets, with every other net held as special wiring,
+       its nets_rerouted must equal the changed nets, and the clock, port-register and grant-loop
+       checks run on the ECO layout.
+     - not yet covered: the 3.2 ECO's frozen report and the project checks of its release run
+   * - 25
+     - A tool update changes one legalization tie-break, so one cell of the rebuilt 3.1 sits a site
+       away. A frozen check of start against end passes, and the metal of 3.2 lands on a placement
+       that 3.1's wafers do not have.
+     - medium
+     - The base layers of the released 3.1 layout (every instance with its master, place and
+       orientation, fill included) are kept as a committed digest with its generator, and the ECO
+       stage stops when its rebuilt start differs.
+     - the digest of the 3.1 release run (views/release-3.1, scripts/base_digest.py), and make
+       base_digest_check_moved, which fails on a copy with one spare flop a site away; the ECO
+       stage's own comparison is 3.2's and not yet run

@@ -10,6 +10,113 @@ specification. The figures below come from the signed-off layout of revision 2.0
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
 
+Changes for the top in revision 3.1
+-----------------------------------
+
+Revision 3.1 is revision 3.0 laid out again with spare cells in its base layers, so that a later
+revision can change a few gates in the metal and via masks alone. The RTL, function, ports, pins,
+register map and ID (0x50495302), outline, supply straps, clock plan and sign-off limits are those
+of 3.0, and a top takes 3.1 in place of 3.0 without a change of floorplan or wiring. The LEF and
+both SDC views are byte-identical to 3.0's, and the Liberty views are those of the new layout.
+The figures of this section come from the layout of commit f32ed40, run r31-2, which the release
+run rebuilds.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 39 spare groups, each of two SDFHx1 scan flops, two each of NAND2x1, NOR2x1, INVx1
+and BUFx2, one AOI22x1 and one OAI22x1, all RVT, with two TIELOx1 cells that tie their inputs low.
+Their outputs are open, and the logic spares and ties are dont_touch. The groups, the grid they
+stand on and the reasons for their contents are given in the Galjoen-PIS specification, section
+Spare cells. doc/images/spares.png maps them over the macros.
+
+A spare is found by its name, spare_NN_KIND_I, where NN is the group (00 to 38), KIND one of flop,
+nand, nor, inv, aoi22, oai22 and buf, and I the cell within its kind (0 or 1, and 0 alone for
+aoi22 and oai22). spare_NN_tie ties the gates' inputs through the net spare_NN_low, and
+spare_NN_flop_tie ties the flops' data inputs through spare_NN_flop_low. Each group takes two
+rows of 3.24 um, whose lower left corner is given below. The lower row holds the flops, the
+inverters and the flops' tie, the upper row the gates, the buffers and the gates' tie.
+
+The spare flops are clocked by their region's clock (fab_clk for groups 29 to 32, pix_clk for the
+rest), their scan enable is scan_en and they sit on the scan chains. A group's flop_0 drives only
+flop_1's scan input, and flop_1 drives the next scan input of its chain. A change that uses a flop
+moves its data input from the flop tie to the new logic and leaves clock, scan enable, scan input
+and output as they are, so the chains keep their order and length. A pair becomes a two-flop
+synchronizer when flop_1's data input is moved onto the net of flop_0's output, which then feeds
+only flop_1. Since SDFH has an inverting output only, the synchronized value is flop_1's output
+and has the polarity of flop_0's input. A gate that a change uses is taken off its tie net, and
+the gates of a group that stay unused keep their ties.
+
+======== ============ ======= ======== ========
+Group    Region       Clock     x (um)   y (um)
+======== ============ ======= ======== ========
+spare_00 grid         pix_clk   13.500   14.580
+spare_01 grid         pix_clk   36.180   15.390
+spare_02 grid         pix_clk   61.020   15.120
+spare_03 grid         pix_clk   85.860   17.010
+spare_04 grid         pix_clk  109.620   15.120
+spare_05 grid         pix_clk   12.960   41.580
+spare_06 grid         pix_clk   36.720   41.040
+spare_07 grid         pix_clk   61.020   41.580
+spare_08 grid         pix_clk   85.320   40.770
+spare_09 grid         pix_clk  110.160   41.580
+spare_10 grid         pix_clk   12.960   66.960
+spare_11 grid         pix_clk   36.180   67.500
+spare_12 grid         pix_clk   12.960   93.960
+spare_13 grid         pix_clk   36.720   93.420
+spare_14 grid         pix_clk   60.480   95.040
+spare_15 grid         pix_clk   85.860   93.690
+spare_16 grid         pix_clk  109.620   94.230
+spare_17 grid         pix_clk   12.420  120.150
+spare_18 grid         pix_clk   37.800  119.610
+spare_19 grid         pix_clk   12.420  146.610
+spare_20 grid         pix_clk   36.180  145.530
+spare_21 grid         pix_clk   61.020  146.340
+spare_22 grid         pix_clk   85.320  146.340
+spare_23 grid         pix_clk  109.620  144.180
+spare_24 grid         pix_clk   12.960  171.990
+spare_25 grid         pix_clk   37.260  172.530
+spare_26 grid         pix_clk   61.560  173.340
+spare_27 grid         pix_clk   85.320  175.230
+spare_28 grid         pix_clk  102.600  175.770
+spare_29 u_ahb        fab_clk   81.000    5.670
+spare_30 u_ahb        fab_clk   86.400    6.480
+spare_31 u_ahb        fab_clk   91.260    4.050
+spare_32 u_ahb        fab_clk   97.200    5.940
+spare_33 u_alloc      pix_clk   77.220  148.500
+spare_34 u_alloc      pix_clk   82.620   44.550
+spare_35 u_sched      pix_clk   70.200   93.420
+spare_36 u_sched      pix_clk  102.060   94.500
+spare_37 u_complete   pix_clk   88.020  166.590
+spare_38 u_complete   pix_clk  102.600  164.160
+======== ============ ======= ======== ========
+
+Clock arrival and power of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 78 spare flops are clock sinks of their own (70 on pix_clk, 8 on fab_clk). pix_clk reaches its
+pins at 317.6 to 348.2 ps with 30.5 ps of skew, and every interface's port registers stay within
+10 ps of release-6's mean arrival.
+
+============================== ============ ============ ============ ==========
+Port registers (mean, SS, ps)  release-6    3.0          3.1          Change
+============================== ============ ============ ============ ==========
+quad_* inputs                  325.8        328.5        327.8        +2.0
+quad_tready                    328.5        322.9        323.9        -4.6
+rf_busy                        325.9        327.3        326.9        +1.0
+rfw_* outputs                  324.7        329.6        326.5        +1.8
+wc_ready                       323.1        329.3        327.9        +4.8
+wc_* outputs                   324.9        331.5        329.5        +4.6
+============================== ============ ============ ============ ==========
+
+The change is against release-6. The block draws 83.55 mW on the workload at 909 ps against 3.0's
+83.15 mW and the goal of 83.8 mW, and the static drop is 0.82% on VDD and 0.79% on VSS, within the
+block's 1.5% a rail.
+
+The scan chains hold 893 or 894 flip-flops each, the spares counted, and are stitched anew, so a
+top's test patterns take the chain order of the 3.1 layout. Chains 4 and 12 have odd length and
+return the complement of the data shifted in.
+
 Changes for the top in revision 3.0
 -----------------------------------
 

@@ -56,6 +56,9 @@ r30-3     finish           01f20e5      +19.8   0     +4.9   0        0         
 r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
 release-7 sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0      10,868        FAIL [15]_
 release-8 sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0      10,868        PASS [16]_
+r31-1     finish           c188b53      +18.2   0     +5.2   0        0          -             - [17]_
+r31-2     finish           f32ed40      +16.1   0     +7.3   0        0          -             -
+r31-2     sign-off         f32ed40      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [18]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -91,6 +94,10 @@ release-8 sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0     
 .. [16] Revision 3.0 under the release bars, ``make signoff`` in a fresh clone, after the bench's
    time precision became 100 fs (record bench-909); the layout is byte-identical to a rebuild of
    release-7's commit. DRC draws at seeds 13 and 17 found no violation either (record release-8).
+.. [17] Revision 3.1 from here on: 3.0's netlist with 39 spare groups. r31-1's rf_busy registers
+   landed 10.4 ps after release-6's mean arrival (record r31-layout).
+.. [18] Not under the release bars; only rebuilt failed, on the Liberty views of 3.0 that were
+   still committed (record r31-layout).
 
 Records
 -------
@@ -153,6 +160,8 @@ Record                        Run
 ``bench-ratio.rst``           bench-ratio, the twelve bench runs at 60 pairs of pix and fab periods
                               before and after the mixed-clock scenarios were made independent of
                               the clock ratio, and a 1 ps sweep of the four runs that mix the clocks
+``r31-layout.rst``            r31-1 and r31-2, the first layouts with spare cells, and the leaf of
+                              their own that the rf_busy registers took
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
