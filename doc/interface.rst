@@ -13,6 +13,10 @@ Revision 2.0 changes no port, pin, register, reset value or cycle of behaviour o
 Its register map is that of 1.1 and ID reads 0x50495302. What changes inside the block (the gated
 macro clocks) is described in the Galjoen-PIS specification, section Revision 2.0.
 
+Revision 3.2 adds STATUS bit 2, IDLE, and ID reads 0x50495303 (see `Idle status (revision
+3.2)`_). No other port, register, reset value or cycle of behaviour changes. Up to revision 3.1
+STATUS bit 2 reads 0.
+
 Cycles are counted on pix_clk. Cycle n is the period that starts at rising edge n. A signal
 "in cycle n" is driven after edge n and sampled at edge n+1.
 
@@ -47,6 +51,7 @@ pix_rst_n alone:
   A write or message on the port in the cycle in which pix_rst_n falls may or may not be taken by
   its receiver. Nothing of the traffic before the reset continues after it.
 - The fab side is not reset. STATUS.CONFIG_VALID reads 0 until the fresh copy has arrived.
+- In revision 3.2 STATUS.IDLE falls and rises again as `Idle status (revision 3.2)`_ states.
 
 fab_rst_n alone:
 
@@ -65,6 +70,8 @@ fab_rst_n alone:
   waves. A transfer that was being captured when the reset arrived completes with its old data,
   so the pix copy is always wholly one configuration.
 - Quads keep flowing on pix_clk throughout.
+- In revision 3.2 STATUS.IDLE reads 0 in the first two cycles after the release (see `Idle status
+  (revision 3.2)`_).
 
 Quad input
 ----------
@@ -261,11 +268,14 @@ Registers
 ====== ============ ====== ============ =====================================================
 Offset Name         Access Reset        Fields
 ====== ============ ====== ============ =====================================================
-0x000  ID           RO     see fields   block identifier: 0x50495301 in revision 1.0, 0x50495302 in 1.1
+0x000  ID           RO     see fields   block identifier: 0x50495301 in revision 1.0, 0x50495302
+                                        in 1.1 to 3.1, 0x50495303 in 3.2
 0x004  STATUS       RO     see fields   [0] COMMIT_PENDING: a commit has not yet been captured
                                         by the pix side (1 after fab reset until the reset
                                         configuration lands). [1] CONFIG_VALID: the pix side
-                                        holds a configuration copy. Other bits read 0.
+                                        holds a configuration copy. [2] IDLE, revision 3.2
+                                        only: the pix side holds no wave (0 during pix reset
+                                        and right after fab reset). Other bits read 0.
 0x008  ERROR        RW1C   0            [0] OPEN_REPAIR, [1] CLOSE_REPAIR, [2] RESERVED_MODE.
                                         Writing 1 clears a bit. Other bits read 0.
 0x00C  COMMIT       WO     -            writing 1 to bit 0 starts a transfer of SAMPLE_POS0,
@@ -315,6 +325,47 @@ clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cyc
 After a fab reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
 clear still waiting when fab reset is asserted is dropped. An event at the pix edge at which the
 clear takes effect leaves the bit set. pix reset clears the bits; fab reset does not.
+
+Idle status (revision 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.IDLE reads 1 when the pix side holds no wave, that is, when every wave whose opening quad
+has been accepted has had its wave-complete message taken. A driver polls it after it has stopped
+the rasterizer and before it asserts pix_rst_n or stops pix_clk. A wave is counted from the edge
+at which its opening quad is accepted (first set, or an open repair) to the edge at which its
+message is taken, whenever its slot is given. A pix_clk register takes this count at every edge
+and crosses to fab_clk through a two-flop synchronizer, and a read of STATUS returns the
+synchronized bit.
+
+After a handshake that changes whether the count is zero, a read whose address phase is taken at
+the third fab_clk edge after the next pix_clk edge, or later, returns the new value, as long as no
+later handshake changes it again. The change is therefore seen within 1 pix_clk cycle plus 3
+fab_clk cycles. A read taken earlier can return the old or the new value. A wave that opens at
+the edge at which the last message is taken keeps the count above zero, so IDLE does not rise in
+between, and an open repair into an idle block counts from its own handshake.
+
+Each reset acts on IDLE as follows.
+
+==================================== ===========================================================
+Event                                IDLE in a read
+==================================== ===========================================================
+pix_rst_n asserted                   the register is cleared at the next pix_clk edge, and a
+                                     read taken at the third fab_clk edge after it or later
+                                     returns 0 until the release
+pix_clk stopped                      the register keeps its value, so IDLE keeps reading what it
+                                     read, also when pix_rst_n is asserted meanwhile
+pix reset released at edge R         the register rises at edge R + 1, and a read taken at the
+                                     third fab_clk edge after R + 1 or later returns 1 unless a
+                                     quad has opened a wave since
+fab_rst_n asserted                   every read meets the reset and gets ERROR
+fab reset released                   0 in a read whose address phase is in the first or second
+                                     fab_clk cycle after the release, then the pix side's value
+                                     from the third cycle on
+==================================== ===========================================================
+
+A read taken at the first fab_clk edge after pix reset's release takes effect returns 0 when
+pix_rst_n was low for at least two fab_clk cycles. After a shorter pulse it can still return the
+value from before the reset.
 
 Transfers that meet a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,4 +420,14 @@ fab reset and an AHB transfer        not performed, ERROR after the release
 fab reset during a transfer          the pix side captures wholly old or wholly reset
                                      configuration
 pix reset while a COMMIT waits       the fresh copy is the waiting COMMIT's snapshot
+STATUS read and a first quad or a    (3.2) IDLE is old or new until the third fab_clk edge
+last message                         after the next pix_clk edge, then new. A first quad at
+                                     the edge of the last message keeps IDLE at 0
+STATUS read and pix reset            (3.2) IDLE is 0 from the third fab_clk edge after the
+                                     first pix_clk edge in reset, keeps its value while
+                                     pix_clk is stopped, and is 0 at the first fab_clk edge
+                                     after the release when the reset lasted two fab_clk
+                                     cycles or more
+STATUS read right after fab reset    (3.2) IDLE is 0 in the first two cycles after the
+                                     release
 ==================================== ==================================================
