@@ -38,6 +38,9 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
 # the project's own measurements on the finished layout
 include scripts/checks.mk
 
+# revision 3.2, a patch on the sources of 3.1 for a metal-only change
+include mk/eco32.mk
+
 place: detail_place
 
 # netlist and DEF of the last placement stage, for the equivalence proof and the early sign-off

@@ -1,0 +1,85 @@
+# revision 3.2, a metal-only change on the finished layout of 3.1
+# The patch in eco/ is applied to a copy of the sources under $(BUILD_DIR)/eco32/src, never to the
+# checkout. The patched design.json names its files under build/eco32/src for the sign-off
+# command, so the targets here pass the copy's files to make themselves, and any BUILD_DIR works.
+ECO32_DIR := $(BUILD_DIR)/eco32
+ECO32_PATCH := eco/rev3_2.patch
+ECO32_SOURCE := $(ECO32_DIR)/src
+ECO32_DESIGN := $(ECO32_SOURCE)/design.json
+ECO32_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.sh model/*.py tests/cases/* \
+    tests/faults/*))
+ECO32_NETLIST := $(ECO32_DIR)/synth/$(TOP).v
+ECO32_CONFIG := signoff/$(TOP)_eco32.toml
+
+ECO32_RTL = $(addprefix $(ECO32_SOURCE)/,$(RTL_FILES))
+ECO32_BENCH = $(patsubst tb/%,$(ECO32_SOURCE)/tb/%,$(BENCH_FILES))
+ECO32_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO32_DIR) DESIGN_JSON=$(ECO32_DESIGN) \
+    RTL_FILES="$(ECO32_RTL)" BENCH_FILES="$(ECO32_BENCH)" BENCH_INCLUDES=$(ECO32_SOURCE)/tb
+
+.PHONY: eco32_source eco32_synth eco32_bench eco32_bench_periods eco32_bench_faults eco32_model \
+    eco32_model_cross eco32_model_bad eco32_signoff_function
+
+$(eval $(call content_stamp,eco32_source,$(ECO32_COPIED) $(ECO32_PATCH)))
+
+$(ECO32_DESIGN): $(STAMP_DIR)/eco32_source.stamp
+	rm -rf $(ECO32_SOURCE)
+	mkdir -p $(ECO32_SOURCE)
+	cp --parents $(ECO32_COPIED) $(ECO32_SOURCE)/
+	patch -d $(ECO32_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO32_PATCH)
+
+eco32_source: $(ECO32_DESIGN)
+
+# synthesis of the patched copy with the frozen settings, the reference of the ECO
+$(ECO32_NETLIST): $(ECO32_DESIGN) FORCE
+	$(ECO32_MAKE) synth
+
+eco32_synth: $(ECO32_NETLIST)
+
+# the twelve bench runs on the patched RTL, also at several clock periods
+eco32_bench: $(ECO32_DESIGN)
+	$(ECO32_MAKE) bench
+
+eco32_bench_periods: $(ECO32_DESIGN)
+	$(ECO32_MAKE) bench-periods
+
+# The deliberate bugs of the patched copy, those of 3.1 and the IDLE and ID ones, each in a copy
+# of that copy. The fault script reads design.json from its folder, so it gets 3.1's, whose file
+# list equals the patched one without the build prefix.
+ECO32_FAULTS := $(ECO32_DIR)/faults
+
+eco32_bench_faults: $(ECO32_DESIGN)
+	rm -rf $(ECO32_FAULTS)
+	mkdir -p $(ECO32_FAULTS)/root
+	cp -r $(ECO32_SOURCE)/rtl $(ECO32_SOURCE)/tb $(ECO32_SOURCE)/tests sim $(ECO32_FAULTS)/root/
+	cp design.json $(ECO32_FAULTS)/root/
+	cd $(ECO32_FAULTS)/root && python3 $(CURDIR)/scripts/bench_faults.py --work $(abspath $(ECO32_FAULTS))/work \
+	    --sim "$(CURDIR)/$(SIM) $(SIM_OPTS)" --include="$(SIM_INCLUDE)" --timescale="$(SIM_TIMESCALE)" \
+	    --libraries="$(SIM_LIBRARIES)" $(FAULTS)
+
+# reference model of revision 3.2, with its self-test; the -bad run tries a copy whose idle
+# register leaves out the quads that open a wave at its own edge, and passes only when the test fails
+eco32_model: $(ECO32_DESIGN)
+	cd $(ECO32_SOURCE) && python3 model/test_model.py
+
+eco32_model_bad: $(ECO32_DESIGN)
+	mkdir -p $(ECO32_DIR)/model_bad
+	sed 's/idle.append(count + edge.opens == 0)/idle.append(count == 0)/' $(ECO32_SOURCE)/model/pis_model.py \
+	    > $(ECO32_DIR)/model_bad/pis_model.py
+	! cmp -s $(ECO32_SOURCE)/model/pis_model.py $(ECO32_DIR)/model_bad/pis_model.py
+	! PIS_MODEL=$(abspath $(ECO32_DIR))/model_bad/pis_model.py python3 $(ECO32_SOURCE)/model/test_model.py
+
+# the patched bench's own model against the patched reference model
+ECO32_CROSS := $(ECO32_DIR)/model_cross
+
+eco32_model_cross: $(ECO32_DESIGN)
+	mkdir -p $(ECO32_CROSS)
+	$(SIM) $(SIM_OPTS) $(SIM_INCLUDE) $(ECO32_SOURCE)/tb tests/model_cross/model_cross_tb.sv \
+	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE)) --top model_cross_tb \
+	    > $(ECO32_CROSS)/results.txt 2> $(ECO32_CROSS)/sim.log \
+	    || { tail -5 $(ECO32_CROSS)/results.txt $(ECO32_CROSS)/sim.log; exit 1; }
+	python3 scripts/model_cross.py $(ECO32_CROSS)/results.txt --model $(ECO32_SOURCE)/model/pis_model.py
+
+# The sign-off checks that need only the sources. The configuration names the copy under
+# build/eco32, so BUILD_DIR must be build here.
+eco32_signoff_function: $(ECO32_DESIGN)
+	signoff run $(ECO32_CONFIG) --only lock,design,bench,coverage,mutants,rtl --out $(ECO32_DIR)/signoff
