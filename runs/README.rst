@@ -162,6 +162,9 @@ Record                        Run
                               the clock ratio, and a 1 ps sweep of the four runs that mix the clocks
 ``r31-layout.rst``            r31-1 and r31-2, the first layouts with spare cells, and the leaf of
                               their own that the rf_busy registers took
+``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
+                              (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
+                              deliberate bugs, coverage and mutants
 ============================= =================================================================
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
