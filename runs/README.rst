@@ -59,6 +59,7 @@ release-8 sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0     
 r31-1     finish           c188b53      +18.2   0     +5.2   0        0          -             - [17]_
 r31-2     finish           f32ed40      +16.1   0     +7.3   0        0          -             -
 r31-2     sign-off         f32ed40      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [18]_
+release-9 sign-off         0ece4a1      +21.5   0     +5.9   0        0 / 0      10,978        PASS [19]_
 ========= ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -98,6 +99,8 @@ r31-2     sign-off         f32ed40      +21.5   0     +5.9   0        0 / 0     
    landed 10.4 ps after release-6's mean arrival (record r31-layout).
 .. [18] Not under the release bars; only rebuilt failed, on the Liberty views of 3.0 that were
    still committed (record r31-layout).
+.. [19] Revision 3.1 under the release bars, ``make signoff`` in a fresh clone; the layout is
+   byte-identical to r31-2's (record release-9).
 
 Records
 -------
@@ -122,8 +125,9 @@ Record                        Run
                               under the release bars, and two more DRC draws
 ``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
                               deliberate bugs, the mutant draws of 2.1 and the model cross-check
-``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-7
+``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-9
                               (generated), with the worst path to a read gate's enable
+``grant_paths_release-7.rst`` the same of release-7, whose layout release-8 rebuilt for 3.0
 ``grant_paths_release-4.rst`` the same of release-4, whose layout release-6 rebuilt for 2.1
 ``grant_paths_release-1.rst`` the same of release-1, as generated then
 ``proof-lane-valid.rst``      lane 5's in_valid stuck at 1, a surviving mutant, proved to change no
@@ -162,6 +166,8 @@ Record                        Run
                               the clock ratio, and a 1 ps sweep of the four runs that mix the clocks
 ``r31-layout.rst``            r31-1 and r31-2, the first layouts with spare cells, and the leaf of
                               their own that the rf_busy registers took
+``release-9.rst``             release-9, clean-checkout sign-off of revision 3.1 under the release
+                              bars (PASS), the spares in the power and the base-layer digest
 ``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
                               (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
                               deliberate bugs, coverage and mutants
@@ -171,9 +177,10 @@ Record                        Run
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-8, revision 3.0 under the release bars, written from its report by
-``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-7.txt`` holds the
-same for release-7, the run of 3.0 that the bench's 1 ps precision held open,
+release-9, revision 3.1 under the release bars, written from its report by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-8.txt`` holds the
+same for release-8, revision 3.0, ``signoff_excerpt_release-7.txt`` for release-7, the run of 3.0
+that the bench's 1 ps precision held open,
 ``signoff_excerpt_release-6.txt`` for release-6, revision 2.1, and
 ``signoff_excerpt_release-4.txt`` for release-4, revision 2.0. ``signoff_excerpt_release-1.txt``
 holds the same for release-1. Its control-draw mutants figure,
