@@ -83,3 +83,37 @@ eco32_model_cross: $(ECO32_DESIGN)
 # build/eco32, so BUILD_DIR must be build here.
 eco32_signoff_function: $(ECO32_DESIGN)
 	signoff run $(ECO32_CONFIG) --only lock,design,bench,coverage,mutants,rtl --out $(ECO32_DIR)/signoff
+
+# layout of 3.2, the ECO on 3.1's routed database
+# The stage first holds the start to the committed digest of 3.1's released base layers, so that
+# the change lands on the layout that was taped out and not on a rebuild that differs from it.
+ECO32_START := $(call flow_db,finish)
+ECO32_START_DEF ?= $(BUILD_DIR)/finish/$(TOP).def
+ECO32_LAYOUT := $(ECO32_DIR)/layout
+ECO32_DB := $(ECO32_LAYOUT)/$(TOP).odb
+
+.PHONY: eco32_layout eco32_layout_moved_start
+
+$(eval $(call content_stamp,eco32_layout,flow/eco32.tcl $(FLOW_COMMON) $(FLOW_SDC) $(ECO32_START) $(ECO32_NETLIST) \
+    $(BASE_DIGEST) scripts/base_digest.py,$(PNR) $(PNR_OPTS),$(ECO32_START) $(ECO32_NETLIST)))
+
+$(ECO32_DB): $(STAMP_DIR)/eco32_layout.stamp
+	python3 scripts/base_digest.py compare --def $(ECO32_START_DEF) --digest $(BASE_DIGEST)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	start=$$(date +%s); \
+	PREVIOUS_DB=$(ECO32_START) PATCHED_NETLIST=$(ECO32_NETLIST) SDC=$(FLOW_SDC) STAGE_DIR=$(@D) \
+	  FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(PNR_OPTS) flow/eco32.tcl > $(@D)/eco32.log 2>&1 \
+	  || { tail -20 $(@D)/eco32.log; rm -f $@; exit 1; }; \
+	echo "eco32 $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+	python3 scripts/base_digest.py compare --def $(@D)/$(TOP).def --digest $(BASE_DIGEST)
+	cat $(@D)/changes.txt
+
+$(eval $(call stream_gds,eco32/layout))
+
+eco32_layout: $(ECO32_LAYOUT)/$(TOP).gds
+
+# The stage must stop before any layout work on a start with one spare flop a site away.
+eco32_layout_moved_start: base_digest_check_moved
+	! $(MAKE) --no-print-directory $(ECO32_DB) ECO32_START_DEF=$(BUILD_DIR)/base_digest/moved.def \
+	    STAMP_DIR=$(BUILD_DIR)/base_digest/stamps ECO32_LAYOUT=$(BUILD_DIR)/base_digest/eco32

@@ -85,8 +85,16 @@ reason = "each reset input is asserted asynchronously and released through its d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.clear_request", "u_cdc.clear_acknowledge", "u_cdc.error_bits", "u_cdc.pix_config_valid", "u_alloc.idle_q"]
-reason = "four-phase request and acknowledge of the configuration transfer and of each error clear, and the status bits read over AHB (IDLE from 3.2 on), each bit through its own two-flop synchronizer"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.clear_request", "u_cdc.clear_acknowledge", "u_cdc.error_bits", "u_cdc.pix_config_valid"]
+reason = "four-phase request and acknowledge of the configuration transfer and of each error clear, and the status bits read over AHB, each bit through its own two-flop synchronizer"
+
+# The ECO builds idle_q and its synchronizer from spare flops, which keep their names: idle_q is
+# spare_34_flop_1 beside the slot allocator, and the synchronizer is the pair spare_30_flop_0 and
+# spare_30_flop_1 beside the AHB registers, whose first stage feeds only its second.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_34_flop_1"]
+reason = "STATUS.IDLE: idle_q, a pix_clk register, crosses to fab_clk through a two-flop synchronizer cleared by fab reset, and a read returns the synchronized bit"
 
 [[crossing]]
 scheme = "qualified"
