@@ -267,7 +267,8 @@ proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-ba
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/rest_$(TASK)/status)" = $(VERDICT)
 
 # full rebuild to the finished layout, then every sign-off check under the release bars, and the
-# power by unit beside the figure of the sign-off run that has just ended
+# power by unit beside the figure of the sign-off run that has just ended; then the same for
+# revision 3.2, the ECO on that layout
 SIGNOFF_RUN_OPTS ?= --release
 signoff: synth finish views
 	status=0; \
@@ -288,6 +289,12 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
 	$(MAKE) --no-print-directory power-by-unit || status=1; \
+	$(MAKE) --no-print-directory eco32_layout eco32_views || status=1; \
+	$(MAKE) --no-print-directory eco32_checks || status=1; \
+	$(MAKE) --no-print-directory eco32_model_cross || status=1; \
+	$(MAKE) --no-print-directory eco32_bench_faults || status=1; \
+	signoff run $(ECO32_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
+	$(MAKE) --no-print-directory eco32_power_by_unit || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from

@@ -42,6 +42,19 @@ max = 83.8
 figure = "bench_quads_per_kcycle"
 min = 827
 
+# hand-off views of revision 3.2, committed as make eco32_views writes them
+[[rebuilt]]
+committed = "views/release-3.2/galjoen_pis.lef"
+built = "build/eco32/views/galjoen_pis.lef"
+
+[[rebuilt]]
+committed = "views/release-3.2/galjoen_pis.*.lib"
+built = "build/eco32/views/galjoen_pis.*.lib"
+
+[[rebuilt]]
+committed = "views/release-3.2/galjoen_pis.*.sdc"
+built = "build/eco32/views/galjoen_pis.*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/galjoen_pis.func.sdc"]
