@@ -10,6 +10,41 @@ specification. The figures below come from the signed-off layout of revision 2.0
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
 
+Changes for the top in revision 3.2
+-----------------------------------
+
+Revision 3.2 is the first metal-only change of the block. STATUS bit 2, IDLE, reads 1 when the pix
+side holds no wave, and ID reads 0x50495303 (Galjoen-PIS interface, section Idle status (revision
+3.2)). The driver polls IDLE after it has stopped the rasterizer and before it asserts pix_rst_n
+or stops pix_clk. No port, pin, other register or reset value changes, and a top takes 3.2 in
+place of 3.1 without a change of floorplan or wiring.
+
+3.2 is 3.1's finished layout with 21 spare cells connected in the metal and via layers. Every
+cell keeps its master, place and orientation, fill included, and the base layers are those of
+3.1's released layout (the digest in views/release-3.1). Only M1 to M7 and V1 to V6 differ from
+3.1's GDS: M1 and V1 where the new wires land on the cells' pins, and the upper layers along
+them.
+
+========================= =================================================== ==================
+Function                  Spares                                              Group place (um)
+========================= =================================================== ==================
+idle_q and its zero test  spare_34: flop_1, inv_0, nand_0, nand_1, nor_0,     82.6, 44.6, beside
+                          nor_1, aoi22_0                                      the slot allocator
+IDLE's synchronizer       spare_30: flop_0, flop_1, nor_0, nor_1 (fab_clk)    86.4, 6.5
+STATUS bit 2 read term    spare_31: inv_0, inv_1, nand_0, nand_1, nor_0,      91.3, 4.1
+                          oai22_0
+ID bit 0 read term        spare_29: inv_0, nand_0, nand_1, oai22_0            81.0, 5.7
+========================= =================================================== ==================
+
+The synchronizer's first stage, spare_30_flop_0, feeds only the gate at its second stage's input
+and that stage's scan input. The used spare flops stay on their chains in their places, so the
+chain order and lengths of 3.1 stand, and a top's test patterns of 3.1 serve 3.2. The 35 groups
+that remain are free for a later change, and groups 29, 30 and 31 keep their unused cells.
+
+The clock figures of 3.1 stand: the ECO adds no clock sink and moves no clock wire. The views of
+3.2 are committed in views/release-3.2. The LEF differs from 3.1's in its header line only, and
+the Liberty views are those of the ECO layout.
+
 Changes for the top in revision 3.1
 -----------------------------------
 

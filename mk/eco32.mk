@@ -115,7 +115,7 @@ eco32_layout: $(ECO32_LAYOUT)/$(TOP).gds
 
 # The stage must stop before any layout work on a start with one spare flop a site away.
 eco32_layout_moved_start: base_digest_check_moved
-	! $(MAKE) --no-print-directory $(ECO32_DB) ECO32_START_DEF=$(BUILD_DIR)/base_digest/moved.def \
+	! $(MAKE) --no-print-directory $(BUILD_DIR)/base_digest/eco32/$(TOP).odb ECO32_START_DEF=$(BUILD_DIR)/base_digest/moved.def \
 	    STAMP_DIR=$(BUILD_DIR)/base_digest/stamps ECO32_LAYOUT=$(BUILD_DIR)/base_digest/eco32
 
 # project checks on the ECO layout
@@ -150,18 +150,18 @@ eco32_equiv: $(ECO32_DB)
 	rm -f $(ECO32_DIR)/equiv/proved
 	$(EQUIV_RUNNER) -work $(ECO32_DIR)/equiv -netlist $(ECO32_LAYOUT)/$(TOP).v -stages $(ECO32_DIR)/synth/stages \
 	    -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
-	    -removed_ports scan_out $(EQUIV_OPTS) -- $(ECO32_RTL)
+	    -removed_ports scan_out -resets "pix_rst_n 0 fab_rst_n 0" -reset_cycles 4 $(EQUIV_OPTS) -- $(ECO32_RTL)
 	touch $(ECO32_DIR)/equiv/proved
 
 # mask layers that differ between the GDS of 3.1 and of 3.2: only metal and via layers may
 MASK_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 MASK_LAYERS_ALLOWED := ^(M[1-9]|V[1-8])\s
-eco32_mask_layers: $(ECO32_LAYOUT)/$(TOP).gds
+eco32_mask_layers: $(ECO32_LAYOUT)/$(TOP).gds $(BUILD_DIR)/finish/$(TOP).gds
 	$(PYTHON_EXE) scripts/gds_layer_diff.py --before $(BUILD_DIR)/finish/$(TOP).gds --after $< --top $(TOP) \
 	    --layer-names $(MASK_LAYER_NAMES) --allowed '$(MASK_LAYERS_ALLOWED)'
 
 # It must fail on a copy of the ECO's GDS in which one cell instance stands a site further east.
-eco32_mask_layers_moved: $(ECO32_LAYOUT)/$(TOP).gds
+eco32_mask_layers_moved: $(ECO32_LAYOUT)/$(TOP).gds $(BUILD_DIR)/finish/$(TOP).gds
 	mkdir -p $(ECO32_DIR)/bad
 	$(PYTHON_EXE) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$<"); top = layout.cell("$(TOP)"); \
 	    inst = next(i for i in top.each_inst() if "_ASAP7_" in layout.cell(i.cell_index).name); \

@@ -9,7 +9,7 @@ galjoen_pis,exceptions,10
 galjoen_pis,hold_slack_ns,0.006455
 galjoen_pis,max_delays_ns,0.909
 galjoen_pis,period_ns,0.909
-galjoen_pis,power_mw,83.1503
+galjoen_pis,power_mw,83.5505
 galjoen_pis,setup_slack_ns,0.023545
 galjoen_pis,synth_cells,61316
 galjoen_pis,timed_endpoints,60310
@@ -29,3 +29,8 @@ galjoen_pis-eco1,setup_slack_ns,0.036998
 galjoen_pis-eco1,synth_cells,60665
 galjoen_pis-eco1,timed_endpoints,53348
 galjoen_pis-eco1,wire_length_um,423371
+galjoen_pis-eco32,cell_area_um2,10977.9
+galjoen_pis-eco32,core_area_um2,22353.1
+galjoen_pis-eco32,die_area_um2,23705.3
+galjoen_pis-eco32,power_mw,83.5529
+galjoen_pis-eco32,synth_cells,61004
