@@ -85,12 +85,6 @@ set job [string map [list @TOP@ [dict get $options -top] @LIBRARIES@ [quoted $li
                          @WALL_S@ [dict get $options -wall_s] @THREADS@ [dict get $options -threads]] \
              [read $channel]]
 close $channel
-# A netlist whose new registers carry other names (an ECO on spare flops) is compared from a
-# reset that both designs take, held for a few ticks, since no register pairs them by name.
-if {[dict exists $options -resets] && [llength [dict get $options -resets]] > 0} {
-    set resets [join [lmap {port value} [dict get $options -resets] { string cat "$port: $value" }] ", "]
-    append job "reset: {$resets}\nreset_cycles: [dict get $options -reset_cycles]\n"
-}
 set channel [open job.yaml w]
 puts -nonewline $channel $job
 close $channel
