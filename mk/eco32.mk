@@ -146,11 +146,17 @@ eco32_checks: $(ECO32_DB)
 	test $$failed -eq 0
 
 # the ECO netlist against the patched RTL
+# The used spare flops keep their spare names in the layout, so the check reads a copy of the
+# netlist in which they carry the names of the registers that they stand for, after the stage's
+# record, and pairs them as it pairs every other register.
 eco32_equiv: $(ECO32_DB)
 	rm -f $(ECO32_DIR)/equiv/proved
-	$(EQUIV_RUNNER) -work $(ECO32_DIR)/equiv -netlist $(ECO32_LAYOUT)/$(TOP).v -stages $(ECO32_DIR)/synth/stages \
-	    -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
-	    -removed_ports scan_out -resets "pix_rst_n 0 fab_rst_n 0" -reset_cycles 4 $(EQUIV_OPTS) -- $(ECO32_RTL)
+	mkdir -p $(ECO32_DIR)/equiv_input
+	python3 scripts/eco_register_names.py --netlist $(ECO32_LAYOUT)/$(TOP).v --changes $(ECO32_LAYOUT)/changes.txt \
+	    --patched $(ECO32_NETLIST) --out $(ECO32_DIR)/equiv_input/$(TOP).v
+	$(EQUIV_RUNNER) -work $(ECO32_DIR)/equiv -netlist $(ECO32_DIR)/equiv_input/$(TOP).v \
+	    -stages $(ECO32_DIR)/synth/stages -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" \
+	    -clocks "pix_clk fab_clk" -constants "scan_en 0" -removed_ports scan_out $(EQUIV_OPTS) -- $(ECO32_RTL)
 	touch $(ECO32_DIR)/equiv/proved
 
 # mask layers that differ between the GDS of 3.1 and of 3.2: only metal and via layers may
