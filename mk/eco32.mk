@@ -116,7 +116,7 @@ eco32_layout: $(ECO32_LAYOUT)/$(TOP).gds
 # The stage must stop before any layout work on a start with one spare flop a site away.
 eco32_layout_moved_start: base_digest_check_moved
 	! $(MAKE) --no-print-directory $(BUILD_DIR)/base_digest/eco32/$(TOP).odb ECO32_START_DEF=$(BUILD_DIR)/base_digest/moved.def \
-	    STAMP_DIR=$(BUILD_DIR)/base_digest/stamps ECO32_LAYOUT=$(BUILD_DIR)/base_digest/eco32
+	    ECO32_LAYOUT=$(BUILD_DIR)/base_digest/eco32
 
 # project checks on the ECO layout
 # The same scripts as for 3.1, on the ECO's database, parasitics and netlist, with the patched RTL
