@@ -13,8 +13,7 @@ budgets, the grant loop, the added lane stage, the crossings, scan, power and th
 to 25 are the findings of the review of the plan for revisions 3.1 and 3.2, the spare cells and the
 first metal-only change (Galjoen-PIS specification, section Spare cells), which worked the IDLE
 status bit, its resets, the synchronizer that a spare pair must form, the ECO route and the
-base-layer check through concrete cases. Revision 3.2 is not yet made, so the rows that name its
-testbench, its ECO stage or its sign-off are not yet covered. Test names are runs of the top-level testbench
+base-layer check through concrete cases. Test names are runs of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -268,8 +267,10 @@ testbench, its ECO stage or its sign-off are not yet covered. Test names are run
      - IDLE is idle_q, loaded each pix cycle from the port-side wave count (the slot allocator's
        count of waves from their first quad at the port) being zero, so it has no gap between two
        waves. The bound is stated from the last handshake, 1 pix plus 3 fab cycles.
-     - not yet covered: the IDLE checks of the 3.2 testbench, including a wave that opens as the
-       last message is taken and an open repair into an idle block
+     - the IDLE checks of the 3.2 testbench: ahb (eight waves each opening at the edge of the
+       previous wave's message) and repair (six open repairs into an idle block), whose deliberate
+       bug idle_from_free_bits, IDLE from the free bits, both catch (record eco32-function), and
+       the twelve runs on both netlists in the 3.2 sign-off's gate simulation
    * - 22
      - After pix reset's release at edge R, idle_q rises at R+1 and the synchronized bit follows
        2.5 to 7.5 ns later, so a read at the first fab edge after R+1 returns 0 where the plan said
@@ -277,8 +278,9 @@ testbench, its ECO stage or its sign-off are not yet covered. Test names are run
      - medium
      - Both edges are stated with the synchronizer's bound (1 pix plus 3 fab cycles), and IDLE keeps
        its value while pix_clk is stopped.
-     - not yet covered: the 3.2 testbench's reads in the first fab cycle after each reset's
-       release and during each reset alone in mid-traffic
+     - the 3.2 testbench's reads through pix_reset (in traffic, idle, and with pix_clk stopped) and
+       in the first cycles after each release, with the deliberate bugs idle_kept_in_pix_reset,
+       idle_sync_kept, idle_three_stages and idle_masked_by_reset (record eco32-function)
    * - 23
      - A spare flop stitched alone also drives the next scan input or a lockup latch, so the ECO
        cannot make it the first stage of IDLE's synchronizer without failing the crossings check,
@@ -289,8 +291,9 @@ testbench, its ECO stage or its sign-off are not yet covered. Test names are run
        scan check accepts spare outputs that drive the scan path alone.
      - the floorplan and scan check of 3.1 (make floorplan_check: 39 of 39 pairs stitched first
        into second alone, no spare output beyond the scan path, and a failure on a copy with a
-       spare input on a pair's first flop); the crossings check of 3.2 with idle_q listed as a
-       synchronizer is not yet run
+       spare input on a pair's first flop), and the crossings check of the 3.2 sign-off, which
+       passed with idle_q (spare_34_flop_1) listed as a synchroniser and the pair spare_30 as
+       its stages (record eco32-layout)
    * - 24
      - The router also moves neighbouring wires and clock trunks. A new wire from the slot
        allocator to the south edge crosses pix_clk branches, and a 5 um detour on M5 ahead of
@@ -300,7 +303,9 @@ testbench, its ECO stage or its sign-off are not yet covered. Test names are run
      - The ECO routes only the new and changed nets, with every other net held as special wiring,
        its nets_rerouted must equal the changed nets, and the clock, port-register and grant-loop
        checks run on the ECO layout.
-     - not yet covered: the 3.2 ECO's frozen report and the project checks of its release run
+     - the 3.2 sign-off's frozen report (cells added, removed, moved and resized 0, nets_rerouted
+       41, the 41 nets that the ECO stage changed) and the clock, port-register and grant-loop
+       checks on the ECO layout, equal to 3.1's (record eco32-layout)
    * - 25
      - A tool update changes one legalization tie-break, so one cell of the rebuilt 3.1 sits a site
        away. A frozen check of start against end passes, and the metal of 3.2 lands on a placement
@@ -309,6 +314,6 @@ testbench, its ECO stage or its sign-off are not yet covered. Test names are run
      - The base layers of the released 3.1 layout (every instance with its master, place and
        orientation, fill included) are kept as a committed digest with its generator, and the ECO
        stage stops when its rebuilt start differs.
-     - the digest of the 3.1 release run (views/release-3.1, scripts/base_digest.py), and make
-       base_digest_check_moved, which fails on a copy with one spare flop a site away; the ECO
-       stage's own comparison is 3.2's and not yet run
+     - the digest of the 3.1 release run (views/release-3.1, scripts/base_digest.py); the ECO
+       stage compares its start with it before any work and its result after, and stopped on a
+       start with one spare flop a site away (make eco32_layout_moved_start)

@@ -1387,6 +1387,51 @@ release-7).
 The workload reaches 827 quads per 1,000 cycles on the RTL and on the final netlist, and the
 center stream 1,000, as in 2.1.
 
+Revision 3.2
+------------
+
+Revision 3.2 adds STATUS bit 2, IDLE, and reads ID as 0x50495303 (Galjoen-PIS interface, section
+Idle status (revision 3.2)). It is made as a metal-only change on the released layout of 3.1: the
+RTL, bench and model changes are the patch eco/rev3_2.patch, which make applies to a copy of 3.1's
+sources, and the layout change is the stage eco32 on 3.1's routed database.
+
+idle_q is loaded each pix cycle with the zero test of the slot allocator's ``reserved`` count at
+its next state, which rises at the handshake of a quad that opens a wave and falls one edge after
+the wave-complete handshake. It is cleared by pix reset and crosses to fab_clk through a pis_sync
+cleared by fab reset. STATUS returns the synchronized bit.
+
+The stage maps the new logic onto four spare groups (see `Spare cells`_). The next-state inputs of
+the ``reserved`` flops already carry the count's next state with pix reset applied, so the zero
+test taps them and ors in the reset. Those bits come from the quad port through the count's adder
+with 104 to 166 ps of slack at SS in 3.1's layout, the top bit last. The top bit therefore takes
+one gate to idle_q, bits 1 to 3 take three and bit 0 five, with the reset beside bit 0, and idle_q
+meets setup with 15 ps at SS in the flow's timing. The synchronizer is a fab_clk pair beside the
+AHB registers, whose first stage feeds only the reset gate of its second stage and that stage's
+scan input. STATUS bit 2 and ID bit 0 each take one more term into their read_data flop's next
+state, or'ed after the existing logic with the read enable that read_data[0] to [2] share.
+
+============================== =========== ==================================================
+Part                           Spare group Cells used
+============================== =========== ==================================================
+zero test and idle_q           spare_34    NOR2 x2, NAND2 x2, INV, AOI22 (as NOR2), flop_1
+synchronizer                   spare_30    flop_0, flop_1, NOR2 x2 (fab reset)
+STATUS bit 2 term              spare_31    NAND2 x2, NOR2, INV x2, OAI22
+ID bit 0 term                  spare_29    NAND2 x2, INV, OAI22
+============================== =========== ==================================================
+
+Only the 41 nets whose pins change are routed: the 18 new nets, the tapped nets, the read_data
+inputs and the spares' tie nets. Every other signal net is held as special wiring while the
+router runs, so that no neighbouring wire or clock trunk moves (Galjoen-PIS design review, finding
+24). No cell is added, moved, removed or resized, and fill is unchanged. Before any of this the
+stage compares its start with the committed digest of 3.1's released base layers and stops if
+they differ (finding 25). The changed masks are M1 to M7 and V1 to V6.
+
+The 3.2 testbench adds the IDLE and ID checks of the interface to the runs that fit them. Every
+STATUS read checks IDLE against the bench's own port-side wave count, each bound is counted from
+edges that the bench has seen, and scenarios open a wave at the edge at which the last message is
+taken, open repairs into an idle block, reset the pix side in traffic and with pix_clk stopped,
+and read in the first cycles after each reset's release (record eco32-function).
+
 Verification
 ------------
 

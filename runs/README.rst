@@ -15,52 +15,58 @@ the flow's own timing summary of each stage unless the row says sign-off. TNS is
 at SS in ps. Overflow counts the global router's edges over capacity, DRC the detailed router's
 violations and then the sign-off deck's.
 
-========= ================ ============ ======= ===== ====== ======== ========== ============= ========
-Run       Stage reached    Commit       WNS     TNS   Hold   Overflow DRC        Cell area um2 Verdict
-========= ================ ============ ======= ===== ====== ======== ========== ============= ========
-synth-1   synthesis        1d638a2      -       -     -      -        -          10,919        -
-route-1   finish, sign-off ef8c827 [1]_ +33.0   0     +10.5  0        0 / 385    10,563        FAIL
-route-2   detail_place     054eb16      +22.7   0     -      -        -          -             -
-route-2   cts              054eb16      +29.1   0     +9.9   -        -          -             -
-route-2   global route     054eb16      +24.9   0     +4.4   0        -          -             -
-route-2   repaired route   054eb16      +21.5   0     +10.0  0        -          -             -
-route-2   finish           054eb16      +26.8   0     +7.6   0        0          -             -
-route-2   sign-off         054eb16      +37.0   0     +7.1   0        0 / 0      10,394        FAIL [2]_
-route-2   sign-off         db73e66      +37.0   0     +7.1   0        0 / 0      10,394        PASS
-route-3   sign-off         93c6d25      +37.0   0     +7.1   0        0 / 0      10,394        PASS
-release-1 sign-off         b54c2a2      +37.0   0     +7.1   0        0 / 0      10,394        PASS
-eco1      sign-off         db9c6d0 [3]_ +37.0   0     +7.1   0        0 / 0      10,397        FAIL [4]_
-eco1      sign-off         089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
-release-2 sign-off 1.0     089c25d      +37.0   0     +7.1   0        0 / 0      10,394        PASS
-release-2 sign-off 1.1     089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
-r20-1     finish           f0a019c      +29.7   0     +6.3   0        0          -             -
-r20-1     sign-off         f0a019c [5]_ +42.0   0     +5.2   0        0 / 0      10,366        FAIL [6]_
-r20-2     finish           [7]_         +26.1   0     +6.5   0        0          -             -
-r20-3     finish           [7]_         +28.7   0     +5.8   0        0          -             -
-r20-4     cts              c164672      +34.3   0     +10.0  -        -          -             -
-r20-4     global route     c164672      +28.0   0     -0.9   0        -          -             -
-r20-4     repaired route   c164672      +28.0   0     +10.3  0        -          -             -
-r20-4     finish           c164672      +30.0   0     +8.1   0        0          -             -
-r20-4     sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0      10,236        PASS
-release-3 sign-off         d055c32      +38.8   0     +7.2   0        0 / 0      10,236        PASS [8]_
-release-4 sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0      10,236        PASS
-release-5 sign-off         918bd6b      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
-release-6 sign-off         f7a124c      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
-retime    2.1 at 909 ps    f7a124c      -103.0  -94k  +8.1   -        -          -             - [10]_
-synth-2   synthesis        2fb2cc5      -12.8   -     -      -        -          11,341        - [11]_
-r30-1     finish           9f9f459      +22.1   0     +5.5   0        0          -             -
-r30-1     sign-off timing  9f9f459      +29.4   0     +6.8   0        -          -             FAIL [12]_
-r30-2     finish           7a93969      +19.4   0     +5.2   0        0          -             -
-r30-2     sign-off         0b55aad      +24.5   0     +6.5   0        0 / 0      10,867        FAIL [13]_
-r30-3     finish           01f20e5      +19.8   0     +4.9   0        0          -             -
-r30-3     sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
-release-7 sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0      10,868        FAIL [15]_
-release-8 sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0      10,868        PASS [16]_
-r31-1     finish           c188b53      +18.2   0     +5.2   0        0          -             - [17]_
-r31-2     finish           f32ed40      +16.1   0     +7.3   0        0          -             -
-r31-2     sign-off         f32ed40      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [18]_
-release-9 sign-off         0ece4a1      +21.5   0     +5.9   0        0 / 0      10,978        PASS [19]_
-========= ================ ============ ======= ===== ====== ======== ========== ============= ========
+========== ================ ============ ======= ===== ====== ======== ========== ============= ========
+Run        Stage reached    Commit       WNS     TNS   Hold   Overflow DRC        Cell area um2 Verdict
+========== ================ ============ ======= ===== ====== ======== ========== ============= ========
+synth-1    synthesis        1d638a2      -       -     -      -        -          10,919        -
+route-1    finish, sign-off ef8c827 [1]_ +33.0   0     +10.5  0        0 / 385    10,563        FAIL
+route-2    detail_place     054eb16      +22.7   0     -      -        -          -             -
+route-2    cts              054eb16      +29.1   0     +9.9   -        -          -             -
+route-2    global route     054eb16      +24.9   0     +4.4   0        -          -             -
+route-2    repaired route   054eb16      +21.5   0     +10.0  0        -          -             -
+route-2    finish           054eb16      +26.8   0     +7.6   0        0          -             -
+route-2    sign-off         054eb16      +37.0   0     +7.1   0        0 / 0      10,394        FAIL [2]_
+route-2    sign-off         db73e66      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+route-3    sign-off         93c6d25      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+release-1  sign-off         b54c2a2      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+eco1       sign-off         db9c6d0 [3]_ +37.0   0     +7.1   0        0 / 0      10,397        FAIL [4]_
+eco1       sign-off         089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
+release-2  sign-off 1.0     089c25d      +37.0   0     +7.1   0        0 / 0      10,394        PASS
+release-2  sign-off 1.1     089c25d      +37.0   0     +7.1   0        0 / 0      10,397        PASS
+r20-1      finish           f0a019c      +29.7   0     +6.3   0        0          -             -
+r20-1      sign-off         f0a019c [5]_ +42.0   0     +5.2   0        0 / 0      10,366        FAIL [6]_
+r20-2      finish           [7]_         +26.1   0     +6.5   0        0          -             -
+r20-3      finish           [7]_         +28.7   0     +5.8   0        0          -             -
+r20-4      cts              c164672      +34.3   0     +10.0  -        -          -             -
+r20-4      global route     c164672      +28.0   0     -0.9   0        -          -             -
+r20-4      repaired route   c164672      +28.0   0     +10.3  0        -          -             -
+r20-4      finish           c164672      +30.0   0     +8.1   0        0          -             -
+r20-4      sign-off         b57f60c      +38.8   0     +7.2   0        0 / 0      10,236        PASS
+release-3  sign-off         d055c32      +38.8   0     +7.2   0        0 / 0      10,236        PASS [8]_
+release-4  sign-off         d25cbcd      +38.8   0     +7.2   0        0 / 0      10,236        PASS
+release-5  sign-off         918bd6b      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
+release-6  sign-off         f7a124c      +38.8   0     +7.2   0        0 / 0      10,236        PASS [9]_
+retime     2.1 at 909 ps    f7a124c      -103.0  -94k  +8.1   -        -          -             - [10]_
+synth-2    synthesis        2fb2cc5      -12.8   -     -      -        -          11,341        - [11]_
+r30-1      finish           9f9f459      +22.1   0     +5.5   0        0          -             -
+r30-1      sign-off timing  9f9f459      +29.4   0     +6.8   0        -          -             FAIL [12]_
+r30-2      finish           7a93969      +19.4   0     +5.2   0        0          -             -
+r30-2      sign-off         0b55aad      +24.5   0     +6.5   0        0 / 0      10,867        FAIL [13]_
+r30-3      finish           01f20e5      +19.8   0     +4.9   0        0          -             -
+r30-3      sign-off timing  01f20e5      +23.5   0     +6.5   0        -          -             PASS [14]_
+release-7  sign-off         3bfd2e5      +23.5   0     +6.5   0        0 / 0      10,868        FAIL [15]_
+release-8  sign-off         5716dbf      +23.5   0     +6.5   0        0 / 0      10,868        PASS [16]_
+r31-1      finish           c188b53      +18.2   0     +5.2   0        0          -             - [17]_
+r31-2      finish           f32ed40      +16.1   0     +7.3   0        0          -             -
+r31-2      sign-off         f32ed40      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [18]_
+release-9  sign-off         0ece4a1      +21.5   0     +5.9   0        0 / 0      10,978        PASS [19]_
+eco32-1    eco32            [20]_        -8.2    -8    +7.3   -        0          -             -
+eco32-2    eco32            [20]_        -16.7   -17   +7.3   -        0          -             -
+eco32-3    eco32            d039251      +15.2   0     +7.3   -        0          -             -
+eco32-3    sign-off         d039251      +21.5   0     +5.9   -        0 / 0      10,978        FAIL [21]_
+release-10 sign-off 3.1     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        PASS
+release-10 sign-off 3.2     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [22]_
+========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
    they were committed unchanged but for the M8 strap width in 054eb16.
@@ -101,6 +107,13 @@ release-9 sign-off         0ece4a1      +21.5   0     +5.9   0        0 / 0     
    still committed (record r31-layout).
 .. [19] Revision 3.1 under the release bars, ``make signoff`` in a fresh clone; the layout is
    byte-identical to r31-2's (record release-9).
+.. [20] Revision 3.2 from here on, the ECO stage on 3.1's routed layout: working copies of
+   flow/eco32.tcl before d039251, not committed (record eco32-layout). Hold is the flow's FF
+   figure of 3.1's layout, which the ECO does not change.
+.. [21] Configuration galjoen_pis-eco32, not under the release bars: only record failed, since
+   runs/signoff.csv had no row for it yet (record eco32-layout).
+.. [22] Revisions 3.1 and 3.2 under the release bars in one ``make signoff``: 3.2 failed record
+   only, on ten figures that its row in runs/signoff.csv lacked (record release-10).
 
 Records
 -------
@@ -168,6 +181,10 @@ Record                        Run
                               their own that the rf_busy registers took
 ``release-9.rst``             release-9, clean-checkout sign-off of revision 3.1 under the release
                               bars (PASS), the spares in the power and the base-layer digest
+``eco32-layout.rst``          eco32-1 to eco32-3, the metal-only change of revision 3.2 on 3.1's
+                              layout: the spares used, the zero test's timing, frozen and masks
+``release-10.rst``            release-10 and release-11, clean-checkout sign-off of revisions 3.1
+                              and 3.2 under the release bars
 ``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
                               (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
                               deliberate bugs, coverage and mutants

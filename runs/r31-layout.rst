@@ -43,8 +43,9 @@ rf_* in                               +1.4          +10.4         +1.0          
 rfw_* out                             +4.9          +2.8          +1.8          within 10
 wc_* in                               +6.2          +3.6          +4.8          within 10
 wc_* out                              +6.6          +3.8          +4.6          within 10
-grant loop at SS / TT / FF, ps        +83.4 / +314.6 +204.0 / +394.7 +179.5 / +379.4 at least 0
-                                      / +445.0      / +495.2      / +493.4
+grant loop at SS, ps                  +83.4         +204.0        +179.5        at least 0
+grant loop at TT, ps                  +314.6        +394.7        +379.4        at least 0
+grant loop at FF, ps                  +445.0        +495.2        +493.4        at least 0
 SLVT share of cells                   8.28%         9.39%         9.78%         32%
 chains                                16 of 889     16 of 893-894 16 of 893-894 within 5%
 power on the workload, mW             83.15         -             83.55         83.8 (goal)

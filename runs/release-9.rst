@@ -70,6 +70,9 @@ make signoff                   58 min                 50 min
    its own rule and redrew it; ``make proof-lane-valid`` answers it. Both proofs ran in this
    release.
 
+Two more DRC draws of the same layout, ``signoff run --only drc --seed 21`` and ``--seed 23`` on
+the byte-identical rebuild in the working build, found no violation either.
+
 Spares in the power
 -------------------
 
