@@ -29,8 +29,18 @@ galjoen_pis-eco1,setup_slack_ns,0.036998
 galjoen_pis-eco1,synth_cells,60665
 galjoen_pis-eco1,timed_endpoints,53348
 galjoen_pis-eco1,wire_length_um,423371
+galjoen_pis-eco32,bench_center_quads_per_kcycle,1000
+galjoen_pis-eco32,bench_quads_per_kcycle,827
 galjoen_pis-eco32,cell_area_um2,10977.9
 galjoen_pis-eco32,core_area_um2,22353.1
 galjoen_pis-eco32,die_area_um2,23705.3
+galjoen_pis-eco32,excepted_endpoints,230
+galjoen_pis-eco32,exceptions,10
+galjoen_pis-eco32,hold_slack_ns,0.005882
+galjoen_pis-eco32,max_delays_ns,0.909
+galjoen_pis-eco32,period_ns,0.909
 galjoen_pis-eco32,power_mw,83.5529
+galjoen_pis-eco32,setup_slack_ns,0.021478
 galjoen_pis-eco32,synth_cells,61004
+galjoen_pis-eco32,timed_endpoints,60472
+galjoen_pis-eco32,wire_length_um,426573
