@@ -28,8 +28,16 @@ with ``--record`` on the ECO layout (record eco32-layout). Every other check of 
 them frozen (cells added, removed, moved and resized 0, nets_rerouted 41), crossings, equiv, rtl,
 gatesim 24 of 24, slack, power 83.553 mW, IR, DRC, LVS, rebuilt 6 of 6 (the committed views of
 3.2) and both goals. The missing figures were recorded from this run's layout with ``signoff run
---only bench,slack,routing,exceptions,constrained,sdc --record`` and committed, and the release
-was run again as release-11.
+--only bench,slack,routing,exceptions,constrained,sdc --record`` and committed (commit
+6910060).
+
+With the completed row in the clone's runs/signoff.csv, equal to the one committed at 6910060,
+``signoff run signoff/galjoen_pis_eco32.toml --release`` on release-10's ECO layout gave::
+
+    SIGNOFF PASS galjoen_pis-eco32: 31 passed; not applicable: antenna, levels, faults
+
+faults has no [[fault]] entry in this configuration, since the deliberate bugs of 3.2 run by make
+on the patched copy (22 of 22 caught above).
 
 3.1's finished DEF is byte-identical to release-9's (sha256 f1130864...), and its figures are
 release-9's. The ECO stage found the start equal to the committed digest of release-9's base
