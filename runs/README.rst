@@ -66,6 +66,8 @@ eco32-3    eco32            d039251      +15.2   0     +7.3   -        0        
 eco32-3    sign-off         d039251      +21.5   0     +5.9   -        0 / 0      10,978        FAIL [21]_
 release-10 sign-off 3.1     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        PASS
 release-10 sign-off 3.2     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [22]_
+release-11 sign-off 3.1     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
+release-11 sign-off 3.2     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -183,16 +185,15 @@ Record                        Run
                               bars (PASS), the spares in the power and the base-layer digest
 ``eco32-layout.rst``          eco32-1 to eco32-3, the metal-only change of revision 3.2 on 3.1's
                               layout: the spares used, the zero test's timing, frozen and masks
-``release-10.rst``            release-10, clean-checkout sign-off of revisions 3.1 and 3.2 under
-                              the release bars, and the ECO's sign-off with its record completed
+``release-10.rst``            release-10 and release-11, clean-checkout sign-off of revisions 3.1
+                              and 3.2 under the release bars
 ``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
                               (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
                               deliberate bugs, coverage and mutants
 ============================= =================================================================
 
 ``signoff_excerpt_eco32_release-10.txt`` holds the excerpt of galjoen_pis-eco32 in release-10,
-with its record failure, and ``signoff_excerpt_eco32.txt`` that of its sign-off under the release
-bars on release-10's layout after the record was completed.
+with its record failure, and ``signoff_excerpt_eco32.txt`` that of release-11, which passed.
 
 ``signoff_excerpt_eco1.txt`` holds the same for galjoen_pis-eco1 in run release-2, with the
 frozen and equivalence items in full.

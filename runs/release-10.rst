@@ -39,6 +39,20 @@ With the completed row in the clone's runs/signoff.csv, equal to the one committ
 faults has no [[fault]] entry in this configuration, since the deliberate bugs of 3.2 run by make
 on the patched copy (22 of 22 caught above).
 
+release-11
+----------
+
+release-11 was ``make signoff`` in a fresh clone of commit 6910060, which differs from 90d272d in
+the completed record row and in documents. make exited with status 0 after 88 minutes::
+
+    SIGNOFF PASS galjoen_pis: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS galjoen_pis-eco32: 31 passed; not applicable: antenna, levels, faults
+
+3.1's DEF is again byte-identical to release-9's, and the ECO's DEF to release-10's (sha256
+91286260...). Every project check of both passed as in release-10 (0 of 9 checks of 3.2 failed,
+13 and 22 bench-fault lines caught, model cross-checks 9,087 results each, power by unit 83.860
+and 83.862 mW). The excerpt of 3.2's sign-off is signoff_excerpt_eco32.txt.
+
 3.1's finished DEF is byte-identical to release-9's (sha256 f1130864...), and its figures are
 release-9's. The ECO stage found the start equal to the committed digest of release-9's base
 layers, used the 21 spares and changed the 41 nets of record eco32-layout, and its result compared
