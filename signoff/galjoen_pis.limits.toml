@@ -96,3 +96,13 @@ min = 750
 figure = "die_area_um2"
 min = 23700
 max = 23711
+
+[[goal]]
+figure = "die_width_um"
+min = 125.70
+max = 125.72
+
+[[goal]]
+figure = "die_height_um"
+min = 188.56
+max = 188.58
