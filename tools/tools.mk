@@ -22,6 +22,8 @@ SIM_LIBRARIES := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ
 # equivalence, by a runner that writes the reference and the job from the template
 EQUIV := eqcheck
 EQUIV_RUNNER := tclsh tools/equiv.tcl
+# the checker's exit status for a difference found, as against a refusal (3 to 5) or no answer (2)
+EQUIV_DIFFERENT_EXIT := 1
 EQUIV_INPUTS := tools/equiv.tcl tools/equiv.job.in tools/libraries.tcl
 EQUIV_OPTS := -synth $(SYNTH) -equiv $(EQUIV) -template tools/equiv.job.in -threads $(THREADS) -wall_s 1200 \
     -ignored_cells "TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL"
