@@ -38,8 +38,8 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
 # the project's own measurements on the finished layout
 include scripts/checks.mk
 
-# revision 3.2, a patch on the sources of 3.1 for a metal-only change
-include mk/eco32.mk
+# revision 4.0's fold of 3.2's change into the sources, proved against 3.2's patched RTL
+include mk/fold.mk
 
 place: detail_place
 
@@ -266,11 +266,11 @@ proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-ba
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/rest_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/rest_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild to the finished layout, then every sign-off check under the release bars, and the
-# power by unit beside the figure of the sign-off run that has just ended; then the same for
-# revision 3.2, the ECO on that layout
+# full rebuild: synthesis, the fold's proof against 3.2's patched RTL before any layout, the
+# finished layout and its views; then every sign-off check under the release bars, and the power
+# by unit beside the figure of the sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
-signoff: synth finish views
+signoff: synth fold_equiv finish views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory floorplan_check || status=1; \
@@ -289,12 +289,6 @@ signoff: synth finish views
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
 	$(MAKE) --no-print-directory power-by-unit || status=1; \
-	$(MAKE) --no-print-directory eco32_layout eco32_views || status=1; \
-	$(MAKE) --no-print-directory eco32_checks || status=1; \
-	$(MAKE) --no-print-directory eco32_model_cross || status=1; \
-	$(MAKE) --no-print-directory eco32_bench_faults || status=1; \
-	signoff run $(ECO32_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
-	$(MAKE) --no-print-directory eco32_power_by_unit || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from

@@ -21,6 +21,10 @@ DEFAULT_PRIORITY = 0x00FAC688
 DEFAULT_CONTROL = 0x00000000
 CONTROL_FORCE_CENTER = 0x00000001
 STANDARD_POSITIONS = ((1, -3), (-1, 3), (5, 1), (-3, -5), (-5, 5), (-7, -1), (3, 7), (7, -7))
+BLOCK_ID = 0x50495303
+STATUS_COMMIT_PENDING = 0x1
+STATUS_CONFIG_VALID = 0x2
+STATUS_IDLE = 0x4
 
 
 # fp32 fields
@@ -394,3 +398,34 @@ def read_position(group, offset):
     """Quad position returned by a group when a half-row at this offset is read."""
     return (group - offset) % 4
 
+
+# registers
+
+def status_word(commit_pending, config_valid, idle):
+    return (STATUS_COMMIT_PENDING if commit_pending else 0) | (STATUS_CONFIG_VALID if config_valid else 0) \
+        | (STATUS_IDLE if idle else 0)
+
+
+@dataclass
+class PixEdge:
+    """What happens at one pix_clk edge: a quad that opens a wave, a message taken, pix reset held."""
+    opens: bool = False
+    taken: bool = False
+    in_reset: bool = False
+
+
+def idle_register(edges):
+    """idle_q after each edge: the wave count with the opening quads of that edge, but a message
+    taken at that edge counted from the next one on, and 0 in pix reset, which drops every wave."""
+    count = 0
+    idle = []
+    for edge in edges:
+        if edge.in_reset:
+            count = 0
+            idle.append(False)
+            continue
+        if edge.taken and count == 0:
+            raise ValueError("a message taken with no wave inside")
+        idle.append(count + edge.opens == 0)
+        count += edge.opens - edge.taken
+    return idle

@@ -247,6 +247,50 @@ def test_force_center():
     check(model.DEFAULT_CONTROL == 0, "CONTROL resets to 0")
 
 
+def test_registers():
+    check(model.BLOCK_ID == 0x50495303, "ID of revision 3.2")
+    check(model.status_word(True, False, False) == 0x1, "STATUS with COMMIT_PENDING alone")
+    check(model.status_word(False, True, True) == 0x6, "STATUS with CONFIG_VALID and IDLE")
+    check(model.status_word(True, True, True) == 0x7, "STATUS with every bit")
+
+
+def idle_of(*edges):
+    steps = []
+    for text in edges:
+        steps.append(model.PixEdge(opens="o" in text, taken="t" in text, in_reset="r" in text))
+    return model.idle_register(steps)
+
+
+def test_idle():
+    # one wave: IDLE falls at the edge of its first quad and rises one edge after its message
+    check(idle_of("", "o", "", "", "t", "", "") == [True, False, False, False, False, True, True],
+          "one wave, from its first quad to one edge after its message")
+
+    # a wave that opens at the edge at which the last message is taken leaves no gap
+    idle = idle_of("", "o", "", "ot", "", "", "t", "", "")
+    check(idle == [True, False, False, False, False, False, False, True, True],
+          f"a wave opening at the last message: {idle}")
+    check(True not in idle[1:7], "no 1 from the first quad to the last message")
+
+    # an open repair into an idle block counts like a first quad, whenever its slot comes
+    check(idle_of("", "o", "", "", "", "t", "") == [True, False, False, False, False, False, True],
+          "open repair into an idle block")
+
+    # two waves inside and their messages one after the other
+    check(idle_of("o", "o", "t", "", "t", "") == [False, False, False, False, False, True], "two waves")
+
+    # pix reset drops the waves: 0 from the first edge in reset, 1 at the edge after the release
+    check(idle_of("", "o", "r", "r", "", "") == [True, False, False, False, True, True], "pix reset in a wave")
+    check(idle_of("", "r", "r", "", "o") == [True, False, False, True, False], "pix reset of an idle block")
+
+    raised = False
+    try:
+        idle_of("", "t")
+    except ValueError:
+        raised = True
+    check(raised, "a message with no wave inside is refused")
+
+
 def test_configuration():
     check(model.decode_positions(model.DEFAULT_SAMPLE_POS0, model.DEFAULT_SAMPLE_POS1)
           == model.STANDARD_POSITIONS, "reset SAMPLE_POS decode to the standard pattern")

@@ -68,6 +68,7 @@ module galjoen_pis #(
   logic        fab_config_valid;
   logic [2:0]  fab_error;
   logic [2:0]  fab_error_clear;
+  logic        fab_idle;
   logic [63:0] pix_sample_pos;
   logic [23:0] pix_priority;
   logic        pix_force_center;
@@ -75,6 +76,7 @@ module galjoen_pis #(
   logic        pix_capture_waiting;
   logic        pix_capture_allow;
   logic [2:0]  pix_error_event;
+  logic        pix_idle;
 
   pis_ahb u_ahb (
     .fab_clk        (fab_clk),
@@ -95,6 +97,7 @@ module galjoen_pis #(
     .commit         (fab_commit),
     .commit_pending (fab_commit_pending),
     .config_valid   (fab_config_valid),
+    .idle           (fab_idle),
     .error          (fab_error),
     .error_clear    (fab_error_clear)
   );
@@ -110,6 +113,7 @@ module galjoen_pis #(
     .fab_config_valid    (fab_config_valid),
     .fab_error           (fab_error),
     .fab_error_clear     (fab_error_clear),
+    .fab_idle            (fab_idle),
     .pix_clk             (pix_clk),
     .pix_rst_n           (pix_reset_n),
     .pix_sample_pos      (pix_sample_pos),
@@ -118,7 +122,8 @@ module galjoen_pis #(
     .pix_config_valid    (pix_config_valid),
     .pix_capture_waiting (pix_capture_waiting),
     .pix_capture_allow   (pix_capture_allow),
-    .pix_error_event     (pix_error_event)
+    .pix_error_event     (pix_error_event),
+    .pix_idle            (pix_idle)
   );
 
   // input stage and slot pool
@@ -190,7 +195,8 @@ module galjoen_pis #(
     .pool_over_hold   (pool_over_hold),
     .pool_over_retire (pool_over_retire),
     .free_valid       (free_valid),
-    .free_slot        (free_slot)
+    .free_slot        (free_slot),
+    .idle_q           (pix_idle)
   );
 
   // position selection

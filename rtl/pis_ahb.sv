@@ -17,6 +17,7 @@ module pis_ahb (
   output logic        commit,
   input  logic        commit_pending,
   input  logic        config_valid,
+  input  logic        idle,
   input  logic [2:0]  error,
   output logic [2:0]  error_clear
 );
@@ -30,7 +31,7 @@ module pis_ahb (
   localparam logic [2:0] INDEX_PRIORITY = 3'd6;
   localparam logic [2:0] INDEX_CONTROL = 3'd7;
 
-  localparam logic [31:0] ID_VALUE = 32'h5049_5302;
+  localparam logic [31:0] ID_VALUE = 32'h5049_5303;
   localparam logic [31:0] SAMPLE_POS0_RESET = 32'hBD15_3FD1;
   localparam logic [31:0] SAMPLE_POS1_RESET = 32'h9773_F95B;
   localparam logic [23:0] PRIORITY_RESET = 24'hFA_C688;
@@ -87,7 +88,7 @@ module pis_ahb (
   always_comb begin
     case (index)
       INDEX_ID: read_value = ID_VALUE;
-      INDEX_STATUS: read_value = {30'd0, config_valid, commit_pending || commit};
+      INDEX_STATUS: read_value = {29'd0, idle, config_valid, commit_pending || commit};
       INDEX_ERROR: read_value = {29'd0, error};
       INDEX_SAMPLE_POS0: read_value = sample_pos0_next;
       INDEX_SAMPLE_POS1: read_value = sample_pos1_next;

@@ -9,6 +9,7 @@ module pis_cfg_cdc (
   output logic        fab_config_valid,
   output logic [2:0]  fab_error,
   input  logic [2:0]  fab_error_clear,
+  output logic        fab_idle,
   input  logic        pix_clk,
   input  logic        pix_rst_n,
   output logic [63:0] pix_sample_pos,
@@ -17,7 +18,8 @@ module pis_cfg_cdc (
   output logic        pix_config_valid,
   output logic        pix_capture_waiting,
   input  logic        pix_capture_allow,
-  input  logic [2:0]  pix_error_event
+  input  logic [2:0]  pix_error_event,
+  input  logic        pix_idle
 );
 
   // A request that falls can still be captured, and acknowledged, by the pix side for about
@@ -101,6 +103,15 @@ module pis_cfg_cdc (
     .rst_n (1'b1),
     .d     (pix_config_valid),
     .q     (fab_config_valid)
+  );
+
+  // Unlike CONFIG_VALID, IDLE is cleared by fab reset, so a read right after the release shows 0
+  // until the synchronizer has taken the pix state.
+  pis_sync u_idle_sync (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (pix_idle),
+    .q     (fab_idle)
   );
 
   // pix side: capture between waves

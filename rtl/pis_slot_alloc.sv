@@ -9,7 +9,8 @@ module pis_slot_alloc (
   output logic       pool_over_hold,
   output logic       pool_over_retire,
   output logic       free_valid,
-  output logic [3:0] free_slot
+  output logic [3:0] free_slot,
+  output logic       idle_q
 );
 
   // Messages leave in wave open order, so slots come back in the order in which they were
@@ -65,11 +66,27 @@ module pis_slot_alloc (
     pool_over_retire = reserve ? held_above_16 : held_above_17;
   end
 
+  logic [4:0] reserved_next;
+
+  assign reserved_next = reserved_held + 5'(reserve);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= 5'd0;
     end else begin
-      reserved <= reserved_held + 5'(reserve);
+      reserved <= reserved_next;
+    end
+  end
+
+  // no wave at the port
+  // The zero test takes the count's next state, so a quad that opens a wave clears idle_q at its
+  // own edge, and a wave that opens as the last message is taken leaves no gap. A taken message
+  // counts one edge late, through retire_q, since wc_ready must not reach this adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= 1'b0;
+    end else begin
+      idle_q <= reserved_next == 5'd0;
     end
   end
 

@@ -75,8 +75,8 @@ reason = "each reset input is asserted asynchronously and released through its d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.clear_request", "u_cdc.clear_acknowledge", "u_cdc.error_bits", "u_cdc.pix_config_valid"]
-reason = "four-phase request and acknowledge of the configuration transfer and of each error clear, and the status bits read over AHB, each bit through its own two-flop synchronizer"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.clear_request", "u_cdc.clear_acknowledge", "u_cdc.error_bits", "u_cdc.pix_config_valid", "u_alloc.idle_q"]
+reason = "four-phase request and acknowledge of the configuration transfer and of each error clear, and the status bits read over AHB (CONFIG_VALID, the error bits and IDLE), each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -137,3 +137,27 @@ fails = "bench:run/test=fab_reset"
 [[fault]]
 patch = "tests/faults/commit_dropped.patch"
 fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/idle_from_free_bits.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/idle_kept_in_pix_reset.patch"
+fails = "bench:run/test=pix_reset"
+
+[[fault]]
+patch = "tests/faults/idle_sync_kept.patch"
+fails = "bench:run/test=fab_reset"
+
+[[fault]]
+patch = "tests/faults/idle_three_stages.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/idle_masked_by_reset.patch"
+fails = "bench:run/test=pix_reset"
+
+[[fault]]
+patch = "tests/faults/id_unchanged.patch"
+fails = "bench:run/test=ahb"

@@ -108,6 +108,7 @@ module galjoen_pis_tb;
     $display("%s: %0d busy checks, %0d AHB transfers (%0d ERROR), %0d configuration checks, %0d reset checks, %0d X checks",
              test_name, count_busy_checks, count_ahb, count_ahb_errors, count_config_checks, count_reset_checks,
              count_x_checks);
+    $display("%s: %0d IDLE reads judged, %0d of them due at 1", test_name, count_idle_checks, count_idle_ones);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -32,6 +32,60 @@ int pix_release_edge = 0;
 realtime pix_release_edge_time = 0;
 realtime pix_edge_time = 0;
 
+// STATUS.IDLE as the bench expects it
+// The target is what the port-side wave count gives after each pix edge, 0 from the first edge
+// in pix reset to the edge at which the release takes effect. A change is due in a read once
+// three fab edges have passed after its mark: the next pix edge after a handshake, or the edge
+// of the change itself for a reset. The fab side records at each edge whether the target has
+// settled, and a STATUS read is judged by the record of the edge that took its address phase.
+localparam int IDLE_HISTORY = 64;
+localparam int IDLE_BY_WAVES = 0;
+localparam int IDLE_BY_PIX_RESET = 1;
+
+bit idle_target = 0;
+int idle_cause = IDLE_BY_WAVES;
+bit idle_reset_edge = 1;
+bit idle_marked = 0;
+bit idle_settled = 0;
+int idle_mark_edge = -1;
+realtime idle_mark_time = 0;
+int idle_mark_fab_edges = 0;
+bit idle_settled_at [IDLE_HISTORY];
+bit idle_value_at [IDLE_HISTORY];
+int idle_cause_at [IDLE_HISTORY];
+int idle_low_fab_edges = 0;
+bit idle_release_waiting = 0;
+bit idle_release_long = 0;
+int idle_release_fab = -1;
+int idle_message_edge = -1;
+int count_idle_checks = 0;
+int count_idle_ones = 0;
+
+task automatic idle_pix_edge();
+  bit reset_edge;
+  bit target;
+  reset_edge = pix_since_release <= 2;
+  target = !reset_edge && wave_next == wave_done_next;
+  if (target != idle_target) begin
+    idle_target = target;
+    idle_cause = reset_edge ? IDLE_BY_PIX_RESET : IDLE_BY_WAVES;
+    idle_marked = 0;
+    idle_settled = 0;
+    idle_mark_edge = reset_edge || idle_reset_edge ? pix_cycle : pix_cycle + 1;
+  end
+  if (!idle_marked && pix_cycle == idle_mark_edge) begin
+    idle_marked = 1;
+    idle_mark_time = $realtime;
+    idle_mark_fab_edges = 0;
+  end
+  if (reset_edge) idle_cause = IDLE_BY_PIX_RESET;
+  idle_reset_edge = reset_edge;
+  if (pix_rst_n && pix_since_release == 2) begin
+    idle_release_waiting = 1;
+    idle_release_long = idle_low_fab_edges >= 3;
+  end
+endtask
+
 always @(posedge pix_clk) begin
   pix_cycle++;
   pix_edge_time = $realtime;
@@ -41,6 +95,7 @@ always @(posedge pix_clk) begin
     pix_release_edge = pix_cycle;
     pix_release_edge_time = $realtime;
   end
+  idle_pix_edge();
 end
 
 // quad source
@@ -203,6 +258,7 @@ task automatic pix_monitor();
       if (quad_tvalid && quad_tready === 1'b1) last_accept_cycle = cycle;
       if (rfw_valid === 1'b1) check_write(cycle);
       else check_no_grant(cycle);
+      if (wc_valid === 1'b1 && wc_ready === 1'b1) idle_message_edge = cycle + 1;
       check_message(cycle);
     end
   end
@@ -288,6 +344,8 @@ end
 
 always @(posedge pix_rst_n) pix_release_time = $realtime;
 
+always @(negedge pix_rst_n) idle_low_fab_edges = 0;
+
 // fab domain edges
 
 int fab_cycle = 0;
@@ -297,11 +355,28 @@ bit checking_fab = 0;
 realtime fab_release_time = 0;
 realtime fab_edge_time = 0;
 
+// A fab edge at the very time of the mark does not count, as a flop on it takes the old value.
+task automatic idle_fab_edge();
+  if (idle_marked && !idle_settled && $realtime > idle_mark_time) begin
+    idle_mark_fab_edges++;
+    if (idle_mark_fab_edges == 3) idle_settled = 1;
+  end
+  idle_settled_at[fab_cycle % IDLE_HISTORY] = idle_settled;
+  idle_value_at[fab_cycle % IDLE_HISTORY] = idle_target;
+  idle_cause_at[fab_cycle % IDLE_HISTORY] = idle_cause;
+  if (!pix_rst_n) idle_low_fab_edges++;
+  if (idle_release_waiting && $realtime > pix_release_edge_time) begin
+    idle_release_waiting = 0;
+    idle_release_fab = fab_cycle;
+  end
+endtask
+
 always @(posedge fab_clk) begin
   fab_cycle++;
   fab_edge_time = $realtime;
   if (!fab_rst_n) fab_since_release = 0;
   else if (fab_since_release < 1000) fab_since_release++;
+  idle_fab_edge();
 end
 
 // AHB-Lite master, with another slave on the same bus
@@ -314,7 +389,7 @@ localparam int OWNER_NONE = 0;
 localparam int OWNER_THIS = 1;
 localparam int OWNER_OTHER = 2;
 
-localparam logic [31:0] ID_VALUE = 32'h5049_5302;
+localparam logic [31:0] ID_VALUE = 32'h5049_5303;
 
 typedef struct packed {
   logic this_slave;
@@ -380,6 +455,39 @@ task automatic commit_snapshot();
   epoch_push(reg_pos0, reg_pos1, reg_priority, reg_control);
 endtask
 
+// A read in the first two cycles after a fab release comes before the synchronizer has taken
+// the pix state. A pix reset that was low over three fab edges or more leaves IDLE at 0 at the
+// first fab edge after its release.
+task automatic check_idle(int index, logic idle);
+  int taken;
+  int entry;
+  string where;
+  taken = item_taken_edge[index];
+  if (caught_release_cycle >= 0 && taken <= caught_release_cycle + 2) begin
+    count_idle_checks++;
+    if (idle !== 1'b0)
+      fail($sformatf("IDLE reads %b in fab cycle %0d after a fab release, before the synchronizer took the pix state",
+                     idle, taken - caught_release_cycle));
+    return;
+  end
+  if (taken == idle_release_fab && idle_release_long) begin
+    count_idle_checks++;
+    if (idle !== 1'b0) fail("IDLE reads 1 at the first fab edge after a pix release");
+  end
+  if (fab_cycle - taken >= IDLE_HISTORY) begin
+    bench_fault("STATUS read judged too long after its address phase");
+    return;
+  end
+  entry = taken % IDLE_HISTORY;
+  if (!idle_settled_at[entry]) return;
+  count_idle_checks++;
+  if (idle_value_at[entry]) count_idle_ones++;
+  if (idle === idle_value_at[entry]) return;
+  where = idle_cause_at[entry] == IDLE_BY_PIX_RESET ? "during pix reset"
+          : idle_value_at[entry] ? "with no wave inside" : "while a wave is inside";
+  fail($sformatf("IDLE reads %b %s, for 1 pix and 3 fab cycles or more", idle, where));
+endtask
+
 task automatic ahb_complete(int item, bit response, logic [31:0] data);
   int index;
   ahb_request_t request;
@@ -426,7 +534,7 @@ task automatic ahb_complete(int item, bit response, logic [31:0] data);
   end
   case (request.addr)
     12'h000: expected = ID_VALUE;
-    12'h004: expected = {30'h0, data[1:0]};
+    12'h004: expected = {29'h0, data[2:0]};
     12'h008: expected = {29'h0, data[2:0]};
     12'h00C: expected = 32'h0;
     12'h010: expected = reg_pos0;
@@ -435,6 +543,7 @@ task automatic ahb_complete(int item, bit response, logic [31:0] data);
     default: expected = reg_control;
   endcase
   if (data !== expected) fail($sformatf("%s: expected %08h, seen %08h", ahb_text(request), expected, data));
+  if (request.addr == 12'h004) check_idle(index, data[2]);
 
   // no commit pending: the pix copy is one of the snapshots sent so far
   if (request.addr == 12'h004 && !data[0]) begin

@@ -192,6 +192,41 @@ task automatic wait_captured();
   wait_status(2'b00, 2'b01, "commit capture");
 endtask
 
+// STATUS read at every fab edge while polling is on, each judged for IDLE as it completes
+
+bit idle_polling = 0;
+
+task automatic idle_poll_run();
+  int item;
+  while (idle_polling) begin
+    if (request_fifo.size() == 0) ahb_queue(1, 2'b10, 0, 12'h004, 3'd2, 32'h0, 0, item);
+    fab_step();
+  end
+endtask
+
+task automatic idle_poll_start();
+  idle_polling = 1;
+  fork
+    idle_poll_run();
+  join_none
+endtask
+
+task automatic idle_poll_stop();
+  logic [31:0] value;
+  idle_polling = 0;
+  fab_step();
+  ahb_read(12'h004, value);
+endtask
+
+// every wave completed and IDLE due at 1 in a read
+task automatic wait_idle_settled(string what);
+  int start;
+  wait_source_idle();
+  start = pix_cycle;
+  while ((wave_done_next < wave_next || !idle_settled || !idle_target) && pix_cycle - start < 5000) pix_step();
+  if (!idle_settled || !idle_target) bench_fault($sformatf("%s: the block never became idle", what));
+endtask
+
 // CONTROL with FORCE_CENTER as given and random upper bits, which are not stored
 task automatic write_control(bit force_center);
   ahb_write(12'h01C, {31'(random32()), force_center});
@@ -606,6 +641,43 @@ task automatic pix_reset_frees_slots();
   pix_wait(100);
 endtask
 
+// A pix reset of an idle block, read at every fab edge. With pix_clk held high across the
+// assertion IDLE keeps reading 1 until the clock runs again.
+task automatic idle_through_pix_reset(bit stopped);
+  int checks;
+  int ones;
+  traffic_stop();
+  wait_idle_settled("IDLE through a pix reset");
+  idle_poll_start();
+  repeat (4) fab_step();
+  checks = count_idle_checks;
+  ones = count_idle_ones;
+  if (stopped) begin
+    @(negedge pix_clk);
+    pix_period = 40.0;
+    @(posedge pix_clk);
+    #(1.0);
+    pix_rst_n = 0;
+    repeat (5) fab_step();
+    pix_period = pix_design_period;
+    count_reset_checks++;
+    if (count_idle_ones - ones < 4) bench_fault("IDLE through a pix reset: too few reads while pix_clk stood still");
+    pix_wait(12);
+  end else begin
+    pix_step();
+    #(pix_period * 0.2);
+    pix_rst_n = 0;
+    pix_wait(12);
+  end
+  #(pix_period * 0.2);
+  pix_rst_n = 1;
+  wait_config_ready();
+  repeat (6) fab_step();
+  idle_poll_stop();
+  if (count_idle_checks - checks < 10 || count_idle_ones == ones)
+    bench_fault("IDLE through a pix reset: too few reads judged");
+endtask
+
 task automatic test_pix_reset();
   logic [31:0] value;
   watchdog_cycles = 9000;
@@ -660,6 +732,7 @@ task automatic test_pix_reset();
   busy_forced = 4'b0101;
   pix_wait(40);
   while (!next_tvalid) pix_step();
+  idle_poll_start();
   fork
     pix_reset_pulse(30);
     begin
@@ -674,6 +747,8 @@ task automatic test_pix_reset();
       ahb_read(12'h01C, value);
     end
   join
+  repeat (8) fab_step();
+  idle_poll_stop();
   ready_mode = READY_RANDOM;
   busy_forced = 4'b0000;
   pix_wait(200);
@@ -696,6 +771,8 @@ task automatic test_pix_reset();
   check_control(0, "after a write at the pix release");
 
   pix_reset_frees_slots();
+  idle_through_pix_reset(0);
+  idle_through_pix_reset(1);
   traffic_start();
 
   // the shortest reset, with wc_ready toggling, after a COMMIT that clears FORCE_CENTER
@@ -1035,6 +1112,27 @@ task automatic write_into_reset_transfer(logic [11:0] address, logic [31:0] data
   ahb_read(12'h01C, value);
 endtask
 
+// STATUS at each of the first six fab edges after a fab release
+task automatic idle_after_fab_reset(bit idle);
+  int item;
+  int first;
+  int checks;
+  if (idle) wait_idle_settled("IDLE after a fab release");
+  checks = count_idle_checks;
+  fab_step();
+  fab_reset_pulse(4);
+  fab_step();
+  ahb_queue(1, 2'b10, 0, 12'h004, 3'd2, 32'h0, 0, first);
+  for (int i = 0; i < 5; i++) ahb_queue(1, 2'b10, 0, 12'h004, 3'd2, 32'h0, 0, item);
+  ahb_wait(item);
+  if (item_taken_edge[first % AHB_ITEMS] != caught_release_cycle + 1)
+    bench_fault($sformatf("IDLE after a fab release: first read taken at edge %0d, release at %0d",
+                          item_taken_edge[first % AHB_ITEMS], caught_release_cycle));
+  count_reset_checks++;
+  if (count_idle_checks - checks < (idle ? 6 : 2)) bench_fault("IDLE after a fab release: too few reads judged");
+  wait_captured();
+endtask
+
 task automatic test_fab_reset();
   logic [31:0] value;
   int item;
@@ -1047,6 +1145,7 @@ task automatic test_fab_reset();
   // through the reset
   write_into_reset_transfer(12'h01C, 32'h0000_0001);
   write_into_reset_transfer(12'h010, SPREAD_SAMPLE_POS0);
+  idle_after_fab_reset(1);
   clear_waits_out_hold_off();
   waiting_clear_dropped_by_fab_reset();
   quads_flow_through_fab_reset();
@@ -1061,6 +1160,8 @@ task automatic test_fab_reset();
   busy_mode = BUSY_RANDOM;
   busy_percent = 20;
   pix_wait(100);
+
+  idle_after_fab_reset(0);
 
   // an error bit that fab resets must leave alone
   traffic_stop();
@@ -1374,6 +1475,27 @@ task automatic test_config();
   finish_test();
 endtask
 
+// An open repair into an idle block counts its wave from its own handshake, also in mode 3,
+// whose slot comes two cycles later still. The message waits, so that IDLE is due at 0.
+task automatic idle_open_repair(int trials);
+  int zeros;
+  idle_poll_start();
+  for (int trial = 0; trial < trials; trial++) begin
+    wait_idle_settled("IDLE at an open repair");
+    pix_wait(trial);
+    ready_mode = READY_LOW;
+    send_quads(trial % 2 == 0 ? MODE_RESERVED : MODE_CENTROID, 12'(random32()), 1 + trial % 3, 0, 1, COVER_MIXED);
+    wait_source_idle();
+    zeros = count_idle_checks - count_idle_ones;
+    pix_wait(40);
+    count_reset_checks++;
+    if (count_idle_checks - count_idle_ones == zeros) bench_fault("IDLE at an open repair: no read judged");
+    ready_mode = READY_HIGH;
+  end
+  wait_idle_settled("IDLE at an open repair");
+  idle_poll_stop();
+endtask
+
 task automatic test_repair();
   watchdog_cycles = 8000;
   start_test();
@@ -1408,6 +1530,8 @@ task automatic test_repair();
   check_error_bits("reserved mode");
   send_quads(MODE_RESERVED, 12'h0C3, 1, 0, 1, COVER_PARTIAL);
   check_error_bits("reserved mode opened by a repair");
+  idle_open_repair(6);
+  check_error_bits("open repair into an idle block");
 
   // a pause of 30 cycles after exactly four quads, then a first
   send_wave(MODE_CENTROID, 4, 0, COVER_MIXED);
@@ -1493,7 +1617,8 @@ task automatic test_backpressure();
   wait_source_idle();
   pix_wait(100);
 
-  // wc_ready toggling every cycle
+  // wc_ready toggling every cycle, with STATUS read at every fab edge
+  idle_poll_start();
   ready_mode = READY_TOGGLE;
   busy_mode = BUSY_RANDOM;
   busy_percent = 15;
@@ -1508,6 +1633,7 @@ task automatic test_backpressure();
   ready_percent = 30;
   for (int i = 0; i < 30; i++) send_wave(random_range(0, 2), random_range(5, 8), 1, COVER_MIXED);
   wait_source_idle();
+  idle_poll_stop();
 
   // all slots full of both-mode waves of eight
   busy_mode = BUSY_NONE;
@@ -1600,6 +1726,34 @@ task automatic test_center_stream();
   finish_test();
 endtask
 
+// Wave B's first quad is taken at the edge at which wave A's message is taken, which leaves the
+// wave count above zero, so IDLE must not rise in between.
+task automatic idle_wave_at_last_message(int trials);
+  int ones;
+  valid_mode = VALID_HIGH;
+  idle_poll_start();
+  for (int trial = 0; trial < trials; trial++) begin
+    wait_idle_settled("IDLE with a wave at the last message");
+    ones = count_idle_ones;
+    repeat (3) fab_step();
+    if (count_idle_ones == ones) bench_fault("IDLE with a wave at the last message: no read of the idle block judged");
+    ready_mode = READY_LOW;
+    send_wave(trial % 3, 1 + trial % 4, 1, COVER_MIXED);
+    wait_source_idle();
+    while (wc_valid !== 1'b1) pix_step();
+    pix_wait(3 + trial);
+    ready_mode = READY_HIGH;
+    send_wave((trial + 1) % 3, 8, 1, COVER_MIXED);
+    wait_source_idle();
+    count_reset_checks++;
+    if (wave_open_edge[(wave_next - 1) % RING] != idle_message_edge)
+      bench_fault($sformatf("IDLE with a wave at the last message: wave opened at edge %0d, message taken at %0d",
+                            wave_open_edge[(wave_next - 1) % RING], idle_message_edge));
+  end
+  wait_idle_settled("IDLE with a wave at the last message");
+  idle_poll_stop();
+endtask
+
 task automatic test_ahb();
   logic [31:0] value;
   logic [31:0] pattern;
@@ -1616,8 +1770,8 @@ task automatic test_ahb();
   for (address = 12'h000; address <= 12'h01C; address += 4) begin
     ahb_read(address, value);
     count_reset_checks++;
-    if (address == 12'h000 && value !== 32'h5049_5302)
-      fail($sformatf("ID reads %08h, revision 1.1 is 50495302", value));
+    if (address == 12'h000 && value !== 32'h5049_5303)
+      fail($sformatf("ID reads %08h, revision 3.2 is 50495303", value));
     if (address == 12'h018 && value !== DEFAULT_PRIORITY) fail("PRIORITY reset value");
     if (address == 12'h01C && value !== DEFAULT_CONTROL) fail($sformatf("CONTROL reads %08h after reset", value));
   end
@@ -1751,6 +1905,9 @@ task automatic test_ahb();
   write_control(0);
   commit_and_wait();
   for (int i = 0; i < 6; i++) send_wave(i % 3, 8, 1, COVER_PARTIAL);
+
+  // IDLE around a wave that opens as the last message is taken
+  idle_wave_at_last_message(8);
   finish_test();
 endtask
 
