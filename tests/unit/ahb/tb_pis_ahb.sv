@@ -2,7 +2,7 @@ module tb_pis_ahb;
 
   localparam int FAB_PERIOD = 2500;
 
-  localparam logic [31:0] ID_VALUE = 32'h5049_5302;
+  localparam logic [31:0] ID_VALUE = 32'h5049_5303;
   localparam logic [31:0] SAMPLE_POS0_RESET = 32'hBD15_3FD1;
   localparam logic [31:0] SAMPLE_POS1_RESET = 32'h9773_F95B;
   localparam logic [31:0] PRIORITY_RESET = 32'h00FA_C688;
@@ -51,6 +51,7 @@ module tb_pis_ahb;
   logic        commit;
   logic        commit_pending = 1'b0;
   logic        config_valid = 1'b0;
+  logic        idle = 1'b0;
   logic [2:0]  error = 3'd0;
   logic [2:0]  error_clear;
 
@@ -79,6 +80,7 @@ module tb_pis_ahb;
     .commit         (commit),
     .commit_pending (commit_pending),
     .config_valid   (config_valid),
+    .idle           (idle),
     .error          (error),
     .error_clear    (error_clear)
   );
@@ -132,7 +134,7 @@ module tb_pis_ahb;
     hrdata_edge <= ahb_hrdata;
     commit_edge <= commit;
     error_clear_edge <= error_clear;
-    status_edge <= {30'd0, config_valid, commit_pending || commit};
+    status_edge <= {29'd0, idle, config_valid, commit_pending || commit};
     error_register_edge <= {29'd0, error};
     reset_edge <= fab_rst_n;
   end
@@ -153,6 +155,7 @@ module tb_pis_ahb;
   int          expected_clears = 0;
   int          seen_commits = 0;
   int          seen_clears = 0;
+  int          idle_reads = 0;
 
   logic model_reset = 1'b0;
 
@@ -262,6 +265,9 @@ module tb_pis_ahb;
         default: ;
       endcase
     end else begin
+      if (data_phase.address == ADDRESS_STATUS && read_expected[2]) begin
+        idle_reads++;
+      end
       if (hrdata_edge !== read_expected) begin
         fail($sformatf("tag %0d: read %h gave %h, expected %h", data_phase.tag, data_phase.address, hrdata_edge, read_expected));
       end
@@ -454,10 +460,11 @@ module tb_pis_ahb;
     commit_pending = 1'b0;
 
     // status and error inputs
-    for (int value = 0; value < 8; value++) begin
+    for (int value = 0; value < 16; value++) begin
       @(negedge fab_clk);
       error = value[2:0];
       config_valid = value[0];
+      idle = value[3];
       push_read(ADDRESS_ERROR);
       push_read(ADDRESS_STATUS);
       drain();
@@ -554,6 +561,7 @@ module tb_pis_ahb;
       script.push_back(t);
       if (random_below(4) == 0) begin
         config_valid = 1'(random_word());
+        idle = 1'(random_word());
         error = 3'(random_word());
       end
       if (random_below(3) == 0) begin
@@ -702,7 +710,11 @@ module tb_pis_ahb;
     if (seen_clears != expected_clears) begin
       fail($sformatf("%0d error clear pulses, expected %0d", seen_clears, expected_clears));
     end
-    $display("transfers checked %0d, commits %0d, clears %0d", checks, seen_commits, seen_clears);
+    if (idle_reads == 0) begin
+      fail("no STATUS read was made with idle at 1");
+    end
+    $display("transfers checked %0d, commits %0d, clears %0d, STATUS reads with IDLE set %0d", checks, seen_commits,
+             seen_clears, idle_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

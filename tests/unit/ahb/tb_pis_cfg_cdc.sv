@@ -25,6 +25,8 @@ module tb_pis_cfg_cdc;
   logic        pix_capture_waiting;
   logic        pix_capture_allow = 1'b0;
   logic [2:0]  pix_error_event = 3'd0;
+  logic        pix_idle = 1'b0;
+  logic        fab_idle;
 
   pis_reset_sync u_fab_reset (
     .clk       (fab_clk),
@@ -49,6 +51,7 @@ module tb_pis_cfg_cdc;
     .fab_config_valid    (fab_config_valid),
     .fab_error           (fab_error),
     .fab_error_clear     (fab_error_clear),
+    .fab_idle            (fab_idle),
     .pix_clk             (pix_clk),
     .pix_rst_n           (pix_rst_n),
     .pix_sample_pos      (pix_sample_pos),
@@ -57,7 +60,8 @@ module tb_pis_cfg_cdc;
     .pix_config_valid    (pix_config_valid),
     .pix_capture_waiting (pix_capture_waiting),
     .pix_capture_allow   (pix_capture_allow),
-    .pix_error_event     (pix_error_event)
+    .pix_error_event     (pix_error_event),
+    .pix_idle            (pix_idle)
   );
 
   int errors = 0;
@@ -674,8 +678,146 @@ module tb_pis_cfg_cdc;
     expect_error_bits(3'b011, "set after random traffic");
   endtask
 
+  // IDLE as the slot allocator's pix register: random levels of 1 to 24 pix cycles, 0 at a pix
+  // edge in reset, or a level held by the directed test
+  localparam int IDLE_RANDOM = 0;
+  localparam int IDLE_HOLD = 1;
+
+  int          idle_mode = IDLE_RANDOM;
+  logic        idle_hold_value = 1'b0;
+  int          idle_left = 0;
+  logic [31:0] idle_random_state = 32'h2468_ACE1;
+
+  // its own random sequence, so that the configuration tests draw the same values as before
+  function automatic logic [31:0] idle_random();
+    idle_random_state ^= idle_random_state << 13;
+    idle_random_state ^= idle_random_state >> 17;
+    idle_random_state ^= idle_random_state << 5;
+    return idle_random_state;
+  endfunction
+
+  always @(posedge pix_clk) begin
+    if (pix_rst_n !== 1'b1) begin
+      pix_idle <= 1'b0;
+    end else if (idle_mode == IDLE_HOLD) begin
+      pix_idle <= idle_hold_value;
+    end else if (idle_left > 0) begin
+      idle_left--;
+    end else begin
+      pix_idle <= !pix_idle;
+      idle_left = int'(idle_random() % 24);
+    end
+  end
+
+  // reference synchronizer: two fab_clk flops, both cleared at a fab edge in reset
+  logic idle_first = 1'b0;
+  logic idle_second = 1'b0;
+  logic idle_checking = 1'b0;
+  time  fab_edge_time = 0;
+  time  fab_reset_fall = 0;
+  int   idle_checks = 0;
+  int   idle_rises = 0;
+  logic idle_previous = 1'b0;
+
+  always @(negedge fab_rst_n) begin
+    fab_reset_fall = $time;
+  end
+
+  always @(posedge fab_clk) begin
+    fab_edge_time = $time;
+    if (fab_rst_n === 1'b0) begin
+      idle_first <= 1'b0;
+      idle_second <= 1'b0;
+    end else begin
+      idle_first <= pix_idle;
+      idle_second <= idle_first;
+    end
+  end
+
+  // A reset asserted at the very time of a fab edge may or may not clear the flops at that edge,
+  // so that edge alone is not judged. The next edge clears both in either case.
+  always @(negedge fab_clk) begin
+    if (idle_checking && fab_reset_fall != fab_edge_time) begin
+      idle_checks++;
+      if (fab_idle !== idle_second) begin
+        fail($sformatf("fab_idle %b, expected %b from pix_idle two fab edges back%s", fab_idle, idle_second,
+                       fab_rst_n ? "" : " (fab reset)"));
+      end
+    end
+    if (fab_idle === 1'b1 && idle_previous !== 1'b1) begin
+      idle_rises++;
+    end
+    idle_previous = fab_idle;
+  end
+
+  task automatic expect_idle(input logic value, input string what);
+    if (fab_idle !== value) begin
+      fail($sformatf("%s: fab_idle %b, expected %b", what, fab_idle, value));
+    end
+  endtask
+
+  task automatic test_idle();
+    idle_hold_value = 1'b0;
+    idle_mode = IDLE_HOLD;
+    repeat (4) @(negedge fab_clk);
+
+    // a level change of pix_idle reaches fab_idle at the second fab edge after it
+    for (int n = 0; n < 40; n++) begin
+      int edges;
+      @(negedge pix_clk);
+      idle_hold_value = !idle_hold_value;
+      @(posedge pix_clk);
+      #1;
+      edges = 0;
+      while (fab_idle !== idle_hold_value && edges < 10) begin
+        @(posedge fab_clk);
+        #1;
+        edges++;
+      end
+      if (edges != 2) begin
+        fail($sformatf("pix_idle change to %b reached fab_idle after %0d fab edges, expected 2", idle_hold_value, edges));
+      end
+      repeat (random_below(4)) @(negedge fab_clk);
+    end
+
+    // fab reset clears IDLE at its first fab edge, and it reads 0 until the synchronizer has taken
+    // the pix state again, at the second edge after the release
+    idle_hold_value = 1'b1;
+    repeat (4) @(negedge fab_clk);
+    expect_idle(1'b1, "pix_idle held at 1");
+    for (int n = 0; n < 20; n++) begin
+      @(negedge fab_clk);
+      #(random_below(FAB_PERIOD / 2 - 100) + 50);
+      fab_rst_in_n = 1'b0;
+      @(posedge fab_clk);
+      #1;
+      expect_idle(1'b0, "first fab edge in reset");
+      repeat (random_below(4)) begin
+        @(posedge fab_clk);
+        #1;
+        expect_idle(1'b0, "fab reset");
+      end
+      #(random_below(FAB_PERIOD - 100) + 50);
+      fab_rst_in_n = 1'b1;
+      @(posedge fab_rst_n);
+      #1;
+      expect_idle(1'b0, "edge at which the release takes effect");
+      @(posedge fab_clk);
+      #1;
+      expect_idle(1'b0, "first fab edge after the release");
+      @(posedge fab_clk);
+      #1;
+      expect_idle(1'b1, "second fab edge after the release");
+      repeat (random_below(6)) @(negedge fab_clk);
+    end
+
+    idle_mode = IDLE_RANDOM;
+    wait_settled(400);
+  endtask
+
   initial begin
     repeat (3) @(negedge fab_clk);
+    idle_checking = 1'b1;
     fab_rst_in_n = 1'b1;
     #(random_below(3 * PIX_PERIOD));
     pix_rst_in_n = 1'b1;
@@ -689,6 +831,7 @@ module tb_pis_cfg_cdc;
     end
 
     test_basic();
+    test_idle();
     test_commit_during_transfer();
     test_write_during_transfer();
     test_fab_reset_phases();
@@ -697,7 +840,11 @@ module tb_pis_cfg_cdc;
     test_pix_clock_pause();
     test_random_traffic();
 
+    if (idle_rises < 20) begin
+      fail($sformatf("fab_idle rose only %0d times", idle_rises));
+    end
     $display("states %0d, captures %0d, phases fab %0d pix %0d", states.size(), captures, fab_phase, pix_phase);
+    $display("IDLE checks %0d, rises %0d", idle_checks, idle_rises);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
