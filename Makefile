@@ -126,11 +126,13 @@ model:
 	python3 model/test_model.py
 
 # the testbench's own model against the reference model on the bench's stimulus, result by result;
-# the -bad run changes one bit of one bench result and passes only when the comparison reports it
+# the -bad run changes one bit of one bench result and passes only when the comparison reports it,
+# and the -bad-idle run does the same to the bench's IDLE target at one pix edge
 MODEL_CROSS_DIR := $(BUILD_DIR)/model_cross
 MODEL_CROSS_SEED ?=
 MODEL_CROSS_FLIP ?= 6000:9
-.PHONY: model-cross model-cross-bad
+MODEL_CROSS_IDLE_FLIP ?= 10000:0
+.PHONY: model-cross model-cross-bad model-cross-bad-idle
 
 $(MODEL_CROSS_DIR)/results.txt: FORCE
 	mkdir -p $(MODEL_CROSS_DIR)
@@ -147,6 +149,12 @@ model-cross-bad: $(MODEL_CROSS_DIR)/results.txt
 	status=0; python3 scripts/model_cross.py $< --flip $(MODEL_CROSS_FLIP) > $(MODEL_CROSS_DIR)/bad.log 2>&1 || status=$$?; \
 	cat $(MODEL_CROSS_DIR)/bad.log; \
 	test $$status -eq 1 && grep -q '^MODEL CROSS DIFFERENCE at result $(firstword $(subst :, ,$(MODEL_CROSS_FLIP))) ' $(MODEL_CROSS_DIR)/bad.log
+
+model-cross-bad-idle: $(MODEL_CROSS_DIR)/results.txt
+	status=0; python3 scripts/model_cross.py $< --flip $(MODEL_CROSS_IDLE_FLIP) > $(MODEL_CROSS_DIR)/bad_idle.log 2>&1 || status=$$?; \
+	cat $(MODEL_CROSS_DIR)/bad_idle.log; \
+	test $$status -eq 1 && grep -q '^MODEL CROSS DIFFERENCE at result $(firstword $(subst :, ,$(MODEL_CROSS_IDLE_FLIP))) (idle,' \
+	    $(MODEL_CROSS_DIR)/bad_idle.log
 
 # formal proof that lane 5's in_valid stuck at 1, a surviving mutant, changes none of the evaluation
 # array's outputs that the staging uses; the -bad run ties that input to 0 and passes only on a
