@@ -109,9 +109,10 @@ set macro_clock_pins {wclk rclk}
 set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Routed clock wires came out about 13 ps faster than the placement estimate, so the estimate
-# is aimed that far above the middle of the 300 to 350 ps window.
-set insertion_target 338
+# Routed clock wires come out about 5 ps faster than the placement estimate, and the latest
+# pins about 20 ps after the mean, so the estimate is aimed to keep those pins under 350 ps and
+# the port interfaces near release 6's arrivals.
+set insertion_target 331
 set pad_buffer BUFx2_ASAP7_75t_R
 # A pad's delay is mostly its own, whatever its drive, so the last one is trimmed across the
 # threshold flavours.
