@@ -15,7 +15,8 @@ macro clocks) is described in the Galjoen-PIS specification, section Revision 2.
 
 Revision 3.2 adds STATUS bit 2, IDLE, and ID reads 0x50495303 (see `Idle status (revision
 3.2)`_). No other port, register, reset value or cycle of behaviour changes. Up to revision 3.1
-STATUS bit 2 reads 0.
+STATUS bit 2 reads 0. Revision 4.0 has the interface of 3.2 in every port, pin, register, reset
+value and cycle, with IDLE built into the base layers rather than made from spare cells.
 
 Cycles are counted on pix_clk. Cycle n is the period that starts at rising edge n. A signal
 "in cycle n" is driven after edge n and sampled at edge n+1.
@@ -269,12 +270,12 @@ Registers
 Offset Name         Access Reset        Fields
 ====== ============ ====== ============ =====================================================
 0x000  ID           RO     see fields   block identifier: 0x50495301 in revision 1.0, 0x50495302
-                                        in 1.1 to 3.1, 0x50495303 in 3.2
+                                        in 1.1 to 3.1, 0x50495303 in 3.2 and 4.0
 0x004  STATUS       RO     see fields   [0] COMMIT_PENDING: a commit has not yet been captured
                                         by the pix side (1 after fab reset until the reset
                                         configuration lands). [1] CONFIG_VALID: the pix side
-                                        holds a configuration copy. [2] IDLE, revision 3.2
-                                        only: the pix side holds no wave (0 during pix reset
+                                        holds a configuration copy. [2] IDLE, from revision
+                                        3.2 on: the pix side holds no wave (0 during pix reset
                                         and right after fab reset). Other bits read 0.
 0x008  ERROR        RW1C   0            [0] OPEN_REPAIR, [1] CLOSE_REPAIR, [2] RESERVED_MODE.
                                         Writing 1 clears a bit. Other bits read 0.

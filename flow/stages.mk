@@ -214,8 +214,9 @@ floorplan_check_spare_missing: $(call flow_db,detail_place)
 
 # base layers
 # A metal-only change must land on the base layers that were taped out, so the digest of the
-# released 3.1 layout is committed and a rebuilt start is compared with it, not with itself.
-BASE_DIGEST ?= views/release-3.1/$(FLOW_DESIGN).base.txt
+# released 4.0 layout is committed and a rebuilt start is compared with it, not with itself.
+# 3.1's digest stays in views/release-3.1 for changes on that layout.
+BASE_DIGEST ?= views/release-4.0/$(FLOW_DESIGN).base.txt
 BASE_DEF ?= $(BUILD_DIR)/finish/$(FLOW_DESIGN).def
 .PHONY: base_digest base_digest_check base_digest_check_moved
 base_digest:

@@ -274,9 +274,9 @@ check-model-correlation-bad:
 	@$(MAKE) --no-print-directory check-model-correlation CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/correlation_views \
 	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
 
-# pins of the hand-off LEF against those of the released 1.0 LEF, which the top was built to and
-# which releases 2.0 and 2.1 repeated byte for byte
-PIN_REFERENCE_LEF ?= views/release-1.0/$(TOP).lef
+# pins of the hand-off LEF against those of the released 3.2 LEF, whose pins are those of 1.0, which
+# the top was built to
+PIN_REFERENCE_LEF ?= views/release-3.2/$(TOP).lef
 
 check-lef-pins:
 	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).lef,LEF pins)
