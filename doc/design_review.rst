@@ -13,8 +13,12 @@ budgets, the grant loop, the added lane stage, the crossings, scan, power and th
 to 25 are the findings of the review of the plan for revisions 3.1 and 3.2, the spare cells and the
 first metal-only change (Galjoen-PIS specification, section Spare cells), which worked the IDLE
 status bit, its resets, the synchronizer that a spare pair must form, the ECO route and the
-base-layer check through concrete cases. Test names are runs of the top-level testbench
-(``+test=NAME``).
+base-layer check through concrete cases. Rows 26 to 30 are the findings of the review of the plan
+for revisions 4.0 and 4.1, the fold of 3.2's change into the RTL and the narrow outline
+(Galjoen-PIS specification, section Revision 4.0), which worked the narrow outline's clock reach,
+its locked limits, the fold's equivalence reference and the hand-off of two outlines through
+concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row 29 by revision
+4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +321,53 @@ base-layer check through concrete cases. Test names are runs of the top-level te
      - the digest of the 3.1 release run (views/release-3.1, scripts/base_digest.py); the ECO
        stage compares its start with it before any work and its result after, and stopped on a
        start with one spare flop a site away (make eco32_layout_moved_start)
+   * - 26
+     - In the narrow outline the far corner lies 12 um farther from the clock pin, and the plan held
+       the port registers only to the 300 to 350 ps window. With rf_busy's registers at 310 ps the
+       top gives the pin-to-busy_q path 265 ps against the 305 ps that the block signed off, and
+       the quad registers by the west edge can lose up to 50 ps of their 461 ps.
+     - high
+     - Every port interface's mean register arrival in the narrow outline is held within 10 ps of
+       release-6's, as in 4.0, and the integration notes give each mean for both outlines.
+     - revision 4.1: the port-register check (make check-clock) on the narrow outline's finished
+       layout in its release run. In 4.0's outline the same check holds every interface within
+       -2.5 to +1.9 ps of release-6 (run r40-2).
+   * - 27
+     - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
+       it, so a 40 um M3 leaf driving about 7 fF is estimated several ps faster than it routes,
+       against 1.8 ps of margin at 3.1's latest pin.
+     - medium
+     - The builder's wire RC stays at M5, the trunk takes its layer from the clock routing layers
+       and a non-default rule, the tree is aimed at 340 ps or less at its latest pin after the tree
+       stage, and the window is judged again after global routing with estimated parasitics.
+     - revision 4.1: the clock check after the tree stage and after global routing of the narrow
+       outline (a run record), and on its finished layout.
+   * - 28
+     - The narrow configuration included the shader engine's limits, which fix only the die area,
+       and both 108.9 x 217.7 um and 125.7 x 188.6 um pass 23,700 to 23,711 um2, so neither outline's
+       aspect was locked.
+     - medium
+     - Each level has its own locked limits file with goals on die width, height and area:
+       galjoen_pis 125.712 x 188.568 um and galjoen_pis_narrow 108.864 x 217.728 um.
+     - the goals check of both levels. galjoen_pis's goals check passed with die_width_um 125.712
+       and die_height_um 188.568 (runs r40-1 and r40-2); galjoen_pis_narrow's is revision 4.1's.
+   * - 29
+     - eco/rev3_2.patch was cut against 3.1's sources. Applied to commit 2fb2cc5's, its bench hunks
+       fail, so the patch is rejected and the fold's reference RTL never exists.
+     - medium
+     - The reference is the patched copy that 6910060's own make rule builds, eco/rev3_2.patch on
+       6910060's sources, taken from the checkout's history.
+     - make fold_equiv, run before any layout: the 4.0 netlist proved equal to that reference,
+       and make fold_equiv_bad, which found the difference in a copy with ID bit 0 changed (record
+       fold-4.0); make signoff runs the proof again ahead of the layout stages.
+   * - 30
+     - Scan stitching by location, repair and sizing run per layout, so the narrow outline's final
+       netlist differs from 4.0's and is proved by nothing, and its spares sit elsewhere, so a
+       metal-only change checked against 4.0's digest fails at its first instance.
+     - low
+     - Each outline's placed netlist is proved in CI and each final netlist in make signoff, and
+       each released outline has its own committed base-layer digest, named by outline.
+     - revision 4.1: CI's equivalence step on both outlines, the release run's equivalence of
+       both, and both digests with their bad-input checks. For 4.0's outline: CI's equivalence
+       step and the sign-off equivalence of the final netlist, and the digest in
+       views/release-4.0.

@@ -1432,6 +1432,53 @@ edges that the bench has seen, and scenarios open a wave at the edge at which th
 taken, open repairs into an idle block, reset the pix side in traffic and with pix_clk stopped,
 and read in the first cycles after each reset's release (record eco32-function).
 
+Revision 4.0
+------------
+
+Revision 4.0 is 3.2's function in the RTL, laid out again from synthesis in the shader engine's
+outline, so that the next base-layer tape-out carries IDLE and ID 0x50495303 without an ECO. Its
+ports, pins, pin order, register map, reset values and cycles are 3.2's (Galjoen-PIS interface,
+section Idle status (revision 3.2)), and its outline, macros, clock plan, grid, spare plan and
+limits are 3.1's. The 39 spare groups are free again. Revisions 3.1 and 3.2, with the ECO stage
+and its patch, are built at commit 6910060.
+
+The RTL takes eco/rev3_2.patch's changes as they were. idle_q is a register of the slot
+allocator (u_alloc.idle_q), loaded each pix cycle with the zero test of the ``reserved`` count's
+next state and cleared by pix reset, and it crosses to fab_clk through the pis_sync instance
+u_cdc.u_idle_sync, cleared by fab reset, whose output is STATUS bit 2. The sign-off
+configuration lists u_alloc.idle_q with the other status-bit synchronizers. Synthesis gives
+61,004 standard cells in sign-off's count, as it did for 3.2's patched RTL, against 61,316 for
+3.1's netlist.
+
+Before any layout, the synthesized netlist is proved equal to 3.2's patched RTL, the copy that
+6910060's own make rule builds from that commit's sources (Galjoen-PIS design review, finding
+29). ``make fold_equiv`` takes the commit from the checkout's history and fails where it is
+missing, and ``make fold_equiv_bad`` must find the difference in a copy of the reference whose ID
+has bit 0 cleared (record fold-4.0).
+
+Clock insertion at 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage aims its mean insertion at SS, estimated from placement, at a target, and pads the
+clock port to reach it. With 3.1's target of 338 ps the first 4.0 layout (run r40-1) routed 4.7
+ps faster than its estimate, and its latest pins, group 3's read-data capture flops behind their
+clock gate, arrived 20 ps after the mean, at 353.7 ps. The target is therefore 331 ps:
+
+========================== ================= =================
+Figure (SS, routed)        r40-1, 338 ps     r40-2, 331 ps
+========================== ================= =================
+mean insertion             333.4 ps          327.5 ps
+earliest, latest           319.8, 353.7 ps   313.5, 346.9 ps
+skew                       33.9 ps           33.4 ps
+port interfaces against    +3.1 to +7.5 ps   -2.5 to +1.9 ps
+release-6
+setup, SS (flow)           +24.1 ps          +25.4 ps
+hold, FF (flow)            +9.5 ps           +8.9 ps
+========================== ================= =================
+
+The lower target also brings every port interface's mean register arrival back near release-6's,
+from which the port budgets count.
+
 Verification
 ------------
 
@@ -1614,6 +1661,26 @@ commit_dropped           config       commits in a transfer: wave 406 uses confi
                                       the one in transfer (18) nor the last registers (20)
 ======================== ============ ==================================================================
 
+Revision 4.0 adds the six IDLE and ID bugs of 3.2 to tests/faults and to the sign-off
+configuration, 17 patches in all. In ``make bench-faults`` at commit 9a8049c all 22 lines were
+caught. The first line of each new bug:
+
+======================== ============ ==================================================================
+Bug                      Run          First line of its check
+======================== ============ ==================================================================
+idle_from_free_bits      ahb, repair  IDLE reads 1 while a wave is inside, for 1 pix and 3 fab cycles
+                                      or more
+idle_kept_in_pix_reset   pix_reset    IDLE reads 1 during pix reset, and IDLE reads 1 at the first fab
+                                      edge after a pix release
+idle_sync_kept           fab_reset    IDLE reads 1 in fab cycle 2 after a fab release, before the
+                                      synchronizer took the pix state
+idle_three_stages        ahb,         IDLE reads 0 with no wave inside, for 1 pix and 3 fab cycles or
+                         fab_reset    more
+idle_masked_by_reset     pix_reset    IDLE reads 0 with no wave inside, for 1 pix and 3 fab cycles or
+                                      more
+id_unchanged             ahb          ID reads 50495302, revision 3.2 is 50495303
+======================== ============ ==================================================================
+
 Model cross-check
 ~~~~~~~~~~~~~~~~~
 
@@ -1626,6 +1693,17 @@ configurations and five orders that are not permutations. The comparison fails a
 difference, on an unparsed line or on a missing count. At the bench's default seed 9,087 results
 agree. Its bad input, ``make model-cross-bad``, changes one bit of one bench result and passes
 only when the comparison reports it. The target runs in CI.
+
+From revision 4.0 on, a second part covers IDLE. The harness runs both clocks and passes each
+opening quad, taken message, pix reset and STATUS read through the bench's own IDLE expectation,
+and the comparison recomputes each pix edge with the reference model's idle register and each
+read with its status word. At the default seed 3,921 IDLE results agree (3,796 pix edges and 125
+reads), 13,008 results in all, and ``make model-cross-bad-idle`` must report one changed IDLE
+target. The bench claims a value only from the edge after a handshake, so the comparison cannot
+tell at which edge a handshake changes the register: a model that counts a message at its own
+edge passes it, and that edge is held by the model's self-test alone. IDLE's fab-side rules (0 in
+the first two fab cycles after a fab release) are outside the reference model and are held by
+the AHB unit bench of the synchronizer.
 
 Mutants
 ~~~~~~~
