@@ -311,12 +311,14 @@ mutant-proof-bit-2-bad:
 	@python3 scripts/mutant_proof.py pair-bit-30 --work $(CHECKS_DIR)/bad/mutant_proof_bit_2
 
 # power by unit at TT on the workload's activity of the layout's netlist, beside sign-off's figure of
-# the same layout; a later run may take the dump of an earlier one with POWER_VCD
+# the same layout; a later run may take the dump of an earlier one with POWER_VCD, and
+# POWER_ACTIVITY reads a sign-off run's activity/activity.tcl in place of the dump
 POWER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
 POWER_VCD ?=
+POWER_ACTIVITY ?=
 POWER_REPORT ?= $(CHECKS_DIR)/power_by_unit.txt
 
-.PHONY: power-by-unit power-by-unit-bad
+.PHONY: power-by-unit power-by-unit-bad power-by-unit-activity-bad
 
 power-by-unit:
 	@mkdir -p $(CHECKS_DIR)/power
@@ -328,6 +330,7 @@ power-by-unit:
 	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE))" \
 	    --layout-tool "$(PNR) $(PNR_OPTS)" --limits signoff/$(TOP).limits.toml \
 	    --signoff-report "$(POWER_SIGNOFF_REPORT)" $(if $(POWER_VCD),--vcd $(POWER_VCD)) \
+	    $(if $(POWER_ACTIVITY),--activity $(POWER_ACTIVITY)) \
 	    --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/power --report $(POWER_REPORT)
 
 # the dump of the good run with the design's own nets renamed, as a dump of another netlist would name them
@@ -340,6 +343,16 @@ power-by-unit-bad:
 	@status=0; $(MAKE) --no-print-directory power-by-unit POWER_VCD=$(CHECKS_DIR)/bad/power_dump/activity.vcd \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad || status=$$?; \
 	rm -f $(CHECKS_DIR)/bad/power_dump/activity.vcd; exit $$status
+
+# POWER_ACTIVITY with every cell pin renamed, as the activity of another netlist would name them
+power-by-unit-activity-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@test -n "$(POWER_ACTIVITY)" || { echo "FAIL  power by unit: no POWER_ACTIVITY to rename"; exit 1; }
+	@$(call check_file,$(POWER_ACTIVITY),power by unit)
+	@$(call check_file,$(CHECKS_DIR)/power/activity.vcd,power by unit)
+	@sed -E 's/^(set "::so::activity\()([^".]*\.)/\1other_\2/' $(POWER_ACTIVITY) > $(CHECKS_DIR)/bad/activity.tcl
+	@$(MAKE) --no-print-directory power-by-unit POWER_ACTIVITY=$(CHECKS_DIR)/bad/activity.tcl \
+	    POWER_VCD=$(CHECKS_DIR)/power/activity.vcd CHECKS_DIR=$(CHECKS_DIR)/bad
 
 # failing endpoints by unit and path class at each corner, on CHECK_STAGE's layout or, with
 # CHECK_DB empty, on the synthesized netlist with ideal clocks; PATH_SLACK_MAX widens the table

@@ -162,7 +162,7 @@ def read_tsv(path, columns):
     return rows
 
 
-def read_annotation(path, bound):
+def read_annotation(path, bound, origin):
     counts = {}
     for line in Path(path).read_text().splitlines():
         if not line.strip():
@@ -171,13 +171,14 @@ def read_annotation(path, bound):
         if not match:
             raise CheckError(f"{path}: unparsed line: {line[:80]}")
         counts[match.group(1)] = int(match.group(2))
-    if "vcd" not in counts or "unannotated" not in counts:
-        raise CheckError(f"{path}: no count of pins from the dump or of unannotated pins")
+    if "unannotated" not in counts:
+        raise CheckError(f"{path}: no count of unannotated pins")
+    counts.setdefault(origin, 0)
     total = sum(counts.values())
     share = counts["unannotated"] / total if total else 1.0
     if share > bound:
-        raise CheckError(f"{counts['unannotated']} of {total} pins ({share:.1%}) have no activity from the run, "
-                         f"more than {bound:.1%}: the dump does not match the netlist")
+        raise CheckError(f"{counts['unannotated']} of {total} pins ({share:.1%}) have no activity, "
+                         f"more than {bound:.1%}: the activity does not match the netlist")
     return counts, share
 
 
@@ -259,8 +260,8 @@ def signoff_figures(path, def_path):
     layouts = [value for key, value in report.get("inputs", {}).items() if key.endswith(".def")]
     if digest not in layouts:
         raise CheckError(f"{path} was made on another layout than {def_path}")
-    return {key: figures.get(f"{key}_power_mw") for key in ("sequential", "combinational", "clock", "macro")} | {
-        "total": figures["power_mw"]}
+    keys = ("sequential", "combinational", "clock", "macro", "internal", "switching", "leakage")
+    return {key: figures.get(f"{key}_power_mw") for key in keys} | {"total": figures["power_mw"]}
 
 
 def mw(watts):
@@ -285,6 +286,9 @@ def main():
     parser.add_argument("--limits", required=True, help="sign-off limits, for power.macro_mw")
     parser.add_argument("--signoff-report", default="", help="sign-off report.json of the same layout")
     parser.add_argument("--vcd", default="", help="dump of an earlier run of the same netlist, in place of a new one")
+    parser.add_argument("--activity", default="",
+                        help="Tcl file of pin activities of the same netlist, such as sign-off's, read in place of "
+                             "the dump; the run still gives the duty of the macro ports")
     parser.add_argument("--unannotated-max", type=float, default=0.01)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -303,6 +307,8 @@ def main():
                 raise CheckError(f"missing {path}")
         if not args.spef or not Path(args.spef).is_file():
             raise CheckError(f"missing parasitics '{args.spef}'")
+        if args.activity and not Path(args.activity).is_file():
+            raise CheckError(f"missing activity {args.activity}")
         limits = tomllib.loads(Path(args.limits).read_text())
         macro_mw = limits.get("power", {}).get("macro_mw", {})
         if not macro_mw:
@@ -328,7 +334,8 @@ def main():
         for path in session.iterdir():
             path.unlink()
         environment = {"DB": args.db, "SDC": args.sdc, "SPEF": args.spef, "CORNER": args.corner,
-                       "VCD": str(vcd), "SCOPE": f"{args.top}/dut", "WORK": str(session)}
+                       "VCD": str(vcd), "ACTIVITY": args.activity, "SCOPE": f"{args.top}/dut",
+                       "WORK": str(session)}
         command = shlex.split(args.layout_tool) + ["scripts/power_by_unit.tcl"]
         session_log = work / "session.log"
         try:
@@ -339,7 +346,8 @@ def main():
             raise CheckError(f"the power session passed {args.timeout} s, see {session_log}")
         if status != 0 or "power session done" not in session_log.read_text():
             raise CheckError(f"the power session failed (exit {status}), see {session_log}")
-        annotation, unannotated = read_annotation(session / "annotation.txt", args.unannotated_max)
+        origin = "user" if args.activity else "vcd"
+        annotation, unannotated = read_annotation(session / "annotation.txt", args.unannotated_max, origin)
 
         tool_groups = json.loads((session / "groups.json").read_text())
         power = {}
@@ -441,10 +449,13 @@ def main():
         out = []
         first, last, first_ns, last_ns = run["window"]
         out.append(f"Power by unit at {args.corner} of {args.db}")
-        out.append(f"activity: the workload run ({args.plusargs}) of {args.netlist}, "
-                   f"{run['cycles']} pix_clk cycles, 0 to {run['end_ns']:.1f} ns, the whole run")
-        out.append(f"annotated pins: {annotation['vcd']} from the run, {annotation['unannotated']} unannotated "
-                   f"({unannotated:.2%})")
+        if args.activity:
+            out.append(f"activity: {args.activity}, in place of the dump of the workload run ({args.plusargs})")
+        else:
+            out.append(f"activity: the workload run ({args.plusargs}) of {args.netlist}, "
+                       f"{run['cycles']} pix_clk cycles, 0 to {run['end_ns']:.1f} ns, the whole run")
+        out.append(f"annotated pins: {annotation[origin]} from the {'file' if args.activity else 'run'}, "
+                   f"{annotation['unannotated']} unannotated ({unannotated:.2%})")
         out.append(f"macros: each with {', '.join(f'{m} {v} mW' for m, v in macro_mw.items())} of the limits added")
         out.append("")
         header = f"{'group':<22}{'cells':>7}{'seq':>9}{'comb':>9}{'clock':>9}{'macros':>9}{'leakage':>9}{'total':>9}"
@@ -463,6 +474,9 @@ def main():
         out.append(f"the layout tool's groups: sequential {tool_groups['Sequential']['total'] * 1e3:.3f}, combinational "
                    f"{tool_groups['Combinational']['total'] * 1e3:.3f}, clock {tool_groups['Clock']['total'] * 1e3:.3f}, "
                    f"macros {(tool_groups['Macro']['total'] + macro_adder) * 1e3:.3f} mW")
+        out.append(f"the layout tool's components: internal {tool_groups['Total']['internal'] * 1e3:.3f}, switching "
+                   f"{tool_groups['Total']['switching'] * 1e3:.3f}, leakage {tool_groups['Total']['leakage'] * 1e3:.3f}"
+                   f" mW, and {macro_adder * 1e3:.3f} mW of the limits")
 
         if args.signoff_report:
             if not Path(args.signoff_report).is_file():
@@ -471,7 +485,8 @@ def main():
             difference = script_total * 1e3 - signoff["total"]
             out.append(f"sign-off power of the same layout: {signoff['total']:.3f} mW (sequential "
                        f"{signoff['sequential']:.3f}, combinational {signoff['combinational']:.3f}, clock "
-                       f"{signoff['clock']:.3f}, macros {signoff['macro']:.3f})")
+                       f"{signoff['clock']:.3f}, macros {signoff['macro']:.3f}; internal {signoff['internal']:.3f}, "
+                       f"switching {signoff['switching']:.3f}, leakage {signoff['leakage']:.3f})")
             out.append(f"this script: {script_total * 1e3:.3f} mW, {difference:+.3f} mW "
                        f"({difference / signoff['total']:+.2%}) against sign-off")
         else:

@@ -11,8 +11,24 @@ if {$::env(SPEF) eq "" || ![file exists $::env(SPEF)]} {
 }
 read_spef $::env(SPEF)
 
-# activity of the workload run
-read_vcd -scope $::env(SCOPE) -nets $::env(VCD)
+# activity of the workload run, from its dump or from a file of pin activities
+if {$::env(ACTIVITY) ne ""} {
+  # The file sets each pin through OpenSTA's own setters, which the layout tool lacks, and keeps
+  # its table in the namespace so. The setters take transitions per second, set_power_activity
+  # per time unit.
+  if {[info commands sta::set_power_pin_activity] eq ""} {
+    proc sta::set_power_pin_activity {pin density duty} {
+      set_power_activity -pins $pin -density [expr {$density * [sta::time_ui_sta 1.0]}] -duty $duty
+    }
+    proc sta::set_power_input_port_activity {port density duty} {
+      set_power_activity -input_ports $port -density [expr {$density * [sta::time_ui_sta 1.0]}] -duty $duty
+    }
+  }
+  namespace eval ::so {}
+  source $::env(ACTIVITY)
+} else {
+  read_vcd -scope $::env(SCOPE) -nets $::env(VCD)
+}
 set work $::env(WORK)
 report_activity_annotation > $work/annotation.txt
 
