@@ -1,19 +1,19 @@
 name,figure,value
 galjoen_pis,bench_center_quads_per_kcycle,1000
 galjoen_pis,bench_quads_per_kcycle,827
-galjoen_pis,cell_area_um2,10868.1
+galjoen_pis,cell_area_um2,10950.4
 galjoen_pis,core_area_um2,22353.1
 galjoen_pis,die_area_um2,23705.3
 galjoen_pis,excepted_endpoints,228
 galjoen_pis,exceptions,10
-galjoen_pis,hold_slack_ns,0.006455
+galjoen_pis,hold_slack_ns,0.007554
 galjoen_pis,max_delays_ns,0.909
 galjoen_pis,period_ns,0.909
-galjoen_pis,power_mw,83.5505
-galjoen_pis,setup_slack_ns,0.023545
-galjoen_pis,synth_cells,61316
-galjoen_pis,timed_endpoints,60310
-galjoen_pis,wire_length_um,434205
+galjoen_pis,power_mw,83.1099
+galjoen_pis,setup_slack_ns,0.030233
+galjoen_pis,synth_cells,61004
+galjoen_pis,timed_endpoints,60476
+galjoen_pis,wire_length_um,424727
 galjoen_pis-eco1,bench_center_quads_per_kcycle,1000
 galjoen_pis-eco1,bench_quads_per_kcycle,827
 galjoen_pis-eco1,cell_area_um2,10397.2
