@@ -6,9 +6,46 @@ eight shader engines. The block takes its quads from the rasterizer on the west 
 vector register file and sends wave-complete messages to the sequencer on the east edge, and is
 configured over AHB-Lite on the south edge. Its ports, registers and behaviour are defined in
 the Galjoen-PIS interface, and its design, floorplan and clocking in the Galjoen-PIS
-specification. The figures below come from the signed-off layout of revision 2.0, run release-4
+specification. Unless a section names its own run, the figures below come from the signed-off layout of revision 2.0, run release-4
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
+
+Changes for the top in revision 4.0
+-----------------------------------
+
+Revision 4.0 carries 3.2's function in the RTL and is laid out again from synthesis for the next
+base-layer tape-out. Its ports, pins, pin order, register map, reset values and cycles are 3.2's:
+STATUS bit 2 is IDLE and ID reads 0x50495303. The LEF is byte-identical to 3.1's and 3.2's, the
+outline, macros, supply straps and clock plan are 3.1's, and a top takes 4.0 in place of 3.2
+without a change of floorplan or wiring. IDLE is now built from ordinary cells in the base layers,
+and all 39 spare groups are free for a later metal-only change of 4.0, whose base layers are
+kept as a digest in views/release-4.0. The spare groups stand where the same placement rules put
+them, so their places differ from those of 3.1 given above.
+
+The figures of this section come from the layout of commit 8b3f503, run r40-2. The tree is
+aimed 7 ps lower than 3.1's (Galjoen-PIS specification, section Clock insertion at 4.0), and
+pix_clk reaches its pins at 313.5 to 346.9 ps with 33.4 ps of skew at SS.
+
+============================== ============ ============ ============ ==========
+Port registers (mean, SS, ps)  release-6    3.1          4.0          Change
+============================== ============ ============ ============ ==========
+quad_* inputs                  325.8        327.8        327.7        +1.9
+quad_tready                    328.5        323.9        326.0        -2.5
+rf_busy                        325.9        326.9        325.6        -0.3
+rfw_* outputs                  324.7        326.5        322.7        -2.0
+wc_ready                       323.1        327.9        323.7        +0.6
+wc_* outputs                   324.9        329.5        323.6        -1.3
+============================== ============ ============ ============ ==========
+
+The change is against release-6. Setup holds with 30.2 ps at SS and hold with 7.6 ps at FF in
+sign-off's timing, and the block draws 83.11 mW on the workload at 909 ps against the goal of 83.8
+mW (sign-off run of r40-2).
+
+Scan stitching runs anew, so the chains hold 894 or 895 flip-flops, the spares counted, and a
+top's test patterns take the chain order of the 4.0 layout. Chain 7 has odd length and returns the
+complement of the data shifted in. Chain 14 now starts on a pix_clk flop, so the func SDC view
+times scan_in[14] against pix_clk (fab_clk in 3.1 and 3.2). The Liberty views are the new
+layout's.
 
 Changes for the top in revision 3.2
 -----------------------------------

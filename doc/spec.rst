@@ -1172,6 +1172,18 @@ drop rises in proportion to the block power, VDD reads about 0.73% x 82 / 71.9 =
 block's 1.5% share. The workload stays at 827 quads per 1,000 cycles and the center stream at
 1,000, because the lanes' latency limits neither rate.
 
+The goal is judged on power_mw of the sign-off power check. That figure is the sign-off command's,
+which alone signs the block off: it extracts its own parasitics from the final layout and takes
+each pin's activity from its own two-state run of the workload on the final netlist. The power by
+unit (``make power-by-unit``) splits the power of the same layout by unit and by group and is read
+as a share of sign-off's figure, not against the goal. On its own inputs, the finish stage's
+extraction and a four-state run of the workload, it reads about 0.4% above sign-off (83.416
+against 83.099 mW on the first 4.0 layout, run r40-1). The finish stage's extraction carries 9.4%
+more wire capacitance, which gives +0.418 mW of switching power, and the four-state run leaves 217
+never-written scheduler flops unknown, which gives -0.101 mW of internal power. Given the sign-off
+run's own parasitics and activity, the script equals sign-off's figure in every group (record
+power-gap).
+
 Crossings at 909 ps
 ~~~~~~~~~~~~~~~~~~~
 

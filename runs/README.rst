@@ -68,6 +68,10 @@ release-10 sign-off 3.1     90d272d      +21.5   0     +5.9   0        0 / 0    
 release-10 sign-off 3.2     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [22]_
 release-11 sign-off 3.1     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
 release-11 sign-off 3.2     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
+r40-1      finish           9a8049c      +24.1   0     +9.5   0        0          -             -
+r40-1      sign-off         9a8049c      +22.2   0     +8.9   0        0 / 0      10,943        FAIL [23]_
+r40-2      finish           8b3f503      +25.4   0     +8.9   0        0          -             -
+r40-2      sign-off         8b3f503      +30.2   0     +7.6   0        0 / 0      10,950        PASS
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -116,6 +120,9 @@ release-11 sign-off 3.2     6910060      +21.5   0     +5.9   0        0 / 0    
    runs/signoff.csv had no row for it yet (record eco32-layout).
 .. [22] Revisions 3.1 and 3.2 under the release bars in one ``make signoff``: 3.2 failed record
    only, on ten figures that its row in runs/signoff.csv lacked (record release-10).
+.. [23] Only rebuilt failed, since the views of the layout were not yet committed. The project's
+   clock check failed the latest pin (353.7 ps against 350 ps), which r40-2 mended (record
+   r40-layout).
 
 Records
 -------
@@ -187,6 +194,12 @@ Record                        Run
                               layout: the spares used, the zero test's timing, frozen and masks
 ``release-10.rst``            release-10 and release-11, clean-checkout sign-off of revisions 3.1
                               and 3.2 under the release bars
+``fold-4.0.rst``              fold-4.0, the 4.0 netlist proved equal to 3.2's patched RTL built
+                              by 6910060's own make rule, and the bad reference
+``r40-layout.rst``            r40-1 and r40-2, the layouts of revision 4.0 and the tree's
+                              insertion target
+``power-gap.rst``             power-gap, the power by unit against sign-off's figure on r40-1
+                              with sign-off's own parasitics and activity
 ``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
                               (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
                               deliberate bugs, coverage and mutants

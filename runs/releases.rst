@@ -1,5 +1,5 @@
-Releases 1.0 to 2.1, and revision 3.0 so far
-=============================================
+Releases 1.0 to 3.2
+===================
 
 Each release is rebuilt by ``make signoff`` in a fresh clone of its own commit, with ``build``
 linked to an empty folder, and each was signed off against the limits committed with it, 1.0 to
@@ -344,3 +344,125 @@ Since this section was written, the bench's time precision became 100 fs (commit
 reserved-quad drift is gone and all twelve runs pass at 0.909 ns; the waiting-clear fault still
 comes and goes with the period (record bench-909). Revision 3.0 was then signed off under the
 release bars in release-8 (record release-8).
+
+Revisions 3.1 and 3.2
+---------------------
+
+These were the README's targets and results for 3.1 and 3.2 at commit a7d4cc3, when both were
+signed off by release-11. Both stay buildable at commit 6910060, with the 3.2 ECO stage, its patch
+and its configuration.
+
+
+The targets are those of the Galjoen-PIS specification, sections Revision 3.0 and Spare cells, and
+of the locked sign-off limits. Every figure of 3.1 comes from its release run, release-9: ``make
+signoff`` in a fresh clone of commit 0ece4a1 with ``build`` linked to an empty folder, the
+sign-off command under ``--release`` (record release-9). The release run of 3.2, release-10,
+and release-11 rebuilt the same layout and gave the same figures for 3.1. The figures of 3.2 follow
+the table.
+
+=============================== ======================== ============================ ===========
+Figure                          Target                   Revision 3.1                 Run
+=============================== ======================== ============================ ===========
+clock period (pix_clk)          909 ps at SS             +21.5 ps setup slack at SS   release-9
+hold                            0 at SS, TT and FF       +5.9 ps (worst, FF)          release-9
+grant loop, worst slack         0 at each corner         +179.5 SS, +379.4 TT,        release-9
+                                                         +493.4 FF ps
+block power, TT, workload       at most 83.8 mW          83.55 mW [r31a]_                release-9
+static IR drop                  1.5% a rail              VDD 0.82%, VSS 0.79%         release-9
+workload, RTL and final netlist at least 827 quads /     827                          release-9
+                                kcycle
+center stream, RTL              at least 990             1,000                        release-9
+testbench runs at 0.909 ns      12 of 12, RTL and both   12 of 12, gatesim 24 of 24   release-9
+                                netlists                 [r31b]_
+spare cells                     about 40 groups of 12,   39 groups, 468 spares and    release-9
+                                on about 25 um           78 ties, 78 flops on the
+                                                         chains in 39 pairs
+standard cells                  about 48,000, at most    61,316 at synthesis, 61,061  release-9
+                                72,000                   in the size check [r31c]_
+die area                        23,700 to 23,711 um2     23,705 um2, 125.712 x        release-9
+                                                         188.568
+netlist in the frozen outline   at most 56%              55.61%                       release-9
+pix_clk insertion at SS         300 to 350 ps            317.6 to 348.2 ps            release-9
+pix_clk skew at SS              80 ps                    30.5 ps                      release-9
+port registers, against         within 10 ps             -4.6 to +4.8 ps              release-9
+release-6
+SLVT share of cells             at most 32%              9.78%                        release-9
+scan                            16 chains within 5%      16 chains of 893 and 894,    release-9
+                                                         shift passes
+line and branch coverage        90%                      100% of 904 lines and 353    release-9
+                                                         branches
+mutants                         26 of 30, 14 of 20       29 of 30, 20 of 20, the      release-9
+                                                         survivor proved
+LEF pins and outline            equal to 3.0's           LEF byte-identical           release-9
+DRC, LVS                        no violation             0, LVS passes                release-9
+=============================== ======================== ============================ ===========
+
+.. [r31a] The macros' power rests on the register files' typical view, with the limits' 1.5 mW an
+   instance added, so power and drop are estimates. The workload ran 11,196 ns with pix_clk at
+   exactly 909 ps.
+.. [r31b] The bench runs at a time precision of 100 fs. From commit e60a4f6 on, its mixed-clock
+   scenarios schedule from observed edges, and all twelve runs pass at 60 pairs of pix periods
+   (0.900 to 1.100 ns) and fab periods (2.4, 2.5 and 2.6 ns) on the RTL (record bench-ratio).
+.. [r31c] No lane count lands near the requirements' estimate of 48,000 cells (Galjoen-PIS
+   specification, section Cell and flip-flop budget); the sixth lane stage added 1,737 registers.
+
+Revision 3.2, from release-11 (configuration galjoen_pis-eco32, records eco32-layout and
+release-10):
+
+=============================== ======================== ============================ ===========
+Figure                          Target                   Revision 3.2                 Run
+=============================== ======================== ============================ ===========
+cells added, removed, moved,    0 each                   0, 0, 0, 0                   release-10
+resized
+nets rerouted                   the changed nets         41, the 41 that the ECO      release-10
+                                                         changed
+mask layers that differ         metal and via only       M1 to M7, V1 to V6           release-10
+setup at SS, hold at FF         0                        +21.5 ps, +5.9 ps            release-10
+block power, TT, workload       at most 83.8 mW          83.55 mW                     release-10
+workload                        at least 827             827                          release-10
+testbench runs, coverage        12 of 12, at least 3.1's 12 of 12, gatesim 24 of 24,  release-10
+                                                         909 of 909 lines, 355 of 355
+                                                         branches
+mutants                         at least 3.1's           29 of 30, 20 of 20           release-10
+equivalence with the patched    proved                   proved (sign-off and the     release-10
+RTL                                                      project's own check)
+=============================== ======================== ============================ ===========
+
+The figures of revision 3.0 are in the record release-8. The figures of releases 1.0 to 2.1, with their footnotes, slack by mode and corner, grant loop,
+power and IR notes, are in runs/releases.rst and in the release records release-1, release-2,
+release-3 and release-5.
+
+State at release 3.2
+~~~~~~~~~~~~~~~~~~~~
+
+
+Revisions 3.1 and 3.2 are signed off. The release run release-11, ``make signoff`` in a fresh
+clone of commit 6910060 under the release bars, ended SIGNOFF PASS for galjoen_pis (31 checks)
+and for galjoen_pis-eco32 (31 checks; frozen with no cell added, removed, moved or resized and 41
+nets rerouted), both goals met for each, and every project check of both, the eleven proofs, the
+model cross-checks, the deliberate bugs of both benches (13 and 22 lines) and both power-by-unit
+runs passed in the same run, which make ended with status 0 after 88 minutes (record release-10,
+excerpts in runs/).
+
+Closed in 3.1 and 3.2: 39 spare groups placed by query of the free rows, stitched as pairs and
+counted by the floorplan and scan check; the rf_busy registers' clock branch (record r31-layout);
+the bench's mixed-clock scenarios, independent of the clock ratio at 60 pix and fab period pairs
+(record bench-ratio); the base-layer digest of the released 3.1 layout; STATUS.IDLE and ID
+0x50495303 as a metal-only change on 21 spares, with its bench, model, timing, crossings, frozen
+report, equivalence and mask layers (records eco32-function and eco32-layout); design review rows
+21 to 25.
+
+Open:
+
+- The spares cost 0.40 mW, against the plan's 0.1 to 0.2 mW, and leave 0.25 mW under the goal.
+- idle_q's zero test taps the slot allocator's count behind the quad port's input budget and meets
+  setup with 15 ps at SS in the flow's timing; a later change near that count has little room.
+- The pix_clk tree's latest pin arrives at 348.2 ps at SS, 1.8 ps inside the 350 ps window.
+- The design is 61,316 cells against the requirements' estimate of about 48,000.
+- The register files have typical timing views only and no layout, so paths that touch them,
+  block power and IR drop are estimates. Glitch power is not counted.
+- The DRC check judges draws of 50 of the die's 247 windows; three draws of 3.1's layout (the
+  default and seeds 21 and 23) and the default draw of 3.2's found nothing, and the windows that
+  no draw took are not judged.
+- The items that earlier releases left open on the scan load, the survivors' step to the ports and
+  the power-by-unit script carry over (records releases and release-8).
