@@ -196,6 +196,8 @@ Record                        Run
                               and 3.2 under the release bars
 ``fold-4.0.rst``              fold-4.0, the 4.0 netlist proved equal to 3.2's patched RTL built
                               by 6910060's own make rule, and the bad reference
+``bench-4.0.rst``             bench-4.0, the testbench, sweep, deliberate bugs, coverage and
+                              mutants on revision 4.0's RTL
 ``r40-layout.rst``            r40-1 and r40-2, the layouts of revision 4.0 and the tree's
                               insertion target
 ``power-gap.rst``             power-gap, the power by unit against sign-off's figure on r40-1
