@@ -72,6 +72,8 @@ r40-1      finish           9a8049c      +24.1   0     +9.5   0        0        
 r40-1      sign-off         9a8049c      +22.2   0     +8.9   0        0 / 0      10,943        FAIL [23]_
 r40-2      finish           8b3f503      +25.4   0     +8.9   0        0          -             -
 r40-2      sign-off         8b3f503      +30.2   0     +7.6   0        0 / 0      10,950        PASS
+release-12 sign-off         cd8e6fc      +30.2   0     +7.6   0        0 / 0      10,950        FAIL [24]_
+release-13 sign-off         ec0b20e      +30.2   0     +7.6   0        0 / 0      10,950        PASS
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -123,6 +125,8 @@ r40-2      sign-off         8b3f503      +30.2   0     +7.6   0        0 / 0    
 .. [23] Only rebuilt failed, since the views of the layout were not yet committed. The project's
    clock check failed the latest pin (353.7 ps against 350 ps), which r40-2 mended (record
    r40-layout).
+.. [24] The faults check could not copy the project for 15 of its 17 bugs, since the disk was
+   full; every other check passed (record release-12).
 
 Records
 -------
@@ -198,6 +202,8 @@ Record                        Run
                               by 6910060's own make rule, and the bad reference
 ``bench-4.0.rst``             bench-4.0, the testbench, sweep, deliberate bugs, coverage and
                               mutants on revision 4.0's RTL
+``release-12.rst``            release-12 and release-13, clean-checkout sign-off of revision 4.0
+                              under the release bars, and the 4.0 base-layer digest
 ``r40-layout.rst``            r40-1 and r40-2, the layouts of revision 4.0 and the tree's
                               insertion target
 ``power-gap.rst``             power-gap, the power by unit against sign-off's figure on r40-1
@@ -214,8 +220,9 @@ with its record failure, and ``signoff_excerpt_eco32.txt`` that of release-11, w
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-9, revision 3.1 under the release bars, written from its report by
-``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-8.txt`` holds the
+release-13, revision 4.0 under the release bars, written from its report by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-9.txt`` holds the
+same for release-9, revision 3.1, whose layout release-11 rebuilt. ``signoff_excerpt_release-8.txt`` holds the
 same for release-8, revision 3.0, ``signoff_excerpt_release-7.txt`` for release-7, the run of 3.0
 that the bench's 1 ps precision held open,
 ``signoff_excerpt_release-6.txt`` for release-6, revision 2.1, and
