@@ -8,11 +8,33 @@ set corner SS
 set macro_master fakeregfile_128x64
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
+# level
+# One netlist is laid out in two outlines, each a level of its own, and FLOW_LEVEL picks one.
+# galjoen_pis was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
+# keep it and only the utilization that they give moves. galjoen_pis_narrow has the same die
+# area at 2:1 and the same margins, with the core cut to whole sites and rows as before.
+set levels {
+  galjoen_pis {
+    die_size {125.712 188.568}
+    core_box {2.16 2.16 123.552 186.3}
+    die_aspect 1.5
+  }
+  galjoen_pis_narrow {
+    die_size {108.864 217.728}
+    core_box {2.16 2.16 106.704 215.46}
+    die_aspect 2.0
+  }
+}
+set level_name galjoen_pis
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  set level_name $::env(FLOW_LEVEL)
+}
+if {![dict exists $levels $level_name]} {
+  error "FLOW_LEVEL $level_name is none of [dict keys $levels]"
+}
+dict with levels $level_name {}
+
 # floorplan
-# The outline was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
-# keep it and only the utilization that they give moves.
-set die_size {125.712 188.568}
-set core_box {2.16 2.16 123.552 186.3}
 set target_utilization 0.54
 # cells of the synthesized netlist at the RTL freeze of 1.0 (commit 99e66d6), from which the
 # outline was derived
@@ -21,7 +43,6 @@ set utilization_tolerance 0.005
 # Revision 3.0 adds a lane stage inside the frozen outline, which its plan puts at about 55%;
 # a later netlist may fill the outline up to one point above that.
 set netlist_fill_limit 0.56
-set die_aspect 1.5
 set core_margin 2.16
 set macro_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_R

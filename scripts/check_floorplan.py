@@ -2,17 +2,16 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
 TARGET_UTILIZATION = 0.54
-TARGET_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.001
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 0.05
 CORNER_REACH_UM = 2.0
 EDGE_REACH_UM = 0.5
-LIMITS = "signoff/galjoen_pis.limits.toml"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 PIN_SIDES = [
@@ -50,24 +49,33 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
+# The settings are read by Tcl itself, at the level's own outline.
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name [info vars] {
+    if {[array exists $name] || [string match tcl* $name] || $name in {argc argv argv0 errorCode errorInfo}} continue
+    puts "$name\t[string map [list \n " " \t " "] [set $name]]"
+}
+"""
+
+
+def read_settings(path, level):
+    done = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, capture_output=True, text=True,
+                          env={**os.environ, "FLOW_LEVEL": level})
+    if done.returncode != 0:
+        raise ValueError(f"{path} does not read at level {level}: {done.stderr.strip()}")
     settings = {}
-    lines = iter(open(path))
-    for line in lines:
-        match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
-        if match:
-            value = match.group(2)
-            if value == "{":
-                block = []
-                for inner in lines:
-                    if inner.strip() == "}":
-                        break
-                    block.append(inner.strip())
-                value = " ".join(block)
-            elif value.startswith("{") and value.endswith("}"):
-                value = value[1:-1]
-            settings[match.group(1)] = value.replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
+    for line in done.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = " ".join(value.split())
     return settings
+
+
+def goal_range(limits, figure):
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure:
+            return goal["min"], goal["max"]
+    return None
 
 
 def read_lef(path, cells, tech):
@@ -285,6 +293,7 @@ def check_spares(settings, record_path, components, cells, nets, pin_net, chains
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default="galjoen_pis")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -292,13 +301,26 @@ def main():
     parser.add_argument("--spares", required=True)
     arguments = parser.parse_args()
 
-    for path in (arguments.settings, arguments.netlist, arguments.def_file, arguments.chains, arguments.spares, LIMITS):
+    limits_path = f"signoff/{arguments.level}.limits.toml"
+    for path in (arguments.settings, arguments.netlist, arguments.def_file, arguments.chains, arguments.spares, limits_path):
         if not os.path.isfile(path):
             print(f"FAIL  inputs: {path} is missing")
             return 2
 
-    settings = read_settings(arguments.settings)
-    limits = tomllib.load(open(LIMITS, "rb"))
+    try:
+        settings = read_settings(arguments.settings, arguments.level)
+    except ValueError as error:
+        print(f"FAIL  inputs: {error}")
+        return 2
+    limits = tomllib.load(open(limits_path, "rb"))
+
+    # The level's locked limits fix its die width and height, and so the aspect that it targets.
+    width_goal = goal_range(limits, "die_width_um")
+    height_goal = goal_range(limits, "die_height_um")
+    if width_goal is None or height_goal is None:
+        print(f"FAIL  inputs: {limits_path} has no goal on the die width and height")
+        return 2
+    target_aspect = sum(height_goal) / sum(width_goal)
     platform = settings["platform"]
     macro_master = settings["macro_master"]
     halo_um = float(settings["macro_halo"])
@@ -321,13 +343,13 @@ def main():
     # flow settings against the targets
     report("utilization setting", abs(float(settings["target_utilization"]) - TARGET_UTILIZATION) < 1e-9,
            f"{settings['target_utilization']} against {TARGET_UTILIZATION}")
-    report("aspect setting", abs(float(settings["die_aspect"]) - TARGET_ASPECT) < 1e-9,
-           f"{settings['die_aspect']} against {TARGET_ASPECT}")
+    report("aspect setting", abs(float(settings["die_aspect"]) - target_aspect) <= ASPECT_TOLERANCE,
+           f"{settings['die_aspect']} against {target_aspect:.4f} of {limits_path}")
     frozen_die = [float(value) for value in settings["die_size"].split()]
     frozen_core = [float(value) for value in settings["core_box"].split()]
     report("frozen outline setting", len(frozen_die) == 2 and len(frozen_core) == 4
-           and abs(frozen_die[1] / frozen_die[0] - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-           f"die {' x '.join(settings['die_size'].split())} um, core box {settings['core_box']}")
+           and width_goal[0] <= frozen_die[0] <= width_goal[1] and height_goal[0] <= frozen_die[1] <= height_goal[1],
+           f"level {arguments.level}, die {' x '.join(settings['die_size'].split())} um, core box {settings['core_box']}")
     report("chain count setting", int(settings["chain_count"]) == CHAIN_COUNT,
            f"{settings['chain_count']} against {CHAIN_COUNT}")
     report("chain tolerance setting", float(settings["chain_tolerance"]) <= CHAIN_SPREAD,
@@ -372,7 +394,7 @@ def main():
     width = (die_x1 - die_x0) / dbu
     height = (die_y1 - die_y0) / dbu
     aspect = height / width
-    report("aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE and height > width,
+    report("aspect", abs(aspect - target_aspect) <= ASPECT_TOLERANCE and height > width,
            f"die {width:.3f} x {height:.3f} um, height over width {aspect:.4f}")
 
     # macros and keep-outs
