@@ -1,22 +1,25 @@
-# Each check reads the outputs of CHECK_STAGE (make check-clock CHECK_STAGE=cts) and never starts a
-# layout run of its own, so a missing database fails the check.
+# Each check reads the outputs of CHECK_STAGE (make check-clock CHECK_STAGE=cts) of the level
+# CHECK_LEVEL (galjoen_pis_narrow for the narrow outline) and never starts a layout run of its
+# own, so a missing database fails the check.
+CHECK_LEVEL ?= galjoen_pis
+CHECK_LEVEL_DIR := $(level_dir.$(CHECK_LEVEL))
 CHECK_STAGE ?= finish
-CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).odb
-CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).def
-CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).spef)
-CHECK_CHAINS ?= $(BUILD_DIR)/scan_stitch/chains.txt
+CHECK_DB ?= $(CHECK_LEVEL_DIR)/$(CHECK_STAGE)/$(TOP).odb
+CHECK_DEF ?= $(CHECK_LEVEL_DIR)/$(CHECK_STAGE)/$(TOP).def
+CHECK_SPEF ?= $(wildcard $(CHECK_LEVEL_DIR)/$(CHECK_STAGE)/$(TOP).spef)
+CHECK_CHAINS ?= $(CHECK_LEVEL_DIR)/scan_stitch/chains.txt
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
-CHECK_NETLIST ?= $(BUILD_DIR)/$(CHECK_STAGE)/$(TOP).v
+CHECK_NETLIST ?= $(CHECK_LEVEL_DIR)/$(CHECK_STAGE)/$(TOP).v
 CHECK_IDEAL_CLOCKS ?=
 CHECK_CORNERS ?= SS TT FF
-CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_DIR ?= $(CHECK_LEVEL_DIR)/checks
 CHECK_TIMEOUT ?= 1200
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_CELL_LEFS ?= $(foreach flavor,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
 CHECK_CELL_MODELS ?= $(CHECK_PLATFORM)/verilog/stdcell
 
-CHECK_VIEWS_DIR ?= $(BUILD_DIR)/views
+CHECK_VIEWS_DIR ?= $(views_dir.$(CHECK_LEVEL))
 CHECK_DRIVER_LIBRARY ?= $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 CORRELATION_RUN ?= Layout of the finished stage and views of commit $(shell git rev-parse --short HEAD).
 
@@ -32,7 +35,7 @@ check_file = test -f $(1) || { echo "FAIL  $(2): no $(1)"; exit 1; }
 # $(call layout_check,SCRIPT,LOG,VARIABLES,REPORT) runs SCRIPT in the layout tool, prints REPORT and the
 # verdicts, and turns an exit without a verdict into a FAIL line
 define layout_check
-	status=0; $(3) timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) $(1) > $(2) 2>&1 || status=$$?; \
+	status=0; FLOW_LEVEL=$(CHECK_LEVEL) $(3) timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) $(1) > $(2) 2>&1 || status=$$?; \
 	if [ -f $(4) ]; then cat $(4); fi; \
 	grep -E '^(pass|FAIL|info)  ' $(2) || true; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL  ' $(2); then \
@@ -106,7 +109,7 @@ check-grant-paths:
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    status=0; \
-	    CORNER=$$corner DB=$(CHECK_DB) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
+	    FLOW_LEVEL=$(CHECK_LEVEL) CORNER=$$corner DB=$(CHECK_DB) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
 	    READ_GATES=$(GRANT_READ_GATES) REPORT=$(CHECKS_DIR)/grant_paths/$$corner.txt \
 	        timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) scripts/grant_paths.tcl > $(CHECKS_DIR)/grant_paths/$$corner.log 2>&1 || status=$$?; \
 	    grep -E '^(pass|FAIL)  ' $(CHECKS_DIR)/grant_paths/$$corner.log || true; \
@@ -186,7 +189,7 @@ check-xcheck-bad:
 
 # the testbench's workload run on the layout's netlist, against the sign-off goal of the figure
 WORKLOAD_RUN ?= +test=workload
-WORKLOAD_MINIMUM ?= $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(TOP).limits.toml", "rb")); \
+WORKLOAD_MINIMUM ?= $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(CHECK_LEVEL).limits.toml", "rb")); \
     print(*[goal["min"] for goal in limits.get("goal", []) if goal["figure"] == "bench_quads_per_kcycle"])')
 
 check-gate-workload:
@@ -312,7 +315,7 @@ mutant-proof-bit-2-bad:
 
 # power by unit at TT on the workload's activity of the layout's netlist, beside sign-off's figure of
 # the same layout; a later run may take the dump of an earlier one with POWER_VCD
-POWER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(TOP)/report.json
+POWER_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/$(CHECK_LEVEL)/report.json
 POWER_VCD ?=
 POWER_REPORT ?= $(CHECKS_DIR)/power_by_unit.txt
 
@@ -326,7 +329,7 @@ power-by-unit:
 	    --plusargs "$(WORKLOAD_RUN) +period_ns=$(BENCH_PERIOD_NS)" --period-ns $(BENCH_PERIOD_NS) \
 	    --sim "$(SIM) $(SIM_OPTS) $(foreach dir,$(BENCH_INCLUDES),$(SIM_INCLUDE) $(dir)) \
 	    $(if $(BENCH_TIMESCALE),$(SIM_TIMESCALE) $(BENCH_TIMESCALE))" \
-	    --layout-tool "$(PNR) $(PNR_OPTS)" --limits signoff/$(TOP).limits.toml \
+	    --layout-tool "$(PNR) $(PNR_OPTS)" --limits signoff/$(CHECK_LEVEL).limits.toml \
 	    --signoff-report "$(POWER_SIGNOFF_REPORT)" $(if $(POWER_VCD),--vcd $(POWER_VCD)) \
 	    --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/power --report $(POWER_REPORT)
 
@@ -350,8 +353,8 @@ PATH_LANE_STAGES ?= 6
 path-classes:
 	@mkdir -p $(CHECKS_DIR)/path_classes
 	@failed=0; for corner in $(CHECK_CORNERS); do \
-	    CORNER=$$corner DB=$(CHECK_DB) NETLIST=$(CHECK_SYNTH_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) \
-	    SLACK_MAX=$(PATH_SLACK_MAX) LANE_STAGES=$(PATH_LANE_STAGES) \
+	    FLOW_LEVEL=$(CHECK_LEVEL) CORNER=$$corner DB=$(CHECK_DB) NETLIST=$(CHECK_SYNTH_NETLIST) SDC=$(FUNC_SDC) SPEF=$(CHECK_SPEF) \
+	    SLACK_MAX=$(PATH_SLACK_MAX) LANE_STAGES=$(PATH_LANE_STAGES) IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
 	    REPORT=$(CHECKS_DIR)/path_classes/$$corner.txt timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_OPTS) \
 	    scripts/path_classes.tcl > $(CHECKS_DIR)/path_classes/$$corner.log 2>&1 \
 	    || { failed=1; echo "FAIL  path classes at $$corner, see $(CHECKS_DIR)/path_classes/$$corner.log"; continue; }; \

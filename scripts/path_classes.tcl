@@ -19,8 +19,9 @@ read_liberty $platform/lib/NLDM/$macro_master.lib
 # a layout database, or a synthesized netlist timed with ideal clocks and no wires
 if {[info exists ::env(DB)] && $::env(DB) ne ""} {
   read_db $::env(DB)
-  set ::clock_tree_built 1
-  set source "layout $::env(DB)"
+  # a placed database has no tree yet and is timed with ideal clocks
+  set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1")}]
+  set source "layout $::env(DB)[expr {$::clock_tree_built ? "" : ", ideal clocks"}]"
 } else {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor $vt_flavors {
