@@ -485,6 +485,54 @@ lassign [pad_clock pix_clk $insertion_target] pix_insertion pix_pads
 lassign [pad_clock fab_clk $pix_insertion] fab_insertion fab_pads
 detailed_placement
 
+# clock trunk
+# The long nets of pix_clk that reach no register, from the corner pin up the core and on
+# through the clock gates, take the rule trunk_rule; the clock layers put them on the upper
+# signal layers. The builder still estimates every clock wire on M5, so the trunk routes faster
+# than it was balanced for.
+if {$trunk_rule ne ""} {
+  create_ndr -name clock_trunk -spacing $trunk_rule
+  set trunk_nets 0
+  set trunk_length 0.0
+  set queue [list [[$block findBTerm pix_clk] getNet]]
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach net $queue {
+      set register 0
+      set boxes [lmap bterm [$net getBTerms] {$bterm getBBox}]
+      foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+      }
+      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {([$master isSequential] && ![regexp $macro_gate_pattern [$master getName]]) || [$master isBlock]} {
+          set register 1
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+      set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+      if {!$register && $span >= $trunk_span} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+        set trunk_length [expr {$trunk_length + $span}]
+      }
+    }
+    set queue $next
+  }
+  puts [format "clock trunk: %d nets on %s, %.0f um of net spans" $trunk_nets $clock_layers $trunk_length]
+}
+
 # timing repair
 source flow/modes.tcl
 source flow/timing_summary.tcl

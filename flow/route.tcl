@@ -35,7 +35,9 @@ if {[set edges [overflow_edges $reports/congestion.rpt]] > 0} {
   error "global route overflows on $edges gcell edges (see congestion.rpt)"
 }
 
-estimate_parasitics -global_routing
+# The estimates from the routes are kept, so that the clock tree can be judged on them against
+# the tree stage's database, whose netlist is the same until the repair below.
+estimate_parasitics -global_routing -spef_file $reports/global_route.spef
 write_timing_summary $reports/global_route.rpt
 
 # repair on global routes

@@ -13,16 +13,25 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 # galjoen_pis was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
 # keep it and only the utilization that they give moves. galjoen_pis_narrow has the same die
 # area at 2:1 and the same margins, with the core cut to whole sites and rows as before.
+# Its far corner lies 12 um further from the clock pin, so the long clock nets near the root
+# take M6 and M7 under a rule of their own (trunk_rule), and the tree is padded to its own
+# target (see the clock tree settings).
 set levels {
   galjoen_pis {
     die_size {125.712 188.568}
     core_box {2.16 2.16 123.552 186.3}
     die_aspect 1.5
+    clock_layers M4-M7
+    trunk_rule {}
+    insertion_target 338
   }
   galjoen_pis_narrow {
     die_size {108.864 217.728}
     core_box {2.16 2.16 106.704 215.46}
     die_aspect 2.0
+    clock_layers M6-M7
+    trunk_rule {M6:M7 *2}
+    insertion_target 328
   }
 }
 set level_name galjoen_pis
@@ -58,7 +67,6 @@ set pin_layer_vertical M5
 set pin_length 0.2
 set corner_offset 0.5
 set signal_layers M2-M7
-set clock_layers M4-M7
 
 # power grid
 set rail_width 0.018
@@ -131,8 +139,9 @@ set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Routed clock wires came out about 13 ps faster than the placement estimate, so the estimate
-# is aimed that far above the middle of the 300 to 350 ps window.
-set insertion_target 338
+# is aimed that far above the middle of the 300 to 350 ps window (insertion_target of the level).
+# A clock net that reaches no register and spans at least trunk_span um is part of the trunk.
+set trunk_span 40
 set pad_buffer BUFx2_ASAP7_75t_R
 # A pad's delay is mostly its own, whatever its drive, so the last one is trimmed across the
 # threshold flavours.
