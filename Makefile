@@ -43,32 +43,41 @@ include mk/fold.mk
 
 place: detail_place
 
-# netlist and DEF of the last placement stage, for the equivalence proof and the early sign-off
+# netlist and DEF of the last placement stage of each level, for the equivalence proof and the
+# early sign-off
 PLACED_STAGE ?= detail_place
 EXPORT_DIR := $(BUILD_DIR)/export
 EXPORT_NETLIST := $(EXPORT_DIR)/$(TOP).v
 EXPORT_DEF := $(EXPORT_DIR)/$(TOP).def
-$(eval $(call content_stamp,export,$(call flow_db,$(PLACED_STAGE)) $(PNR_EXPORT),$(PNR),$(PLACED_STAGE)))
+EQUIV_DIR := $(BUILD_DIR)/equiv
+NARROW_EXPORT_DEF := $(NARROW_DIR)/export/$(TOP).def
 
-$(EXPORT_NETLIST) $(EXPORT_DEF) &: $(STAMP_DIR)/export.stamp
-	rm -rf $(EXPORT_DIR)
-	mkdir -p $(EXPORT_DIR)
-	DB=$(call flow_db,$(PLACED_STAGE)) NETLIST=$(EXPORT_NETLIST) DEF=$(EXPORT_DEF) \
-	    $(PNR) $(PNR_OPTS) $(PNR_EXPORT) > $(EXPORT_DIR)/export.log 2>&1 || { tail -20 $(EXPORT_DIR)/export.log; exit 1; }
+define level_export
+$(eval $(call content_stamp,$(level_prefix.$(1))export,$(call level_db,$(PLACED_STAGE),$(1)) $(PNR_EXPORT),$(PNR),$(level_prefix.$(1))$(PLACED_STAGE)))
+
+$(level_dir.$(1))/export/$(TOP).v $(level_dir.$(1))/export/$(TOP).def &: $(STAMP_DIR)/$(level_prefix.$(1))export.stamp
+	rm -rf $(level_dir.$(1))/export
+	mkdir -p $(level_dir.$(1))/export
+	DB=$(call level_db,$(PLACED_STAGE),$(1)) NETLIST=$(level_dir.$(1))/export/$(TOP).v DEF=$(level_dir.$(1))/export/$(TOP).def \
+	    $(PNR) $(PNR_OPTS) $(PNR_EXPORT) > $(level_dir.$(1))/export/export.log 2>&1 \
+	    || { tail -20 $(level_dir.$(1))/export/export.log; exit 1; }
 
 # equivalence of that netlist with the RTL
-EQUIV_DIR := $(BUILD_DIR)/equiv
-$(eval $(call content_stamp,equiv,$(RTL_FILES) $(EXPORT_NETLIST) $(EQUIV_INPUTS),\
-    $(TOP) $(EVAL_LANES) $(EQUIV) $(EQUIV_OPTS),$(EXPORT_NETLIST) $(SYNTH_NETLIST)))
+$(eval $(call content_stamp,$(level_prefix.$(1))equiv,$(RTL_FILES) $(level_dir.$(1))/export/$(TOP).v $(EQUIV_INPUTS),\
+    $(TOP) $(EVAL_LANES) $(EQUIV) $(EQUIV_OPTS),$(level_dir.$(1))/export/$(TOP).v $(SYNTH_NETLIST)))
 
-equiv: $(EQUIV_DIR)/proved
+.PHONY: $(level_prefix.$(1))equiv
+$(level_prefix.$(1))equiv: $(level_dir.$(1))/equiv/proved
 
-$(EQUIV_DIR)/proved: $(STAMP_DIR)/equiv.stamp
-	rm -f $@
-	$(EQUIV_RUNNER) -work $(EQUIV_DIR) -netlist $(EXPORT_NETLIST) -stages $(SYNTH_DIR)/stages -top $(TOP) \
-	    -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
+$(level_dir.$(1))/equiv/proved: $(STAMP_DIR)/$(level_prefix.$(1))equiv.stamp
+	rm -f $$@
+	$(EQUIV_RUNNER) -work $(level_dir.$(1))/equiv -netlist $(level_dir.$(1))/export/$(TOP).v -stages $(SYNTH_DIR)/stages \
+	    -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
 	    -removed_ports scan_out $(EQUIV_OPTS) -- $(RTL_FILES)
-	touch $@
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_export,$(level))))
 
 # testbench runs on the RTL, one for each plusargs entry of design.json
 BENCH_DIR ?= $(BUILD_DIR)/bench
@@ -301,8 +310,9 @@ signoff_excerpt:
 	    $(EXCERPT_OPTS) > $(SIGNOFF_EXCERPT).new
 	mv $(SIGNOFF_EXCERPT).new $(SIGNOFF_EXCERPT)
 
-# what CI runs on every landing
-CI_STEPS := check_tools model-cross ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check
+# what CI runs on every landing, on both outlines
+CI_STEPS := check_tools model-cross ci_signoff synth $(PLACED_STAGE) ci_flow_checks equiv ci_early floorplan_check \
+  narrow_$(PLACED_STAGE) narrow_ci_flow_checks narrow_equiv narrow_ci_early narrow_floorplan_check
 
 ci:
 	@passed=0; failed=0; \
@@ -330,12 +340,17 @@ check_tools:
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
-ci_flow_checks: $(PLACED_STAGE)
-	DB=$(call flow_db,$(PLACED_STAGE)) SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
-	    $(PNR) $(PNR_OPTS) scripts/ci_flow_checks.tcl 2>&1 | tee $(BUILD_DIR)/ci_flow_checks.log | grep -E '^(pass|FAIL) '
+define level_ci
+.PHONY: $(level_prefix.$(1))ci_flow_checks $(level_prefix.$(1))ci_early
+$(level_prefix.$(1))ci_flow_checks: $(level_prefix.$(1))$(PLACED_STAGE)
+	FLOW_LEVEL=$(1) DB=$(call level_db,$(PLACED_STAGE),$(1)) SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)" \
+	    $(PNR) $(PNR_OPTS) scripts/ci_flow_checks.tcl 2>&1 | tee $(level_dir.$(1))/ci_flow_checks.log | grep -E '^(pass|FAIL) '
 
-ci_early: $(EXPORT_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(EXPORT_DEF) --out $(BUILD_DIR)/signoff_early
+$(level_prefix.$(1))ci_early: $(level_dir.$(1))/export/$(TOP).def
+	signoff run signoff/$(1).toml --early $(level_dir.$(1))/export/$(TOP).def --out $(level_dir.$(1))/signoff_early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_ci,$(level))))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(MODEL_CROSS_DIR) $(STAMP_DIR)
