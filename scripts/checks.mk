@@ -278,18 +278,25 @@ check-model-correlation-bad:
 	    CHECK_CORNERS=SS CHECKS_DIR=$(CHECKS_DIR)/bad
 
 # pins of the hand-off LEF against those of the released 1.0 LEF, which the top was built to and
-# which releases 2.0 and 2.1 repeated byte for byte
+# which releases 2.0 and 2.1 repeated byte for byte; the narrow outline keeps their edges, layers
+# and order along each edge
 PIN_REFERENCE_LEF ?= views/release-1.0/$(TOP).lef
+pin_check_mode.galjoen_pis :=
+pin_check_mode.galjoen_pis_narrow := --order
 
 check-lef-pins:
 	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).lef,LEF pins)
-	@python3 scripts/check_lef_pins.py $(PIN_REFERENCE_LEF) $(CHECK_VIEWS_DIR)/$(TOP).lef
+	@python3 scripts/check_lef_pins.py $(pin_check_mode.$(CHECK_LEVEL)) $(PIN_REFERENCE_LEF) $(CHECK_VIEWS_DIR)/$(TOP).lef
 
-# a view with one AHB address pin moved by two tracks
+# a view with one AHB address pin moved by two tracks, or for the narrow outline by 2 um, which
+# takes it past its neighbours
+pin_bad_shift.galjoen_pis := 0.048
+pin_bad_shift.galjoen_pis_narrow := 2.0
+
 check-lef-pins-bad:
 	@mkdir -p $(CHECKS_DIR)/bad/pins
 	@$(call check_file,$(CHECK_VIEWS_DIR)/$(TOP).lef,LEF pins)
-	@awk '/^  PIN ahb_haddr\[0\]$$/ {moved = 1} moved && /RECT/ {$$2 += 0.048; $$4 += 0.048; moved = 0} {print}' \
+	@awk '/^  PIN ahb_haddr\[0\]$$/ {moved = 1} moved && /RECT/ {$$2 += $(pin_bad_shift.$(CHECK_LEVEL)); $$4 += $(pin_bad_shift.$(CHECK_LEVEL)); moved = 0} {print}' \
 	    $(CHECK_VIEWS_DIR)/$(TOP).lef > $(CHECKS_DIR)/bad/pins/$(TOP).lef
 	@! cmp -s $(CHECK_VIEWS_DIR)/$(TOP).lef $(CHECKS_DIR)/bad/pins/$(TOP).lef
 	@$(MAKE) --no-print-directory check-lef-pins CHECK_VIEWS_DIR=$(CHECKS_DIR)/bad/pins CHECKS_DIR=$(CHECKS_DIR)/bad
