@@ -384,6 +384,62 @@ if {[llength $unplaced] > 0} {
   error "ports without a pin: $unplaced"
 }
 
+# released pin order
+# An outline of other proportions spreads its pins over other lengths, and rounding can put two
+# neighbours on an edge the other way round. The places found above are therefore handed out
+# again, edge by edge, in the order of the released LEF.
+proc edge_of {x0 y0 x1 y1 width height} {
+  set distances [list west $x0 east [expr {$width - $x1}] south $y0 north [expr {$height - $y1}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+  set along [expr {$edge in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  return [list $edge $along]
+}
+
+set lef [open $pin_order_reference]
+set reference [dict create]
+set name ""
+while {[gets $lef line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    SIZE { lassign [list [lindex $words 1] [lindex $words 3]] reference_width reference_height }
+    PIN { if {$name eq ""} { set name [lindex $words 1]; set shape 0 } }
+    USE { if {$name ne "" && [lindex $words 1] in {POWER GROUND}} { set name "" } }
+    RECT {
+      if {$name ne "" && !$shape} {
+        dict set reference $name [edge_of {*}[lrange $words 1 4] $reference_width $reference_height]
+        set shape 1
+      }
+    }
+    END { if {[lindex $words 1] eq $name} { set name "" } }
+  }
+}
+close $lef
+
+set slots [dict create]
+foreach bterm [$block getBTerms] {
+  if {![dict exists $reference [$bterm getName]]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [edge_of [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [um $die_width] [um $die_height]] edge along
+  dict lappend slots $edge [list $along [$bterm getName] [[$box getTechLayer] getName] \
+    [list [um [$box xCenter]] [um [$box yCenter]]] [list [um [$box dx]] [um [$box dy]]]]
+}
+set reordered 0
+dict for {edge placed} $slots {
+  set placed [lsort -real -index 0 $placed]
+  set wanted [lsort -real -index 1 [lmap slot $placed {list [lindex $slot 1] [lindex [dict get $reference [lindex $slot 1]] 1]}]]
+  foreach slot $placed pin $wanted {
+    lassign $slot - held layer location size
+    set name [lindex $pin 0]
+    if {$name eq $held} continue
+    if {[lindex [dict get $reference $name] 0] ne $edge} {
+      error "$name lies on the $edge edge, but on the [lindex [dict get $reference $name] 0] edge of $pin_order_reference"
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr reordered
+  }
+}
+note "pins in the order of $pin_order_reference, [dict size $reference] compared, $reordered placed again"
+
 # hold room in the channels
 # The blockages stop short of the endcaps at both row ends, which the legalizer refuses to
 # find under a blockage.

@@ -66,6 +66,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.2
 set corner_offset 0.5
+# the pin order that every outline keeps, that of the released 1.0 LEF
+set pin_order_reference views/release-1.0/galjoen_pis.lef
 set signal_layers M2-M7
 
 # power grid

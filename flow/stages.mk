@@ -2,7 +2,9 @@ FLOW_DESIGN := galjoen_pis
 FLOW_NETLIST ?= $(BUILD_DIR)/synth/$(FLOW_DESIGN).v
 FLOW_SDC ?= constraints/$(FLOW_DESIGN).func.sdc
 FLOW_HOOKS ?= tools/hooks
-FLOW_COMMON := flow/settings.tcl flow/views.tcl
+# the released pin order that every outline keeps (pin_order_reference in flow/settings.tcl)
+PIN_ORDER_LEF := views/release-1.0/$(FLOW_DESIGN).lef
+FLOW_COMMON := flow/settings.tcl flow/views.tcl $(PIN_ORDER_LEF)
 PICTURE_TOOL ?= openroad
 
 # levels

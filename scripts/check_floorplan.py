@@ -6,6 +6,8 @@ import subprocess
 import sys
 import tomllib
 
+import check_lef_pins
+
 TARGET_UTILIZATION = 0.54
 ASPECT_TOLERANCE = 0.001
 CHAIN_COUNT = 16
@@ -493,6 +495,20 @@ def main():
             if match:
                 found[int(match.group(1))] = pin["y"]
         return found
+
+    # pin order along each edge, against the released LEF that every outline keeps
+    reference_pins, reference_size = check_lef_pins.read_pins(settings["pin_order_reference"])
+    reference_order = check_lef_pins.edge_order(reference_pins, reference_size) if reference_size else {}
+    layout_pins = {name: {"shapes": [(pin["layers"][0] if pin["layers"] else None,
+                                      (pin["x"] / dbu, pin["y"] / dbu, pin["x"] / dbu, pin["y"] / dbu))],
+                          "direction": None, "use": None}
+                   for name, pin in pins.items() if pin["x"] is not None}
+    layout_order = check_lef_pins.edge_order(layout_pins, ((die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu))
+    out_of_order = [name for name in sorted(set(reference_order) | set(layout_order))
+                    if reference_order.get(name, (None,) * 3)[:3] != layout_order.get(name, (None,) * 3)[:3]]
+    report("pin order", reference_order and not out_of_order,
+           f"{len(layout_order)} pins against {len(reference_order)} of {settings['pin_order_reference']}, "
+           f"{len(out_of_order)} off their edge, rank or layer" + (f", such as {out_of_order[0]}" if out_of_order else ""))
 
     quad = bits("quad_tdata")
     pixel_spans = [(min(quad[64 * p + b] for b in range(64)), max(quad[64 * p + b] for b in range(64)))
