@@ -276,13 +276,16 @@ proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-ba
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/rest_$(TASK)/status)" = $(VERDICT)
 
 # full rebuild: synthesis, the fold's proof against 3.2's patched RTL before any layout, the
-# finished layout and its views; then every sign-off check under the release bars, and the power
-# by unit beside the figure of the sign-off run that has just ended
+# finished layout of each outline and its views; then every sign-off check of each under the
+# release bars, and the power by unit beside the figure of the sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
-signoff: synth fold_equiv finish views
+signoff: synth fold_equiv finish views narrow_finish narrow_views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory floorplan_check || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_LEVEL=galjoen_pis_narrow || status=1; \
+	$(MAKE) --no-print-directory narrow_floorplan_check || status=1; \
+	$(MAKE) --no-print-directory narrow_equiv || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory mutant-proof-bit-2 || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \
@@ -298,6 +301,8 @@ signoff: synth fold_equiv finish views
 	$(MAKE) --no-print-directory bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTS) || status=1; \
 	$(MAKE) --no-print-directory power-by-unit || status=1; \
+	signoff run signoff/galjoen_pis_narrow.toml $(SIGNOFF_RUN_OPTS) || status=1; \
+	$(MAKE) --no-print-directory power-by-unit CHECK_LEVEL=galjoen_pis_narrow || status=1; \
 	exit $$status
 
 # excerpt of the last sign-off report for runs/, named by RUN and the commit it was made from
