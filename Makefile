@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES ?= $(call design_field,["files"])
 RTL_INCLUDES ?= $(call design_field,["inc"])
 
-.PHONY: all synth equiv place bench model ci signoff clean check_tools ci_signoff ci_flow_checks ci_early
+.PHONY: all synth equiv place narrow_place bench model ci signoff clean check_tools ci_signoff ci_flow_checks ci_early
 all: place
 
 # synthesis
@@ -42,6 +42,7 @@ include scripts/checks.mk
 include mk/fold.mk
 
 place: detail_place
+narrow_place: narrow_detail_place
 
 # netlist and DEF of the last placement stage of each level, for the equivalence proof and the
 # early sign-off
