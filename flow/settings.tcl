@@ -31,7 +31,7 @@ set levels {
     die_aspect 2.0
     clock_layers M6-M7
     trunk_rule {M6:M7 *2}
-    insertion_target 328
+    insertion_target 323
   }
 }
 set level_name galjoen_pis
