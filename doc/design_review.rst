@@ -13,7 +13,11 @@ budgets, the grant loop, the added lane stage, the crossings, scan, power and th
 to 25 are the findings of the review of the plan for revisions 3.1 and 3.2, the spare cells and the
 first metal-only change (Galjoen-PIS specification, section Spare cells), which worked the IDLE
 status bit, its resets, the synchronizer that a spare pair must form, the ECO route and the
-base-layer check through concrete cases. Test names are runs of the top-level testbench
+base-layer check through concrete cases. Rows 26 to 30 are the findings of the review of the plan
+for revisions 4.0 and 4.1, the fold of 3.2 into the sources and the narrow outline (Galjoen-PIS
+specification, section Revision 4.1: the narrow outline), which worked the narrow outline's
+sizes, pin edges, regions, clock reach, port budgets, power, scan and spares, the equivalence
+argument and the sign-off and CI plan. Test names are runs of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -317,3 +321,48 @@ base-layer check through concrete cases. Test names are runs of the top-level te
      - the digest of the 3.1 release run (views/release-3.1, scripts/base_digest.py); the ECO
        stage compares its start with it before any work and its result after, and stopped on a
        start with one spare flop a site away (make eco32_layout_moved_start)
+   * - 26
+     - The port budgets count from the port registers' mean arrival, and the top balances its
+       neighbours at 350 ps. Held only to the 300 to 350 ps window, the narrow outline could land
+       rf_busy's registers at 310 ps, and the top would give the pin-to-busy_q path 265 ps against
+       the 305 ps that the block signed off; the quad registers near the clock pin could lose up
+       to 50 ps of their 461 ps.
+     - high
+     - Every port interface's mean register arrival in the narrow outline is held within 10 ps of
+       release-6's, as in 4.0, and the integration notes give each mean for both outlines.
+     - the clock check on the narrow outline's finished layout (run narrow-7: -2.6 to +5.5 ps
+       against release-6, record narrow-clock)
+   * - 27
+     - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
+       it, and a 40 um leaf on M3 driving about 7 fF is then estimated several ps faster than it
+       routes, against 1.8 ps of margin at 3.1's latest pin and a far corner 12 um further away.
+     - medium
+     - The builder's wire RC stays at M5. The trunk takes M6 and M7 by the level's clock routing
+       layers and a rule of doubled spacing, and the tree is judged after the tree stage, after
+       global routing and on the finished layout.
+     - the clock check at the three points of runs narrow-2 to narrow-7 (record narrow-clock):
+       narrow-7 finished at 315.1 to 347.6 ps; the aim of 340 ps after the tree stage was not met
+       (355.3 ps), for the reason the record gives
+   * - 28
+     - The narrow configuration included the shader engine's limits, which fix only the die area,
+       so 108.9 x 217.7 and 125.7 x 188.6 um both passed and neither outline's aspect was locked.
+     - medium
+     - Each level has its own locked limits file, with goals on die width, height and area, and
+       the floorplan and scan check takes the level's aspect from them.
+     - the goals of both levels, and make narrow_floorplan_check with its bad inputs (a die one row
+       taller fails it)
+   * - 29
+     - eco/rev3_2.patch was cut against 3.1's sources, so on commit 2fb2cc5's sources its bench
+       hunks fail and the fold's reference RTL never exists.
+     - medium
+     - The reference is the patched copy that commit 6910060's own make rule builds.
+     - the fold's equivalence proof (make fold_equiv), before any layout of 4.0
+   * - 30
+     - Scan stitching, repair and sizing run per layout, so the narrow outline's final netlist
+       differs from 4.0's and its spares sit elsewhere; a metal-only change checked against 4.0's
+       digest would fail at its first instance.
+     - low
+     - Each outline's placed netlist is proved in CI and its final netlist in make signoff, and
+       each released outline gets its own base-layer digest, named by outline.
+     - make narrow_equiv in CI (equivalent on narrow-3's and narrow-7's placements) and the
+       sign-off of the narrow level in make signoff; the narrow digest is written at its release

@@ -10,6 +10,61 @@ specification. The figures below come from the signed-off layout of revision 2.0
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
 
+The narrow outline of revision 4.1
+----------------------------------
+
+Revision 4.1 is the netlist of revision 4.0 laid out in a second outline, for a derivative shader
+engine whose channel between rasterizer and register file is narrower (Galjoen-PIS specification,
+section Revision 4.1: the narrow outline). A chip takes one outline or the other. Both are the
+macro galjoen_pis with the same ports, function, register map and ID, and the two are kept apart
+by folder: the narrow outline's views are in views/narrow and are written by ``make
+narrow_views``.
+
+=========================== ============================ ============================
+Figure                      galjoen_pis (4.0)            galjoen_pis_narrow (4.1)
+=========================== ============================ ============================
+die (um)                    125.712 x 188.568            108.864 x 217.728
+die area (um2)              23,705                       23,703
+views                       views/                       views/narrow/
+=========================== ============================ ============================
+
+The pins keep their edges, layers and order: quad pins on the west edge on M4 in pixel order,
+the write port, busy mask and wave-complete pins on the east edge on M4, and AHB, resets, scan
+and fab_clk on the south edge on M5, with pix_clk at the southwest corner. Their places follow
+the longer west and east edges and the shorter south edge, so a top routes to the narrow
+outline's LEF, not to 4.0's. The supply pins are the M9 straps on the same 10.8 um pitch over the
+narrower, taller core.
+
+The port budgets and the top's shares are those of 4.0. The derivative's top balances its
+neighbours at 350 ps like the shader engine's, so each interface's mean clock arrival at its port
+registers is held within 10 ps of release-6's in both outlines:
+
+============================== ============ ============ ============ ============
+Port registers (mean, SS, ps)  release-6    galjoen_pis  narrow       Change
+                                            (4.0)        (4.1)        (narrow)
+============================== ============ ============ ============ ============
+quad_* inputs                  325.8        333.3        329.4        +3.6
+quad_tready                    328.5        331.6        332.8        +4.3
+rf_busy                        325.9        331.6        323.3        -2.6
+rfw_* outputs                  324.7        328.5        330.2        +5.5
+wc_ready                       323.1        330.3        328.3        +5.2
+wc_* outputs                   324.9        329.9        326.6        +1.7
+============================== ============ ============ ============ ============
+
+The narrow column comes from the project's clock check on the finished layout of run narrow-7,
+the 4.0 column from the same check on the shader engine's outline as the same commit builds it,
+whose layout is byte-identical to that of commit 9a8049c; the release run of 4.0 gives the
+figures that a top takes. In the narrow
+outline pix_clk reaches its pins at 315.1 to 347.6 ps with 32.5 ps of skew, and its long nets
+between the corner pin and the registers run on M6 and M7.
+
+The narrow outline draws 83.42 mW on the workload at 909 ps, against the goal of 83.8 mW, and its
+own static drop is 0.79% on VDD and 0.86% on VSS with ideal supplies at its M9 pins, within the
+block's 1.5% a rail. The top's grid keeps the other 1.5% as in `Power`_. The scan chains hold 894
+or 895 flip-flops each, the spares counted, and are stitched for this layout, so a top's test
+patterns take the chain order of the narrow outline's own layout. Chains 2, 7 and 13 return the
+complement of the data shifted in.
+
 Changes for the top in revision 3.2
 -----------------------------------
 

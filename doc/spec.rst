@@ -1432,6 +1432,126 @@ edges that the bench has seen, and scenarios open a wave at the edge at which th
 taken, open repairs into an idle block, reset the pix side in traffic and with pix_clk stopped,
 and read in the first cycles after each reset's release (record eco32-function).
 
+Revision 4.1: the narrow outline
+--------------------------------
+
+Revision 4.1 lays the netlist of revision 4.0 out in a second outline, for a derivative shader
+engine whose channel between rasterizer and register file is narrower. The RTL, function, ports,
+register map and ID, pin edges, pin layers and pin order, macros, clock plan, spare plan, scan
+plan and every sign-off limit but the outline are those of 4.0. A chip takes one outline or the
+other, so module and macro keep the name galjoen_pis, and the two are kept apart by folder: the
+narrow outline is built in build/narrow and its views are kept in views/narrow. In the flow the
+outline is a level of its own, galjoen_pis_narrow, which the setting FLOW_LEVEL chooses and make
+builds under the targets narrow_STAGE. It has its own sign-off configuration and its own locked
+limits, which fix its die width and height (Galjoen-PIS design review, finding 28). Scan
+stitching, repair and sizing run per layout, so each outline has its own final netlist and its own
+equivalence proof (finding 30).
+
+Narrow outline
+~~~~~~~~~~~~~~
+
+The derivative engine fixes a die of 3.1's area, twice as tall as it is wide: 108.864 x 217.728
+um (23,702.6 um2), long north-south, with 3.1's margin of 2.16 um. The core is cut as 3.1's was.
+The die width less both margins, 104.544 um, is exactly 1,936 sites of 0.054 um. The die height
+less both margins, 213.408 um, holds 790 whole rows of 0.27 um (213.3 um), and the 0.108 um left
+over goes into the north margin.
+
+================================= ========================== ==========================
+Figure                            galjoen_pis                galjoen_pis_narrow
+================================= ========================== ==========================
+die (um)                          125.712 x 188.568          108.864 x 217.728
+core box (um)                     2.16 2.16 123.552 186.3    2.16 2.16 106.704 215.46
+core (um)                         121.392 x 184.14           104.544 x 213.3
+sites x rows                      2,248 x 682                1,936 x 790
+margins (um)                      2.16, north 2.268          2.16, north 2.268
+core area (um2)                   22,353                     22,299
+freeze netlist over core          54.00%                     54.13%
+4.0 netlist and macros over core  55.51%                     55.65%
+================================= ========================== ==========================
+
+The pins keep their edges, layers and order, spread over the longer west and east edges and the
+shorter south edge. The west edge takes its 434 pins over 213.3 um and the east edge its 896. On
+the south edge of 108.9 um the AHB group lies between 30% and 70% of the core width (89 pins over
+31.4 um), the 32 scan pins stand at the middles of the 16 chain strips, 6.53 um apart, and
+pix_clk is at the southwest corner, 122 pins in all at about 0.9 um on average.
+
+The floorplan script derives every region from the outline and the unit areas, as in `Region
+widths`_. The macro block (56.336 x 93.66 um) and the export band (7.02 um for u_export's
+392.8 um2) are those of 4.0, and the block is centred on the taller core, from 61.98 to
+155.64 um. The west band narrows and the bands north and south of the block grow, so that the
+evaluation lanes keep their room:
+
+==================================== ============================ ============================
+Region (um, um2)                     galjoen_pis                  galjoen_pis_narrow
+==================================== ============================ ============================
+west band                            55.876 x 184.14, 10,289      39.028 x 213.3, 8,325
+south of the block                   65.516 x 45.24, 2,964        65.516 x 59.82, 3,919
+north of the block, less the mask    65.516 x 45.24, 2,588        65.516 x 59.82, 3,543
+macro and its halo
+lanes' regions in all                15,841                       15,787
+==================================== ============================ ============================
+
+The spare grid follows the core: 4 columns and 9 rows of squares of 26.1 x 23.7 um, of which
+six over the macro columns are less than half free, so 30 squares hold a group. With the ten
+groups beside the units that gives 40 groups, with 72 spare flops on pix_clk and 8 on fab_clk.
+The 16 chains hold 894 or 895 flip-flops each, the spares counted (run narrow-7).
+
+The first placement in this outline (run narrow-1) met the floorplan and scan targets. Its
+congestion was that of 4.0's outline: no overflow after the global router's extra iterations,
+and the tightest window over the west staging column at 122% (117% in 4.0). The grant loop kept
++140.5 ps at SS with ideal clocks (+157.8 ps in 4.0), and the worst path was a lane adder of
+lane 4 in the north part of the west band at -15.2 ps, which the tree stage's repair closed. The
+regions were therefore kept.
+
+Clock of the narrow outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far corner of the die lies about 326 um from the clock pin along the rows and columns,
+against 314 um in 4.0's outline. The tree is built as in 4.0, with the builder's clock wire RC at M5, because it
+also estimates the leaves, which route on the lower layers (finding 27). After the tree is built
+and padded, the long nets of pix_clk that reach no register, from the corner pin up the core and
+on through the clock gates, form the trunk: every such net whose pins span at least 40 um. The
+trunk nets take a rule of doubled spacing on M6 and M7, and the clock routing layers of this
+level are M6 and M7, which hold every clock net that reaches no register or macro clock pin. The
+trunk then routes on the upper signal layers, whose resistance is 35 to 40% below M5's, and
+arrives earlier than the builder balanced it for, the more so the further a branch reaches.
+
+Because the routed trunk is faster than the estimate, the narrow outline pads its tree to a mean
+register arrival of 323 ps in the tree stage's own timing, against 338 ps in 4.0's outline. The
+figure is set so that the finished layout's mean lies near release-6's port means and its latest
+pin stays inside the 350 ps window. The finished clock moved by 4 to 5 ps between two trees that
+the builder clustered differently from nearly the same placement, so a change that moves cells
+ahead of the tree is judged again on the finished layout (record narrow-clock). The tree is judged three times by the project's clock check:
+after the tree stage on placement estimates, after global routing on the parasitics that the
+router's estimate writes (global_route_SS.spef in the stage's folder, against the tree stage's
+database, whose netlist the router has not yet changed), and on the finished layout.
+
+Every port interface's mean register arrival is held within 10 ps of release-6's, as in 4.0,
+because the port budgets count from that arrival and the derivative's top balances its
+neighbours at 350 ps like the shader engine's (finding 26).
+
+============================================== ============== ==============
+Figure at SS (ps)                              Target         narrow-7
+============================================== ============== ==============
+latest pin after the tree stage, estimated     340            355.3
+latest pin after global routing, estimated     -              362.5
+pix_clk insertion, every register and macro    300 to 350     315.1 to 347.6
+pix_clk skew                                   80             32.5
+quad_* in registers, mean against release-6    within 10      +3.6
+quad_tready register, mean                     within 10      +4.3
+rf_busy registers, mean                        within 10      -2.6
+rfw_* registers, mean                          within 10      +5.5
+wc_ready registers, mean                       within 10      +5.2
+wc_* out registers, mean                       within 10      +1.7
+============================================== ============== ==============
+
+Measured by ``make check-clock CHECK_LEVEL=galjoen_pis_narrow``, derates off. The first two rows
+take the tree stage's database with placement estimates and with the global router's estimates,
+the others the finished layout with extracted parasitics. The aim of 340 ps after the tree stage
+is not met. The estimates there lie 7.7 ps (placement) and 14.9 ps (global route) above the
+finished figure, and the tree's tail is broad, so a tree that met the aim would finish with its
+port means 10 to 21 ps below release-6's (record narrow-clock).
+
 Verification
 ------------
 
