@@ -68,6 +68,17 @@ release-10 sign-off 3.1     90d272d      +21.5   0     +5.9   0        0 / 0    
 release-10 sign-off 3.2     90d272d      +21.5   0     +5.9   0        0 / 0      10,978        FAIL [22]_
 release-11 sign-off 3.1     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
 release-11 sign-off 3.2     6910060      +21.5   0     +5.9   0        0 / 0      10,978        PASS
+narrow-1   finish           ed8be35      +11.1   0     +6.8   0        0          -             - [23]_
+narrow-1   sign-off timing  ed8be35      +21.3   0     +6.4   0        -          -             PASS [24]_
+narrow-2   finish           [25]_        +19.7   0     +7.6   0        0          -             -
+narrow-2   sign-off timing  [25]_        +27.5   0     +4.5   0        -          -             PASS [24]_
+narrow-3   finish           f27f5f9      +25.5   0     +6.8   0        0          -             -
+narrow-3   sign-off layout  f27f5f9      +34.8   0     +6.3   0        0 / 0      10,960        FAIL [26]_
+narrow-4   finish           [25]_        +15.8   0     +6.3   0        0          -             - [27]_
+narrow-5   finish           751fc7b      +18.2   0     +4.9   0        0          -             - [27]_
+narrow-6   finish           [25]_        +21.1   0     +8.2   0        0          -             - [27]_
+narrow-7   finish           360d0ca      +16.1   0     +5.4   0        0          -             -
+narrow-7   sign-off layout  360d0ca      +25.4   0     +7.1   0        0 / 0      10,958        PASS [28]_
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -116,6 +127,17 @@ release-11 sign-off 3.2     6910060      +21.5   0     +5.9   0        0 / 0    
    runs/signoff.csv had no row for it yet (record eco32-layout).
 .. [22] Revisions 3.1 and 3.2 under the release bars in one ``make signoff``: 3.2 failed record
    only, on ten figures that its row in runs/signoff.csv lacked (record release-10).
+.. [23] Revision 4.1 from here on, the netlist of 4.0 in the narrow outline (level
+   galjoen_pis_narrow, records narrow-floorplan, narrow-clock and narrow-signoff).
+.. [24] ``--only slack,electrical``.
+.. [25] Working copies of the clock settings between the commits, not committed: narrow-2 the
+   trunk stopping at the clock gates and padded to 330 ps, narrow-4 SLVT tree buffers, narrow-6
+   leaves bounded to 30 registers within 25 um (record narrow-clock).
+.. [26] The layout and timing groups; every group run passed but goals, which had no workload
+   figure in a run without the bench.
+.. [27] The clock check failed on the latest pin: 358.9, 352.5 and 360.0 ps against 350.
+.. [28] The layout and timing groups (placement, grid, macros, routing, drc, power, ir, parasitics,
+   corners, slack, clocks, electrical), then sdc, constrained, exceptions, structure and size.
 
 Records
 -------
@@ -190,6 +212,12 @@ Record                        Run
 ``eco32-function.rst``        eco32-function, the RTL, model and bench of revision 3.2
                               (STATUS.IDLE, ID 0x50495303) on the patched copy, with its
                               deliberate bugs, coverage and mutants
+``narrow-floorplan.rst``      narrow-1, the first layout in the narrow outline, its regions and
+                              its clock tail
+``narrow-clock.rst``          narrow-2 to narrow-7, the narrow outline's clock trunk, padding and
+                              the trees that were dropped
+``narrow-signoff.rst``        narrow-3 and narrow-7, sign-off's layout and timing groups and the
+                              project checks on the narrow outline
 ============================= =================================================================
 
 ``signoff_excerpt_eco32_release-10.txt`` holds the excerpt of galjoen_pis-eco32 in release-10,
