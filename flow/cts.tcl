@@ -488,8 +488,7 @@ detailed_placement
 # clock trunk
 # The long nets of pix_clk that reach no register, from the corner pin up the core and on
 # through the clock gates, take the rule trunk_rule; the clock layers put them on the upper
-# signal layers. The builder still estimates every clock wire on M5, so the trunk routes faster
-# than it was balanced for.
+# signal layers.
 if {$trunk_rule ne ""} {
   create_ndr -name clock_trunk -spacing $trunk_rule
   set trunk_nets 0

@@ -142,6 +142,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Routed clock wires came out about 13 ps faster than the placement estimate, so the estimate
 # is aimed that far above the middle of the 300 to 350 ps window (insertion_target of the level).
+# The narrow outline's finished tree lands a few ps after its estimate instead, so its target
+# lies below the middle.
 # A clock net that reaches no register and spans at least trunk_span um is part of the trunk.
 set trunk_span 40
 set pad_buffer BUFx2_ASAP7_75t_R
