@@ -1496,35 +1496,38 @@ six over the macro columns are less than half free, so 30 squares hold a group. 
 groups beside the units that gives 40 groups, with 72 spare flops on pix_clk and 8 on fab_clk.
 The 16 chains hold 894 or 895 flip-flops each, the spares counted (run narrow-7).
 
-The first placement in this outline (run narrow-1) met the floorplan and scan targets. Its
-congestion was that of 4.0's outline: no overflow after the global router's extra iterations,
-and the tightest window over the west staging column at 122% (117% in 4.0). The grant loop kept
-+140.5 ps at SS with ideal clocks (+157.8 ps in 4.0), and the worst path was a lane adder of
-lane 4 in the north part of the west band at -15.2 ps, which the tree stage's repair closed. The
+The first placements in this outline (runs narrow-1 and narrow-2) met the floorplan and scan
+targets. Their congestion was that of 4.0's outline: no overflow after the global router's extra
+iterations, and the tightest window over the west staging column at 122% (117% in 4.0). The grant
+loop kept +140.5 ps at SS with ideal clocks (+157.8 ps in 4.0), and the worst path was a lane adder
+of lane 4 in the north part of the west band at -15.2 ps, which the tree stage's repair closed. The
 regions were therefore kept.
 
 Clock of the narrow outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The far corner of the die lies about 326 um from the clock pin along the rows and columns,
-against 314 um in 4.0's outline. The tree is built as in 4.0, with the builder's clock wire RC at M5, because it
-also estimates the leaves, which route on the lower layers (finding 27). After the tree is built
-and padded, the long nets of pix_clk that reach no register, from the corner pin up the core and
-on through the clock gates, form the trunk: every such net whose pins span at least 40 um. The
-trunk nets take a rule of doubled spacing on M6 and M7, and the clock routing layers of this
+The far corner of the die lies about 326 um from the clock pin along the rows and columns, against
+314 um in 4.0's outline. The tree is built as in 4.0, with the builder's clock wire RC at M5,
+because it also estimates the leaves, which route on the lower layers (finding 27). After the tree
+is built and padded, the long nets of pix_clk that reach no register, from the corner pin up the
+core and on through the clock gates, form the trunk: every such net whose pins span at least 40 um.
+The trunk nets take a rule of doubled spacing on M6 and M7, and the clock routing layers of this
 level are M6 and M7, which hold every clock net that reaches no register or macro clock pin. The
-trunk then routes on the upper signal layers, whose resistance is 35 to 40% below M5's, and
-arrives earlier than the builder balanced it for, the more so the further a branch reaches.
+trunk then routes on the upper signal layers, whose resistance is 35 to 40% below M5's. The tree
+stage's timing estimates price the trunk by the layers that it takes and only the leaves by the M5
+setting, so the trunk is balanced for its own layers.
 
-Because the routed trunk is faster than the estimate, the narrow outline pads its tree to a mean
-register arrival of 323 ps in the tree stage's own timing, against 338 ps in 4.0's outline. The
-figure is set so that the finished layout's mean lies near release-6's port means and its latest
-pin stays inside the 350 ps window. The finished clock moved by 4 to 5 ps between two trees that
-the builder clustered differently from nearly the same placement, so a change that moves cells
-ahead of the tree is judged again on the finished layout (record narrow-clock). The tree is judged three times by the project's clock check:
-after the tree stage on placement estimates, after global routing on the parasitics that the
-router's estimate writes (global_route_SS.spef in the stage's folder, against the tree stage's
-database, whose netlist the router has not yet changed), and on the finished layout.
+The narrow outline's finished tree lands 1.5 to 6 ps later than the tree stage's own mean, where
+4.0's lands about 5 ps earlier, so the narrow outline pads its tree to a mean register arrival of
+323 ps in the tree stage's own timing, against 338 ps in 4.0's outline. The figure is set so that
+the finished layout's mean lies near release-6's port means and its latest pin stays inside the 350
+ps window. The finished clock moved by 4 to 5 ps between two trees that the builder clustered
+differently from nearly the same placement, so a change that moves cells ahead of the tree is
+judged again on the finished layout (record narrow-clock). The tree is judged three times by the
+project's clock check: after the tree stage on placement estimates, after global routing on the
+parasitics that the router's estimate writes (global_route_SS.spef in the stage's folder, against
+the tree stage's database, whose netlist the router has not yet changed), and on the finished
+layout.
 
 Every port interface's mean register arrival is held within 10 ps of release-6's, as in 4.0,
 because the port budgets count from that arrival and the derivative's top balances its

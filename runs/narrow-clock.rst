@@ -15,12 +15,13 @@ placement estimates, on the same database with the parasitics of the route stage
 estimate (global_route_SS.spef, written before the route stage changes the netlist), and on the
 finished layout with extracted parasitics.
 
-narrow-2 (the trunk of commit f27f5f9, stopping at the clock gates, and a target of 330 ps)
-routed every pix_clk net that reaches no register on M6 and M7, the level's clock layers, and gave the 18 nets of 40 um span or more between the
-corner pin and the first register or clock gate a rule of doubled spacing on M6 and M7. The
-builder's clock wire RC stayed at M5, so the trunk was balanced on M5 and routed on layers with
-35 to 40% less resistance. The stage padded to 330 ps. The finished tree came down by 5.1 ps at
-its tail and 2.3 ps at its mean, and its skew fell from 36.2 to 32.8 ps.
+narrow-2 (the trunk of commit f27f5f9, stopping at the clock gates, and a target of 330 ps) routed
+every pix_clk net that reaches no register on M6 and M7, the level's clock layers, and gave the 18
+nets of 40 um span or more between the corner pin and the first register or clock gate a rule of
+doubled spacing on M6 and M7. The builder's clock wire RC stayed at M5 for the leaves, while the
+tree stage's estimates price the trunk by M6 and M7, whose resistance is 35 to 40% below M5's. The
+stage padded to 330 ps. The finished tree came down by 5.1 ps at its tail and 2.3 ps at its mean,
+and its skew fell from 36.2 to 32.8 ps.
 
 narrow-3 (commit f27f5f9) also took the rule on through the clock gates, which brought in the
 long gated nets at mid-height (75 nets, 6,428 um of net span), and padded to 328 ps, so that the
