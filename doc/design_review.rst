@@ -17,7 +17,8 @@ base-layer check through concrete cases. Rows 26 to 30 are the findings of the r
 for revisions 4.0 and 4.1, the fold of 3.2's change into the RTL and the narrow outline
 (Galjoen-PIS specification, section Revision 4.0), which worked the narrow outline's clock reach,
 its locked limits, the fold's equivalence reference and the hand-off of two outlines through
-concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row 29 by revision
+concrete cases (Galjoen-PIS specification, section Revision 4.1: the narrow outline, for the
+narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row 29 by revision
 4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -329,9 +330,9 @@ concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row
      - high
      - Every port interface's mean register arrival in the narrow outline is held within 10 ps of
        release-6's, as in 4.0, and the integration notes give each mean for both outlines.
-     - revision 4.1: the port-register check (make check-clock) on the narrow outline's finished
-       layout in its release run. In 4.0's outline the same check holds every interface within
-       -2.5 to +1.9 ps of release-6 (run r40-2).
+     - the port-register check (make check-clock) on the narrow outline's finished layout: run
+       narrow-7, -2.6 to +5.5 ps against release-6 (record narrow-clock), and the release run of
+       4.1. In 4.0's outline the same check holds every interface within -2.5 to +1.9 ps (release-13).
    * - 27
      - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
        it, so a 40 um M3 leaf driving about 7 fF is estimated several ps faster than it routes,
@@ -340,8 +341,10 @@ concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row
      - The builder's wire RC stays at M5, the trunk takes its layer from the clock routing layers
        and a non-default rule, the tree is aimed at 340 ps or less at its latest pin after the tree
        stage, and the window is judged again after global routing with estimated parasitics.
-     - revision 4.1: the clock check after the tree stage and after global routing of the narrow
-       outline (a run record), and on its finished layout.
+     - the clock check after the tree stage, after global routing and on the finished layout of
+       runs narrow-2 to narrow-7 (record narrow-clock): narrow-7 finished at 315.1 to 347.6 ps. The
+       aim of 340 ps after the tree stage was not met (355.3 ps on the placement estimate), for the
+       reason that the record gives.
    * - 28
      - The narrow configuration included the shader engine's limits, which fix only the die area,
        and both 108.9 x 217.7 um and 125.7 x 188.6 um pass 23,700 to 23,711 um2, so neither outline's
@@ -349,8 +352,9 @@ concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row
      - medium
      - Each level has its own locked limits file with goals on die width, height and area:
        galjoen_pis 125.712 x 188.568 um and galjoen_pis_narrow 108.864 x 217.728 um.
-     - the goals check of both levels. galjoen_pis's goals check passed with die_width_um 125.712
-       and die_height_um 188.568 (runs r40-1 and r40-2); galjoen_pis_narrow's is revision 4.1's.
+     - the goals check of both levels: galjoen_pis passed with 125.712 x 188.568 um (release-13),
+       and galjoen_pis_narrow in its sign-off runs; make narrow_floorplan_check takes the level's
+       aspect and fails on a die one row taller.
    * - 29
      - eco/rev3_2.patch was cut against 3.1's sources. Applied to commit 2fb2cc5's, its bench hunks
        fail, so the patch is rejected and the fold's reference RTL never exists.
@@ -367,7 +371,6 @@ concrete cases. Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row
      - low
      - Each outline's placed netlist is proved in CI and each final netlist in make signoff, and
        each released outline has its own committed base-layer digest, named by outline.
-     - revision 4.1: CI's equivalence step on both outlines, the release run's equivalence of
-       both, and both digests with their bad-input checks. For 4.0's outline: CI's equivalence
-       step and the sign-off equivalence of the final netlist, and the digest in
-       views/release-4.0.
+     - CI's equivalence step on both outlines (make equiv and make narrow_equiv), the sign-off
+       equivalence of each final netlist in make signoff, and both digests with their bad-input
+       checks: views/release-4.0 (release-13) and the narrow outline's, written at its release.

@@ -8,11 +8,42 @@ set corner SS
 set macro_master fakeregfile_128x64
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
+# level
+# One netlist is laid out in two outlines, each a level of its own, and FLOW_LEVEL picks one.
+# galjoen_pis was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
+# keep it and only the utilization that they give moves. galjoen_pis_narrow has the same die
+# area at 2:1 and the same margins, with the core cut to whole sites and rows as before.
+# Its far corner lies 12 um further from the clock pin, so the long clock nets near the root
+# take M6 and M7 under a rule of their own (trunk_rule), and the tree is padded to its own
+# target (see the clock tree settings).
+set levels {
+  galjoen_pis {
+    die_size {125.712 188.568}
+    core_box {2.16 2.16 123.552 186.3}
+    die_aspect 1.5
+    clock_layers M4-M7
+    trunk_rule {}
+    insertion_target 331
+  }
+  galjoen_pis_narrow {
+    die_size {108.864 217.728}
+    core_box {2.16 2.16 106.704 215.46}
+    die_aspect 2.0
+    clock_layers M6-M7
+    trunk_rule {M6:M7 *2}
+    insertion_target 323
+  }
+}
+set level_name galjoen_pis
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  set level_name $::env(FLOW_LEVEL)
+}
+if {![dict exists $levels $level_name]} {
+  error "FLOW_LEVEL $level_name is none of [dict keys $levels]"
+}
+dict with levels $level_name {}
+
 # floorplan
-# The outline was fixed at RTL freeze from 54% starting utilization at 1.5:1, so later netlists
-# keep it and only the utilization that they give moves.
-set die_size {125.712 188.568}
-set core_box {2.16 2.16 123.552 186.3}
 set target_utilization 0.54
 # cells of the synthesized netlist at the RTL freeze of 1.0 (commit 99e66d6), from which the
 # outline was derived
@@ -21,7 +52,6 @@ set utilization_tolerance 0.005
 # Revision 3.0 adds a lane stage inside the frozen outline, which its plan puts at about 55%;
 # a later netlist may fill the outline up to one point above that.
 set netlist_fill_limit 0.56
-set die_aspect 1.5
 set core_margin 2.16
 set macro_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_R
@@ -36,8 +66,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.2
 set corner_offset 0.5
+# the pin order that every outline keeps, that of the released 1.0 LEF
+set pin_order_reference views/release-1.0/galjoen_pis.lef
 set signal_layers M2-M7
-set clock_layers M4-M7
 
 # power grid
 set rail_width 0.018
@@ -109,10 +140,13 @@ set macro_clock_pins {wclk rclk}
 set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Routed clock wires come out about 5 ps faster than the placement estimate, and the latest
+# The tree is aimed at the level's insertion_target, an estimate from placement. In the shader
+# engine's outline the routed tree comes out about 5 ps faster than its estimate and its latest
 # pins about 20 ps after the mean, so the estimate is aimed to keep those pins under 350 ps and
-# the port interfaces near release 6's arrivals.
-set insertion_target 331
+# the port interfaces near release 6's arrivals. The narrow outline's finished tree lands a few
+# ps after its estimate instead, so its target lies lower still.
+# A clock net that reaches no register and spans at least trunk_span um is part of the trunk.
+set trunk_span 40
 set pad_buffer BUFx2_ASAP7_75t_R
 # A pad's delay is mostly its own, whatever its drive, so the last one is trimmed across the
 # threshold flavours.
