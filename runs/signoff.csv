@@ -44,3 +44,18 @@ galjoen_pis-eco32,setup_slack_ns,0.021478
 galjoen_pis-eco32,synth_cells,61004
 galjoen_pis-eco32,timed_endpoints,60472
 galjoen_pis-eco32,wire_length_um,426573
+galjoen_pis_narrow,bench_center_quads_per_kcycle,1000
+galjoen_pis_narrow,bench_quads_per_kcycle,827
+galjoen_pis_narrow,cell_area_um2,10958
+galjoen_pis_narrow,core_area_um2,22299.2
+galjoen_pis_narrow,die_area_um2,23702.7
+galjoen_pis_narrow,excepted_endpoints,228
+galjoen_pis_narrow,exceptions,10
+galjoen_pis_narrow,hold_slack_ns,0.007144
+galjoen_pis_narrow,max_delays_ns,0.909
+galjoen_pis_narrow,period_ns,0.909
+galjoen_pis_narrow,power_mw,83.4186
+galjoen_pis_narrow,setup_slack_ns,0.025379
+galjoen_pis_narrow,synth_cells,61004
+galjoen_pis_narrow,timed_endpoints,60480
+galjoen_pis_narrow,wire_length_um,434037
