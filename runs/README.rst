@@ -79,6 +79,7 @@ narrow-5   finish           751fc7b      +18.2   0     +4.9   0        0        
 narrow-6   finish           [25]_        +21.1   0     +8.2   0        0          -             - [27]_
 narrow-7   finish           360d0ca      +16.1   0     +5.4   0        0          -             -
 narrow-7   sign-off layout  360d0ca      +25.4   0     +7.1   0        0 / 0      10,958        PASS [28]_
+narrow-7   sign-off         734defa      +25.4   0     +7.1   0        0 / 0      10,958        PASS [29]_
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -138,6 +139,8 @@ narrow-7   sign-off layout  360d0ca      +25.4   0     +7.1   0        0 / 0    
 .. [27] The clock check failed on the latest pin: 358.9, 352.5 and 360.0 ps against 350.
 .. [28] The layout and timing groups (placement, grid, macros, routing, drc, power, ir, parasitics,
    corners, slack, clocks, electrical), then sdc, constrained, exceptions, structure and size.
+.. [29] The whole configuration with ``--record`` on the working tree's build, not under the
+   release bars; record wrote the level's first row (record narrow-signoff).
 
 Records
 -------

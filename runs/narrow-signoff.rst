@@ -53,8 +53,16 @@ floorplan and scan check met every target, with the pins in the released order, 
 six bad inputs failed it at this level, as did the LEF pin check's. The placed netlist was proved
 equivalent to the RTL.
 
-The DRC check judges 49 of the die's 242 windows, and the windows that it did not draw are not
-judged. Not run on these layouts: the sign-off groups that judge the function and the netlist
-(bench, coverage, mutants, gate simulation, equivalence of the final netlist, RTL comparison,
-crossings, faults), LVS, the goals and the record, which a release run of the narrow level
-makes.
+Last, the whole configuration ran on narrow-7's layout as the working tree had built it, with
+``--record`` (commit 734defa, build not from a fresh clone and not under the release bars):
+
+::
+
+    SIGNOFF PASS galjoen_pis_narrow: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures equal those above, and bench, coverage, mutants, gate simulation, equivalence, RTL
+comparison, crossings, LVS, goals (827 quads per 1,000 cycles, 83.42 mW, die 108.864 x 217.728
+um) and faults passed with them. The record check wrote the level's row of runs/signoff.csv and
+compared nothing. The DRC check judges 49 of the die's 242 windows, and the windows that it did
+not draw are not judged. A release run of the narrow level (``make signoff`` in a fresh clone under
+the release bars) has not been made.
