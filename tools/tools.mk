@@ -24,6 +24,7 @@ EQUIV := eqcheck
 EQUIV_RUNNER := tclsh tools/equiv.tcl
 # the checker's exit status for a difference found, as against a refusal (3 to 5) or no answer (2)
 EQUIV_DIFFERENT_EXIT := 1
+EQUIV_NO_ANSWER_EXIT := 2
 EQUIV_INPUTS := tools/equiv.tcl tools/equiv.job.in tools/libraries.tcl
 EQUIV_OPTS := -synth $(SYNTH) -equiv $(EQUIV) -template tools/equiv.job.in -threads $(THREADS) -wall_s 1200 \
     -ignored_cells "TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL"
