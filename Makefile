@@ -76,6 +76,39 @@ $(level_dir.$(1))/equiv/proved: $(STAMP_DIR)/$(level_prefix.$(1))equiv.stamp
 	    -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
 	    -removed_ports scan_out $(EQUIV_OPTS) -- $(RTL_FILES)
 	touch $$@
+
+# equivalence of the finished layout's netlist (clock tree, repair buffers, spares and stitched
+# chains) with the RTL, run by make signoff on each level
+$(eval $(call content_stamp,$(level_prefix.$(1))final_equiv,$(RTL_FILES) $(level_dir.$(1))/finish/$(TOP).v $(EQUIV_INPUTS),\
+    $(TOP) $(EVAL_LANES) $(EQUIV) $(EQUIV_OPTS),$(call level_db,finish,$(1)) $(SYNTH_NETLIST)))
+
+.PHONY: $(level_prefix.$(1))final_equiv $(level_prefix.$(1))final_equiv_bad
+$(level_prefix.$(1))final_equiv: $(level_dir.$(1))/final_equiv/proved
+
+$(level_dir.$(1))/final_equiv/proved: $(STAMP_DIR)/$(level_prefix.$(1))final_equiv.stamp
+	rm -f $$@
+	$(EQUIV_RUNNER) -work $(level_dir.$(1))/final_equiv -netlist $(level_dir.$(1))/finish/$(TOP).v -stages $(SYNTH_DIR)/stages \
+	    -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" -constants "scan_en 0" \
+	    -removed_ports scan_out $(EQUIV_OPTS) -- $(RTL_FILES)
+	touch $$@
+
+# The same proof against a copy of the RTL whose ID differs in bit 0 must fail with a difference
+# found or with no answer, not with a refusal of its inputs. On the finished netlists the checker
+# gave no answer here, where the fold's bad reference ends in a difference found.
+$(level_prefix.$(1))final_equiv_bad: $(call level_db,finish,$(1)) $(SYNTH_NETLIST)
+	rm -rf $(level_dir.$(1))/final_equiv_bad
+	mkdir -p $(level_dir.$(1))/final_equiv_bad/rtl
+	cp $(RTL_FILES) $(level_dir.$(1))/final_equiv_bad/rtl/
+	sed -i "s/32'h5049_5303/32'h5049_5302/" $(level_dir.$(1))/final_equiv_bad/rtl/pis_ahb.sv
+	! cmp -s rtl/pis_ahb.sv $(level_dir.$(1))/final_equiv_bad/rtl/pis_ahb.sv
+	status=0; $(EQUIV_RUNNER) -work $(level_dir.$(1))/final_equiv_bad/work -netlist $(level_dir.$(1))/finish/$(TOP).v \
+	    -stages $(SYNTH_DIR)/stages -top $(TOP) -parameters "EVAL_LANES=$(EVAL_LANES)" -clocks "pix_clk fab_clk" \
+	    -constants "scan_en 0" -removed_ports scan_out $(EQUIV_OPTS) \
+	    -- $(addprefix $(level_dir.$(1))/final_equiv_bad/rtl/,$(notdir $(RTL_FILES))) \
+	    > $(level_dir.$(1))/final_equiv_bad/equiv.log 2>&1 || status=$$$$?; \
+	tail -3 $(level_dir.$(1))/final_equiv_bad/equiv.log; \
+	echo "$(level_prefix.$(1))final_equiv_bad: exit $$$$status, a difference is exit $(EQUIV_DIFFERENT_EXIT), no answer $(EQUIV_NO_ANSWER_EXIT)"; \
+	test $$$$status -eq $(EQUIV_DIFFERENT_EXIT) -o $$$$status -eq $(EQUIV_NO_ANSWER_EXIT)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_export,$(level))))
@@ -295,6 +328,8 @@ signoff: synth fold_equiv finish views narrow_finish narrow_views
 	$(MAKE) --no-print-directory checks CHECK_LEVEL=galjoen_pis_narrow || status=1; \
 	$(MAKE) --no-print-directory narrow_floorplan_check || status=1; \
 	$(MAKE) --no-print-directory narrow_equiv || status=1; \
+	$(MAKE) --no-print-directory final_equiv || status=1; \
+	$(MAKE) --no-print-directory narrow_final_equiv || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory mutant-proof-bit-2 || status=1; \
 	$(MAKE) --no-print-directory proof-lane-valid || status=1; \

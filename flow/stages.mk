@@ -254,6 +254,14 @@ base_digest:
 base_digest_check:
 	python3 scripts/base_digest.py compare --def $(BASE_DEF) --digest $(BASE_DIGEST)
 
+# The narrow outline's released base layers (revision 4.1) have their own digest; the narrow_
+# targets compare its rebuilt layout with that one in the same way.
+NARROW_BASE = BASE_DIGEST=views/release-4.1-narrow/$(FLOW_DESIGN).base.txt \
+  BASE_DEF=$(NARROW_DIR)/finish/$(FLOW_DESIGN).def
+.PHONY: narrow_base_digest narrow_base_digest_check narrow_base_digest_check_moved
+narrow_base_digest narrow_base_digest_check narrow_base_digest_check_moved:
+	$(MAKE) $(patsubst narrow_%,%,$@) $(NARROW_BASE)
+
 # The comparison must fail on a copy of the start in which one spare flop sits a site further east.
 base_digest_check_moved:
 	mkdir -p $(BUILD_DIR)/base_digest

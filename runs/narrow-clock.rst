@@ -110,3 +110,25 @@ layout.
 
 Not checked in these runs: power, drop and DRC, which were judged on narrow-3's and narrow-7's
 layouts afterwards (record narrow-signoff).
+
+The tail after release-14's tree stage
+--------------------------------------
+
+``make narrow_clock_tail_probe`` (scripts/clock_tail_probe.tcl) was run on the tree-stage database
+of release-14, whose tree is narrow-7's, to see whether the clock gates could carry the tail down
+to 340 ps. It times the register clock pins at SS with derates off and placement estimates, as
+the clock check does, and then swaps the 31 clock gates of the staging unit and of the lanes'
+delay registers, whose branches hold the latest leaves, to the faster threshold flavours. It
+changes no file:
+
+::
+
+    as built                     mean 334.7 ps, latest 355.3 ps (+20.7), 3031 of 14060 pins more than 5.3 ps above the mean, 1571 of them gated
+    31 gates in flavour L        mean 332.3 ps, latest 352.2 ps (+19.9), 3180 of 14060 pins more than 5.3 ps above the mean, 1104 of them gated
+    31 gates in flavour SL       mean 331.1 ps, latest 352.3 ps (+21.2), 3691 of 14060 pins more than 5.3 ps above the mean, 1313 of them gated
+
+A latest pin at 340 ps with the mean where it is needs every pin within 5.3 ps of the mean: 3,031
+pins (22%) lie above that, and half of them are on free branches that no gate reaches. Faster
+gates move the gated branches and the mean together, and the latest pin with them, so that the
+tail comes 0.8 ps nearer the mean with LVT gates and none with SLVT. No gate flavour was changed
+in the flow, and the 340 ps aim stays open.

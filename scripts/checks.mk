@@ -379,3 +379,17 @@ path-classes:
 	    || { failed=1; echo "FAIL  path classes at $$corner, see $(CHECKS_DIR)/path_classes/$$corner.log"; continue; }; \
 	    cat $(CHECKS_DIR)/path_classes/$$corner.txt; echo; \
 	done; test $$failed -eq 0
+
+# probe of the narrow outline's clock tail after the tree stage (record narrow-clock): not a check,
+# it reports figures and judges nothing
+TAIL_PROBE_DB ?= $(call narrow_db,cts)
+TAIL_PROBE_GATES ?= ^u_stage\..*_gate\.|^u_eval\.g_delay
+TAIL_MARGIN ?= 5.3
+.PHONY: narrow_clock_tail_probe
+narrow_clock_tail_probe:
+	@$(call check_file,$(TAIL_PROBE_DB),clock tail probe)
+	@mkdir -p $(NARROW_DIR)/checks
+	@FLOW_LEVEL=galjoen_pis_narrow DB=$(TAIL_PROBE_DB) SDC=$(FUNC_SDC) GATES='$(TAIL_PROBE_GATES)' TAIL_MARGIN=$(TAIL_MARGIN) \
+	  $(PNR) $(PNR_OPTS) scripts/clock_tail_probe.tcl > $(NARROW_DIR)/checks/clock_tail_probe.log 2>&1 \
+	  || { tail -5 $(NARROW_DIR)/checks/clock_tail_probe.log; echo "clock tail probe failed"; exit 1; }
+	@grep -E '^(as built|[0-9]+ gates in)' $(NARROW_DIR)/checks/clock_tail_probe.log
