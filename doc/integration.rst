@@ -52,8 +52,10 @@ wc_* outputs                   324.9        323.6        326.6        +1.7
 ============================== ============ ============ ============ ============
 
 The narrow column comes from the project's clock check on the finished layout of run narrow-7,
-the 4.0 column from the same check in release-13. In the narrow outline pix_clk reaches its pins at 315.1 to 347.6 ps with 32.5 ps of skew, and its long nets
-between the corner pin and the registers run on M6 and M7.
+the 4.0 column from the same check in release-13; the release run release-14 gave the same
+figures for both outlines. In the narrow outline pix_clk reaches its pins at 315.1 to 347.6 ps
+with 32.5 ps of skew, and its long nets between the corner pin and the registers run on M6 and
+M7.
 
 The narrow outline draws 83.42 mW on the workload at 909 ps, against the goal of 83.8 mW, and its
 own static drop is 0.79% on VDD and 0.86% on VSS with ideal supplies at its M9 pins, within the
