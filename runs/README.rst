@@ -86,6 +86,10 @@ narrow-6   finish           [27]_        +21.1   0     +8.2   0        0        
 narrow-7   finish           360d0ca      +16.1   0     +5.4   0        0          -             -
 narrow-7   sign-off layout  360d0ca      +25.4   0     +7.1   0        0 / 0      10,958        PASS [30]_
 narrow-7   sign-off         734defa      +25.4   0     +7.1   0        0 / 0      10,958        PASS [31]_
+release-14 sign-off 4.0     861beed      +30.2   0     +7.6   0        0 / 0      10,950        PASS [32]_
+release-14 sign-off 4.1     861beed      +25.4   0     +7.1   0        0 / 0      10,958        PASS
+release-15 sign-off 4.0     c35518e      +30.2   0     +7.6   0        0 / 0      10,950        PASS [33]_
+release-15 sign-off 4.1     c35518e      +25.4   0     +7.1   0        0 / 0      10,958        PASS
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -152,6 +156,11 @@ narrow-7   sign-off         734defa      +25.4   0     +7.1   0        0 / 0    
    corners, slack, clocks, electrical), then sdc, constrained, exceptions, structure and size.
 .. [31] The whole configuration with ``--record`` on the working tree's build, not under the
    release bars; record wrote the level's first row (record narrow-signoff).
+.. [32] Revisions 4.0 and 4.1 under the release bars in one ``make signoff``, the first with
+   both outlines (record release-14). 4.1 is galjoen_pis_narrow; DRC draws at seeds 21 and 23 on
+   its layout found no violation either.
+.. [33] As release-14, with the finished netlists of both outlines also proved against the RTL
+   in make signoff; it released 4.1 (record release-14).
 
 Records
 -------
@@ -242,6 +251,9 @@ Record                        Run
                               the trees that were dropped
 ``narrow-signoff.rst``        narrow-3 and narrow-7, sign-off's layout and timing groups and the
                               project checks on the narrow outline
+``release-14.rst``            release-14 and release-15, clean-checkout sign-off of revisions 4.0
+                              and 4.1 under the release bars, the narrow digest and the
+                              finished netlists' proofs
 ============================= =================================================================
 
 ``signoff_excerpt_eco32_release-10.txt`` holds the excerpt of galjoen_pis-eco32 in release-10,
@@ -251,8 +263,10 @@ with its record failure, and ``signoff_excerpt_eco32.txt`` that of release-11, w
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-release-13, revision 4.0 under the release bars, written from its report by
-``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-9.txt`` holds the
+galjoen_pis in release-15, and ``signoff_excerpt_narrow.txt`` those of galjoen_pis_narrow in the
+same run, revisions 4.0 and 4.1 under the release bars, written from their reports by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-13.txt`` holds the
+same for release-13, which released 4.0. ``signoff_excerpt_release-9.txt`` holds the
 same for release-9, revision 3.1, whose layout release-11 rebuilt. ``signoff_excerpt_release-8.txt`` holds the
 same for release-8, revision 3.0, ``signoff_excerpt_release-7.txt`` for release-7, the run of 3.0
 that the bench's 1 ps precision held open,

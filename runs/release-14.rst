@@ -69,3 +69,25 @@ After the run, in the release clone:
   narrow_final_equiv_bad``, a copy of the RTL with ID bit 0 changed) failed the proof on both
   levels with no answer from the checker, after about 5 minutes each, not with a difference found
   as the fold's bad reference does on the synthesized netlist.
+
+release-15
+----------
+
+release-15 was made at commit c35518e, whose make signoff also proves each level's finished
+netlist against the RTL (``final_equiv``, ``narrow_final_equiv``). make ended with status 0 after
+6,330 s:
+
+::
+
+    SIGNOFF PASS galjoen_pis: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS galjoen_pis_narrow: 31 passed; not applicable: frozen, antenna, levels
+
+Both finished-netlist proofs ended equivalent, and every other step passed as in release-14: the
+fold proof, 0 of 9 project checks failed on each level, both floorplan and scan checks, the
+narrow placed-netlist proof, the eleven proofs, the model cross-check, the deliberate bugs and
+both power-by-unit runs (83.419 and 83.719 mW). Both finished DEFs match the committed digests
+(``make base_digest_check``, ``make narrow_base_digest_check``), and every figure of both
+sign-off reports equals release-14's but the bench's simulation time and the faults check's note
+on how many built files its copies left out. The excerpts in runs/signoff_excerpt.txt and
+runs/signoff_excerpt_narrow.txt are release-15's. The DRC draws at seeds 21 and 23 of release-14
+stand for this layout too, since its base layers are the same.
