@@ -331,8 +331,9 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - Every port interface's mean register arrival in the narrow outline is held within 10 ps of
        release-6's, as in 4.0, and the integration notes give each mean for both outlines.
      - the port-register check (make check-clock) on the narrow outline's finished layout: run
-       narrow-7, -2.6 to +5.5 ps against release-6 (record narrow-clock), and the release run of
-       4.1. In 4.0's outline the same check holds every interface within -2.5 to +1.9 ps (release-13).
+       narrow-7, -2.6 to +5.5 ps against release-6 (record narrow-clock), and the release runs
+       release-14 and release-15 (record release-14), with the same figures. In 4.0's outline the same
+       check holds every interface within -2.5 to +1.9 ps (release-13).
    * - 27
      - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
        it, so a 40 um M3 leaf driving about 7 fF is estimated several ps faster than it routes,
@@ -344,7 +345,8 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - the clock check after the tree stage, after global routing and on the finished layout of
        runs narrow-2 to narrow-7 (record narrow-clock): narrow-7 finished at 315.1 to 347.6 ps. The
        aim of 340 ps after the tree stage was not met (355.3 ps on the placement estimate), for the
-       reason that the record gives.
+       reason that the record gives; make narrow_clock_tail_probe on release-14's tree stage found
+       the tail broad, half of it on ungated branches. The aim stays open.
    * - 28
      - The narrow configuration included the shader engine's limits, which fix only the die area,
        and both 108.9 x 217.7 um and 125.7 x 188.6 um pass 23,700 to 23,711 um2, so neither outline's
@@ -353,8 +355,8 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - Each level has its own locked limits file with goals on die width, height and area:
        galjoen_pis 125.712 x 188.568 um and galjoen_pis_narrow 108.864 x 217.728 um.
      - the goals check of both levels: galjoen_pis passed with 125.712 x 188.568 um (release-13),
-       and galjoen_pis_narrow in its sign-off runs; make narrow_floorplan_check takes the level's
-       aspect and fails on a die one row taller.
+       and galjoen_pis_narrow with 108.864 x 217.728 um (release-14 and release-15); make
+       narrow_floorplan_check takes the level's aspect and fails on a die one row taller.
    * - 29
      - eco/rev3_2.patch was cut against 3.1's sources. Applied to commit 2fb2cc5's, its bench hunks
        fail, so the patch is rejected and the fold's reference RTL never exists.
@@ -371,6 +373,9 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - low
      - Each outline's placed netlist is proved in CI and each final netlist in make signoff, and
        each released outline has its own committed base-layer digest, named by outline.
-     - CI's equivalence step on both outlines (make equiv and make narrow_equiv), the sign-off
-       equivalence of each final netlist in make signoff, and both digests with their bad-input
-       checks: views/release-4.0 (release-13) and the narrow outline's, written at its release.
+     - CI's equivalence step on both outlines (make equiv and make narrow_equiv); in make signoff,
+       the proof of each finished netlist against the RTL (make final_equiv and make
+       narrow_final_equiv, whose bad inputs fail with no answer rather than a difference found) and
+       the sign-off command's own equivalence check (release-15, record release-14); both digests
+       with their bad-input checks: views/release-4.0 (release-13) and views/release-4.1-narrow
+       (release-14).

@@ -1476,7 +1476,8 @@ clock port to reach it. With 3.1's target of 338 ps the first 4.0 layout (run r4
 ps faster than its estimate, and its latest pins, group 3's read-data capture flops behind their
 clock gate, arrived 20 ps after the mean, at 353.7 ps. The target is therefore 331 ps:
 
-========================== ================= ==========Figure (SS, routed)        r40-1, 338 ps     r40-2, 331 ps
+========================== ================= =================
+Figure (SS, routed)        r40-1, 338 ps     r40-2, 331 ps
 ========================== ================= =================
 mean insertion             333.4 ps          327.5 ps
 earliest, latest           319.8, 353.7 ps   313.5, 346.9 ps
@@ -1489,7 +1490,7 @@ hold, FF (flow)            +9.5 ps           +8.9 ps
 
 The lower target also brings every port interface's mean register arrival back near release-6's,
 from which the port budgets count.
-=======
+
 Revision 4.1: the narrow outline
 --------------------------------
 
@@ -1611,7 +1612,21 @@ take the tree stage's database with placement estimates and with the global rout
 the others the finished layout with extracted parasitics. The aim of 340 ps after the tree stage
 is not met. The estimates there lie 7.7 ps (placement) and 14.9 ps (global route) above the
 finished figure, and the tree's tail is broad, so a tree that met the aim would finish with its
-port means 10 to 21 ps below release-6's (record narrow-clock).
+port means 10 to 21 ps below release-6's (record narrow-clock). On the tree stage of release-14,
+3,031 of 14,060 register pins lie more than 5.3 ps above the mean, half of them on branches that
+no clock gate reaches, and faster clock gates on the latest gated branches bring the tail at most
+0.8 ps nearer the mean (``make narrow_clock_tail_probe``), so no flavour was changed.
+
+Release of 4.1
+~~~~~~~~~~~~~~
+
+Revision 4.1 is released by run release-15, ``make signoff`` in a fresh clone of commit c35518e
+under the release bars: SIGNOFF PASS for galjoen_pis and galjoen_pis_narrow, with each level's
+goals, every project check of both, and each outline's finished netlist proved equal to the RTL
+(record release-14). The narrow layout has setup +25.4 ps at SS and hold +7.1 ps at FF, 83.42 mW
+on the workload, a static drop of 0.79% (VDD) and 0.86% (VSS), and DRC found nothing on the
+default draw and the draws of seeds 21 and 23. Its base-layer digest is kept in
+views/release-4.1-narrow.
 
 Verification
 ------------
