@@ -164,15 +164,19 @@ module pis_cfg_cdc (
   end
 
   // pix side: sticky error bits
-  // An event at the edge of a clear wins, so the bit stays set.
+  // An event at the edge of a clear wins, so the bit stays set. The clear handshake keeps running
+  // through pix reset, so that a clear written during the reset, or one waiting behind it, ends
+  // within its bound instead of after the release.
   assign clear_now = clear_request_sync & ~clear_acknowledge;
 
   always_ff @(posedge pix_clk) begin
+    clear_acknowledge <= clear_request_sync;
+  end
+
+  always_ff @(posedge pix_clk) begin
     if (!pix_rst_n) begin
-      clear_acknowledge <= 3'd0;
       error_bits <= 3'd0;
     end else begin
-      clear_acknowledge <= clear_request_sync;
       error_bits <= pix_error_event | (error_bits & ~clear_now);
     end
   end
@@ -181,7 +185,7 @@ module pis_cfg_cdc (
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : gen_error
     pis_sync u_clear_sync (
       .clk   (pix_clk),
-      .rst_n (pix_rst_n),
+      .rst_n (1'b1),
       .d     (clear_request[bit_index]),
       .q     (clear_request_sync[bit_index])
     );

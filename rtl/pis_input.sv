@@ -93,12 +93,15 @@ module pis_input (
   logic               skid_valid_next;
   logic               ready_hold;
   logic               ready_retire;
+  logic               capture_block;
 
   assign head_free = !head_valid || consume;
   assign head_valid_next = !head_free || skid_valid || accept;
   assign skid_valid_next = head_free ? skid_valid && accept : skid_valid || accept;
-  assign ready_hold = config_valid && !skid_valid_next && !(pool_full_hold && !port_open_next) && !pool_over_hold;
-  assign ready_retire = config_valid && !skid_valid_next && !(pool_full_retire && !port_open_next) && !pool_over_retire;
+  assign ready_hold = config_valid && !skid_valid_next && !(pool_full_hold && !port_open_next) && !pool_over_hold
+                      && !capture_block;
+  assign ready_retire = config_valid && !skid_valid_next && !(pool_full_retire && !port_open_next) && !pool_over_retire
+                        && !capture_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,6 +126,14 @@ module pis_input (
     end
   end
 
+  // capture point
+  // A waiting configuration is captured only between waves at the port and once every quad
+  // accepted before has left the head, because the position selector reads the pix copy as each
+  // quad leaves. quad_tready stays low from the edge that closes a wave until then, so that the
+  // capture keeps the order in which the port accepted the quads.
+  assign capture_allow = !port_open && !skid_valid && head_free;
+  assign capture_block = capture_waiting && !capture_allow && !port_open_next;
+
   // head fields
   logic [DATA_W-1:0] head_data;
   logic [2:0]        head_index;
@@ -144,22 +155,19 @@ module pis_input (
 
   // repair cycles
   // A close repair spends its cycle on a close-only token for the open wave. An open repair and
-  // a reserved mode each spend an idle cycle. The capture of a waiting configuration can fall
-  // into any cycle in which no wave is open and no quad moves on.
+  // a reserved mode each spend an idle cycle.
   logic [1:0] repairs_needed;
   logic [1:0] repairs_spent;
   logic       repairing;
   logic       close_cycle;
-  logic       capture_hold;
   logic       slot_hold;
   logic       close_go;
 
   assign repairs_needed = 2'(head_close_repair || head_open_repair) + 2'(head_reserved_mode);
   assign repairing = head_valid && repairs_spent != repairs_needed;
   assign close_cycle = repairing && repairs_spent == 2'd0 && head_close_repair;
-  assign capture_hold = head_opens && capture_waiting;
   assign slot_hold = head_opens && !free_valid;
-  assign consume = head_valid && !repairing && !capture_hold && !slot_hold && token_ready;
+  assign consume = head_valid && !repairing && !slot_hold && token_ready;
   assign close_go = close_cycle && token_ready;
   assign allocate = consume && head_opens;
 
@@ -204,8 +212,6 @@ module pis_input (
     end
   end
 
-  assign capture_allow = !wave_open && !consume;
-
   // token to the selection stage
   always_comb begin
     token_valid = consume || close_go;
@@ -237,13 +243,23 @@ module pis_input (
   end
 
   // error events
+  // Each event is taken from the quad as the port accepts it and reaches the ERROR bits at the
+  // third edge after, however long the quad then waits in the input stage.
+  logic [2:0] arrival_event;
+  logic [2:0] event_accepted;
+  logic [2:0] event_delayed;
+
+  assign arrival_event = {arrival_opens && quad_tdata[MODE_LSB +: 2] == 2'd3, arrival_close_repair, arrival_open_repair};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_accepted <= 3'd0;
+      event_delayed <= 3'd0;
       error_event <= 3'd0;
     end else begin
-      error_event[0] <= consume && head_open_repair;
-      error_event[1] <= close_go;
-      error_event[2] <= consume && head_reserved_mode;
+      event_accepted <= accept ? arrival_event : 3'd0;
+      event_delayed <= event_accepted;
+      error_event <= event_delayed;
     end
   end
 
