@@ -20,6 +20,14 @@ set_input_delay {*}$pix -min 0 $quad_in
 set_output_delay {*}$pix -max 417 [get_ports quad_tready]
 set_output_delay {*}$pix -min 0 [get_ports quad_tready]
 
+# pix_clk: reset
+# pix_rst_n falls from a pix_clk register while the rasterizer runs, and its fall reaches
+# quad_tready through the clear arc of the reset synchronizer in the same cycle, so the clear arcs
+# are timed and the input gets a budget of its own clock
+set sta_preset_clear_arcs_enabled 1
+set_input_delay {*}$pix -max 250 [get_ports pix_rst_n]
+set_input_delay {*}$pix -min 0 [get_ports pix_rst_n]
+
 # pix_clk: register-file write port and bank busy
 set rfw_out [get_ports {rfw_valid rfw_slot[*] rfw_half rfw_reg[*] rfw_data[*]}]
 set_output_delay {*}$pix -max 573 $rfw_out
@@ -42,6 +50,12 @@ set_input_delay {*}$fab -max 1100 $ahb_in
 set_input_delay {*}$fab -min 0 $ahb_in
 set_output_delay {*}$fab -max 1100 $ahb_out
 set_output_delay {*}$fab -min 0 $ahb_out
+
+# fab_clk: reset
+# fab_rst_n falls from a fab_clk register, and its fall masks ahb_hreadyout and ahb_hresp in
+# the same cycle
+set_input_delay {*}$fab -max 1100 [get_ports fab_rst_n]
+set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
 
 # scan ports
 # The chains are dead in this mode but their ends are still timed, so each scan port takes the
@@ -96,7 +110,3 @@ set_max_delay 909 -ignore_clock_latency -from $pix_registers -to $fab_registers
 # no hold check between asynchronous clocks
 set_false_path -hold -from $pix_registers -to $fab_registers
 
-# the reset inputs are asynchronous and reach only the reset synchronizers
-set_max_delay 909 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
-# no hold check on an asynchronous input
-set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n}]

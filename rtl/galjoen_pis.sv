@@ -78,9 +78,6 @@ module galjoen_pis #(
   logic [2:0]  pix_error_event;
   logic        pix_idle;
 
-  logic        ahb_ready_out;
-  logic        ahb_response;
-
   pis_ahb u_ahb (
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_reset_n),
@@ -91,9 +88,9 @@ module galjoen_pis #(
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
     .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (ahb_ready_out),
+    .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hrdata     (ahb_hrdata),
-    .ahb_hresp      (ahb_response),
+    .ahb_hresp      (ahb_hresp),
     .sample_pos     (fab_sample_pos),
     .priority_order (fab_priority),
     .force_center   (fab_force_center),
@@ -104,12 +101,6 @@ module galjoen_pis #(
     .error          (fab_error),
     .error_clear    (fab_error_clear)
   );
-
-  // fab_rst_n falls from a fab_clk register and masks the response at once on a timed path, so
-  // that the master, the interconnect and the slave's own pending phase see one HREADY at the
-  // first edge in reset. The slave masks both outputs until its synchronized release.
-  assign ahb_hreadyout = ahb_ready_out && fab_rst_n;
-  assign ahb_hresp = ahb_response && fab_rst_n;
 
   pis_cfg_cdc u_cdc (
     .fab_clk             (fab_clk),
@@ -190,9 +181,8 @@ module galjoen_pis #(
     .token_data        (token_data)
   );
 
-  // pix_rst_n falls from a pix_clk register, and the port sees it in the same cycle on a timed
-  // path, so that no quad is taken at the first edge in reset
-  assign quad_tready = input_ready && pix_rst_n;
+  // the port sees the assertion of pix reset at once, before the first edge in reset
+  assign quad_tready = input_ready && pix_reset_n;
 
   pis_slot_alloc u_alloc (
     .clk              (pix_clk),
