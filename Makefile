@@ -38,7 +38,9 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
 # the project's own measurements on the finished layout
 include scripts/checks.mk
 
-# revision 4.0's fold of 3.2's change into the sources, proved against 3.2's patched RTL
+# revision 4.0's fold of 3.2's change into the sources, proved against 3.2's patched RTL; it holds
+# for the sources of 4.0 and 4.1 (commit c35518e) and is not part of make signoff since the mends
+# of revision 4.2 changed the RTL
 include mk/fold.mk
 
 place: detail_place
@@ -317,11 +319,11 @@ proof-rest-upper proof-rest-upper-bad proof-rest-trailing proof-rest-trailing-ba
 	grep -E 'summary: (Elapsed clock|engine|successful|counterexample|  failed)|DONE' $(FORMAL_DIR)/rest_$(TASK).log
 	test "$$(cut -d ' ' -f 1 $(FORMAL_DIR)/rest_$(TASK)/status)" = $(VERDICT)
 
-# full rebuild: synthesis, the fold's proof against 3.2's patched RTL before any layout, the
-# finished layout of each outline and its views; then every sign-off check of each under the
-# release bars, and the power by unit beside the figure of the sign-off run that has just ended
+# full rebuild: synthesis, the finished layout of each outline and its views; then every
+# sign-off check of each under the release bars, and the power by unit beside the figure of the
+# sign-off run that has just ended
 SIGNOFF_RUN_OPTS ?= --release
-signoff: synth fold_equiv finish views narrow_finish narrow_views
+signoff: synth finish views narrow_finish narrow_views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory floorplan_check || status=1; \

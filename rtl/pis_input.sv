@@ -127,11 +127,12 @@ module pis_input (
   end
 
   // capture point
-  // A waiting configuration is captured only between waves at the port and once every quad
-  // accepted before has left the head, because the position selector reads the pix copy as each
-  // quad leaves. quad_tready stays low from the edge that closes a wave until then, so that the
-  // capture keeps the order in which the port accepted the quads.
-  assign capture_allow = !port_open && !skid_valid && head_free;
+  // A waiting configuration is captured only between waves at the port, in a cycle with
+  // quad_tready low, and once every quad accepted before has left the head, because the position
+  // selector reads the pix copy as each quad leaves. quad_tready stays low from the edge that
+  // closes a wave until then, so that the capture keeps the order in which the port accepted the
+  // quads and costs one cycle of quad_tready beyond the repair cycles still owed.
+  assign capture_allow = !port_open && !skid_valid && head_free && !quad_ready;
   assign capture_block = capture_waiting && !capture_allow && !port_open_next;
 
   // head fields
