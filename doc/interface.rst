@@ -103,11 +103,25 @@ later quads are ignored.
 quad_tready is 1 in the steady state, so that a quad is accepted every cycle. It is 0:
 
 - while no wave slot is free and no wave is open, so that the next quad would open one,
-- for one cycle for each repair below (the costs of two repairs on one quad add),
+- for one cycle for each repair below (the costs of two repairs on one quad add). The block
+  spends these cycles while the quad concerned waits in its input register, so quad_tready is 0
+  from the edge at which the next quad is accepted, after any earlier such cycle, and not at all
+  if no quad follows in time,
 - while the evaluation lanes are full, when EVAL_LANES is below 8, as it is in the delivered
   block at its default of 6 (centroid and both quads are then accepted at EVAL_LANES/8 a cycle on
   average),
-- for one cycle at a wave boundary when a configuration transfer is waiting to be captured,
+- while a configuration transfer waits to be captured. A waiting transfer is captured only while
+  no wave is open at the port and every quad accepted before has left the input register. With a
+  transfer waiting, quad_tready is 0 in the cycle after the edge at which the port accepts a
+  wave's last quad (for a last quad accepted at edge n, 0 in cycle n, the capture at edge n+1 and
+  the next quad accepted at edge n+2 at the earliest). It stays 0 until every quad accepted
+  before has left the input register, after their repair cycles and waits, and the capture is
+  made at the edge at which the last of them leaves. quad_tready is 1 again from that edge. A
+  transfer that arrives while no wave is open but quads are still in the input register holds
+  quad_tready at 0 in the same way from the next edge, unless a quad accepted at that edge
+  leaves a wave open, in which case the transfer waits for that wave's last quad. A transfer that
+  arrives while no wave is open and the input register is empty is captured at once and costs no
+  cycle,
 - from pix_rst_n assertion until the configuration copy has arrived after release.
 
 Waves
@@ -310,9 +324,10 @@ a pix reset the fab side sends its last snapshot again (the reset configuration 
 committed), not register values written since. If a COMMIT is waiting at that point, its snapshot
 is sent instead.
 
-The pix side captures a snapshot only between waves: the waves that opened before the capture
-use the old copy in full, and every wave that opens after it uses the new one. A register write
-during a transfer does not change the snapshot in transfer.
+The pix side captures a snapshot only between waves, at the edge given in `Quad input`_: the
+waves whose first quad was accepted before the capture edge use the old copy in full, and every
+wave whose first quad is accepted at that edge or later uses the new one. A register write during
+a transfer does not change the snapshot in transfer.
 
 Error bits
 ~~~~~~~~~~
