@@ -148,8 +148,8 @@ wave that opens at edge n+1 or later. Which free slot a wave gets is not specifi
 
 The wait ends at the edge n at which the next message is taken. The waiting wave opens at edge
 n+1 with the slot released at edge n, and none of its half-rows is written before. If its quad
-did not have last set, quad_tready is 1 in the cycle after edge n, so that the next quad of the
-wave can be accepted at edge n+1. If it had last set, the pool is full again, and quad_tready
+did not have last set, quad_tready is 1 in the cycle after edge n, unless a repair cycle of an
+accepted quad falls there, so that the next quad of the wave can be accepted at edge n+1. If it had last set, the pool is full again, and quad_tready
 stays 0 until the next release.
 
 Position selection
