@@ -244,9 +244,10 @@ message and wc_valid stay unchanged. wc_ready may change in any cycle, and a mes
 once, also when wc_ready toggles every cycle.
 
 wc_valid rises for a wave once all of these hold: the wave is closed, every one of its half-row
-writes has been on the port, and its masks have been read from the mask memory. It is never 1
-before the cycle after the wave's last write. A wave closed by a repair after a pause completes
-in the same way, also when its last half held no quad.
+writes has been on the port, and its masks have been read from the mask memory. It rises at the
+earliest in the second cycle after the wave's last write (cycle n+2 for a last write in cycle
+n). A wave closed by a repair after a pause completes in the same way, also when its last half
+held no quad.
 
 Lanes of quads that the wave does not contain have wc_mask 0 and wc_sample 0. wc_sample is 0 for a
 lane that used its center (center mode, a mask of 0x00 or 0xFF, or no covered sample in the

@@ -236,11 +236,12 @@ mask macro meanwhile. Three buffers are needed because the oldest message can wa
 while the next wave waits for its last exports, which trail its last write by at least four
 cycles, and a third wave is being read.
 
-wc_valid rises in the cycle after the wave's last write has left the port. The message is taken
-at an edge at which wc_valid and wc_ready are both high, and that edge releases the slot and the
-buffer. wc_ready is used in its own cycle (next state of wc_valid, buffer advance and slot
-release), because a sender that saw ready only through a register could not drop wc_valid in
-time and a message would be taken twice (Galjoen-PIS design review, finding 3).
+wc_valid rises at the earliest in the second cycle after the wave's last write (cycle n+2 for a
+last write in cycle n). The message is taken at an edge at which wc_valid and wc_ready are both
+high, and that edge releases the slot and the buffer. wc_ready is used in its own cycle (next
+state of wc_valid, buffer advance and slot release), because a sender that saw ready only
+through a register could not drop wc_valid in time and a message would be taken twice
+(Galjoen-PIS design review, finding 3).
 
 A wave thus costs no more cycles at completion than it has quads. Its mask words take one
 read cycle each, and its handshake overlaps the read-out of the next waves. A long run of
