@@ -218,9 +218,9 @@ Order. Half-rows wait in four queues, one a bank, in the order in which their ha
 (lowest offset first where one close fills several queues, which never share a bank). In each
 cycle m the scheduler takes the banks whose queue holds a half-row that can be read and whose
 rf_busy bit was 0 in cycle m-1, and grants one in round-robin order: starting from the bank after
-the one granted last (bank 0 after reset), the first such bank is granted. Its write appears in
-cycle m+3. When a closed half first becomes eligible is not a port event, so the order between
-banks is not promised beyond this rule.
+the one granted last (the search starts at bank 0 after reset), the first such bank is granted.
+Its write appears in cycle m+3. When a closed half first becomes eligible is not a port event, so
+the order between banks is not promised beyond this rule.
 
 Wave-complete message
 ---------------------
