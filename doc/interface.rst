@@ -391,7 +391,7 @@ ahb_hreadyout is 0 while fab reset is asserted, so a data phase of this slave ca
 the reset. An address phase that the bus completes during the reset (ahb_hready at 1 because
 another slave ends its data phase), and a transfer whose data phase is in progress when the reset
 is asserted, are not performed. Their data phase is held until the release and then ends with the
-two-cycle ERROR response. An address phase in the first cycle after the release is served
+two-cycle ERROR response. An IDLE or BUSY transfer ends with OKAY. An address phase in the first cycle after the release is served
 normally.
 
 Scan
