@@ -339,7 +339,11 @@ write of 1 clears the bit on the pix side, never before the third pix_clk edge a
 ends, so every event whose quad was accepted at least one pix_clk cycle before the end of the
 write is cleared. The clear takes effect within 3 pix_clk cycles of the write when no earlier
 clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cycles otherwise.
-After a fab reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
+An earlier clear is in progress until its handshake has ended, at most 6 fab_clk cycles plus 6
+pix_clk cycles after its write. Both bounds count clock edges, so a stopped pix_clk holds a
+clear. The pix half of the clear handshake is not reset by pix reset, so the handshake runs
+through a pix reset and these bounds hold during and after one while pix_clk runs. After a fab
+reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
 clear still waiting when fab reset is asserted is dropped. An event at the pix edge at which the
 clear takes effect leaves the bit set. pix reset clears the bits; fab reset does not.
 
