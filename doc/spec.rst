@@ -340,14 +340,15 @@ so a stale acknowledge can rise up to 2 Tp after the fall. The fab side's hold-o
 cycles (HOLD_OFF) bases its next start on the acknowledge that the first synchronizer stage
 samples 6 fab_clk edges after a configuration request falls, or 7 edges after the first edge of a
 fab reset. A stale acknowledge that rises after that sample is taken for the acknowledge of the
-next transfer, whose request can then fall before the pix side has seen it. With the 909 ps
-bound on every crossing path the condition is
+next transfer, whose request can then fall before the pix side has seen it. The fall of the
+request reaches the pix synchronizer through one crossing path and the stale acknowledge returns
+through another, each bounded to 909 ps, so the condition is
 
 .. code-block:: text
 
-   2 Tp + 0.909 ns < 6 Tf
+   2 Tp + 1.818 ns < 6 Tf
 
-At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
+At Tp = 2.5 Tf this leaves Tf - 1.818 ns, at least 0.68 ns at 400 MHz, for the setup and
 resolution of that stage. A slower fab_clk only lengthens the hold-offs. At the fast end the
 snapshot reaches the pix copy within 909 ps, inside the two pix_clk cycles that pass between
 the request and the capture that it causes.
@@ -1195,15 +1196,11 @@ release-6's, interface by interface.
 
 The crossings are rate-free handshakes, and the hold-off counts fab_clk cycles, so the faster
 pix_clk changes no crossing rule. The clock range of `Clock range`_ holds with pix_clk at most
-1.1 GHz, and its condition becomes
-
-.. code-block:: text
-
-   2 Tp + 0.909 ns < 6 Tf
-
-At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
-resolution of the sampling stage. At the fast end the snapshot reaches the pix copy within 909 ps,
-inside the two pix_clk cycles between the request and the capture that it causes.
+1.1 GHz under the same condition, 2 Tp + 1.818 ns < 6 Tf, which counts one 909 ps path for the
+fall of the request and one for the return of the stale acknowledge. It leaves at least 0.68 ns
+at Tp = 2.5 Tf and 400 MHz for the setup and resolution of the sampling stage. At the fast end
+the snapshot reaches the pix copy within 909 ps, inside the two pix_clk cycles between the
+request and the capture that it causes.
 
 Evaluation lane in six stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
