@@ -333,9 +333,14 @@ a transfer does not change the snapshot in transfer.
 Error bits
 ~~~~~~~~~~
 
-The ERROR bits are set on the pix side when the event happens and read over AHB through
-synchronizers, so a read shows an event after up to 3 fab_clk cycles plus 2 pix_clk cycles. A
-write of 1 clears the bit on the pix side, never before the third pix_clk edge after the write
+Each repair event (OPEN_REPAIR, CLOSE_REPAIR or RESERVED_MODE) is taken from its quad as the
+port accepts it, and sets its ERROR bit on the pix side at the third pix_clk edge after the edge
+at which the quad is accepted, whatever the quad then waits in the input stage (repair cycles, a
+full input register, back-pressure, or a close repair waiting for a slot). The bits are read over
+AHB through synchronizers, so a read whose address phase is taken at the third fab_clk edge after
+the bit is set, or later, shows the event.
+
+A write of 1 clears the bit on the pix side, never before the third pix_clk edge after the write
 ends, so every event whose quad was accepted at least one pix_clk cycle before the end of the
 write is cleared. The clear takes effect within 3 pix_clk cycles of the write when no earlier
 clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cycles otherwise.

@@ -313,10 +313,13 @@ edge R + 5.
 Status and ERROR bits cross to fab_clk through two-flop synchronizers, one for each bit. An
 ERROR clear crosses to the pix side the same way, and an event at the edge of the clear wins. A
 clear takes effect at the third pix_clk edge after its write ends (the clear request at the fab
-edge that ends the write, then the two synchronizer edges). A RESERVED_MODE event sets its bit at
-the third edge after its quad is accepted, after the repair cycle and the event register. After a
-fab reset the clear hold-off keeps any clear back until the eighth fab_clk edge after the release
-takes effect.
+edge that ends the write, then the two synchronizer edges). An OPEN_REPAIR, CLOSE_REPAIR or
+RESERVED_MODE event is registered from the port at the edge at which its quad is accepted and
+passes two more event registers, so it sets its bit at the third edge after that acceptance,
+however long the quad then waits in the input stage (repair cycles, the skid register,
+back-pressure, or a close repair waiting for a slot). The fixed delay keeps the event in its
+order against a clear, which the interface counts from the acceptance. After a fab reset the
+clear hold-off keeps any clear back until the eighth fab_clk edge after the release takes effect.
 
 Clock range
 ~~~~~~~~~~~
