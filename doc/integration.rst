@@ -602,9 +602,11 @@ Configuration
 
 The registers on fab_clk are written over AHB, and waves use a copy on the pix side that changes
 only by a transfer. Writing 1 to COMMIT takes a snapshot of SAMPLE_POS0, SAMPLE_POS1 and PRIORITY
-and sends it across. The pix side captures it between two waves, with quad_tready low for one
-cycle, so every wave uses one configuration from its first quad to its last. Quads keep flowing
-while a transfer is in progress.
+and sends it across. The pix side captures it between two waves at the quad port, once the
+quads accepted before have left the input stage, so every wave uses one configuration from its
+first quad to its last. quad_tready is low from the last quad of a wave until the capture, one
+cycle when no earlier quad is held up (Galjoen-PIS interface, section Quad input). Quads keep
+flowing while a transfer is in progress.
 
 1. Write SAMPLE_POS0, SAMPLE_POS1 and PRIORITY with word accesses (ahb_hsize = 2).
 2. Write 1 to bit 0 of COMMIT.

@@ -268,9 +268,9 @@ Step  fab side                                            pix side
 1     loads the holding register (only while the request
       and the synchronized acknowledge are both low) and
       raises the request
-2                                                         sees the synchronized request high, waits until no
-                                                          wave is open, captures the holding register into
-                                                          its copy and raises the acknowledge
+2                                                         sees the synchronized request high, waits for the
+                                                          capture point at the port, captures the holding
+                                                          register into its copy and raises the acknowledge
 3     sees the synchronized acknowledge high, lowers the
       request and clears COMMIT_PENDING unless a later
       COMMIT waits
@@ -280,16 +280,27 @@ Step  fab side                                            pix side
       start the next transfer
 ===== =================================================== ===================================================
 
-The capture takes one cycle with quad_tready low at a wave boundary. The pix side captures only
-while its synchronized request is high, and a capture still waiting for a boundary is cancelled
-when the request falls. The holding register does not change from step 1 until the acknowledge
-reads low at step 5, which is after the last edge at which the pix side can capture. A capture
-therefore takes one stable snapshot. Because the copy changes only while no wave is open, a wave
-uses one configuration from its first quad to its last.
+The capture point is judged at the port, not at the selection stage. pis_input allows a capture
+in a cycle in which no wave is open at the port, its skid register is empty and the head of the
+input stage is empty or its quad leaves in that cycle, and the copy is loaded at the edge that
+ends that cycle. The position selector reads the copy as each quad leaves the head, so every quad
+accepted before the capture edge uses the old copy and every quad accepted at that edge or later
+the new one, in the order in which the port accepted them. While a transfer waits, quad_ready is
+held low from the edge that accepts a wave's last quad until the capture. Repair cycles, a close
+repair waiting for a slot and a full evaluation array can keep quads in the input stage for
+several cycles, and a capture judged at the selection stage could then fall inside a wave that
+the port had already opened. The cycles that the capture costs at quad_tready are given in the
+Galjoen-PIS interface, section Quad input.
+
+The pix side captures only while its synchronized request is high, and a capture still waiting
+for its point is cancelled when the request falls. The holding register does not change from
+step 1 until the acknowledge reads low at step 5, which is after the last edge at which the pix
+side can capture. A capture therefore takes one stable snapshot. Because the copy changes only
+between waves at the port, a wave uses one configuration from its first quad to its last.
 
 A fab reset alone returns the AHB registers to their reset values and lowers the request, but
 leaves the holding register and the pix side alone. A capture already made stands, and one
-still waiting for a boundary is cancelled. After the release, the fab side holds the request low
+still waiting for its point is cancelled. After the release, the fab side holds the request low
 and the holding register frozen for a full round trip through both synchronizers and until the
 synchronized acknowledge reads low, so that no capture can overlap a change of the holding
 register. It then transfers the reset configuration as if COMMIT had been written, with
