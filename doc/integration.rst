@@ -278,8 +278,8 @@ scan_en, scan_in in, scan_out out           shift     2,500         7,469       
 The top re-times its own paths at 909 ps with the 3.0 Liberty views, since every arc of the block
 moves, but its boundary budgets stay as they are. wc_ready must still settle within 521 ps of the
 clock edge and must not depend on wc_valid or the message in the same cycle. The reset inputs are
-bounded to 909 ps of wire and logic, and the configuration crossing works with pix_clk at any
-frequency up to 1.1 GHz within the clock range of the specification.
+timed from their own clocks (see `Resets`_), and the configuration crossing works with pix_clk at
+any frequency up to 1.1 GHz within the clock range of the specification.
 
 Clock arrival at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +338,9 @@ Liberty        SS, TT and FF, each written in a session with its own corner alon
                func constraints at 909 ps
 netlist        routed netlist of 3.0, with its own scan chain order
 SPEF           parasitics of the 3.0 layout, one file a corner
-SDC            func at 909 ps for pix_clk, with the crossings and the reset inputs bounded
-               to 909 ps, and shift unchanged at 10,000 ps
+SDC            func at 909 ps for pix_clk, with the crossings bounded to 909 ps and the reset
+               inputs timed from their own clocks (see `Resets`_), and shift unchanged at
+               10,000 ps
 ============== ===========================================================================
 
 The layout stitches its scan chains anew, so a top's test patterns take the chain order of the
@@ -559,7 +560,7 @@ scan_en, scan_in in, scan_out out           south   shift     2,500         7,46
 Times are in ps. In the shift mode every port is timed at 2,500 ps from the 10,000 ps clock, as
 the tester drives and strobes it. In the func mode the chains are idle, but their ends are still
 timed, each scan port at a quarter of the period of the clock of the register at its end of the
-chain. The reset inputs are asynchronous and are bounded to 1,042 ps of wire and logic.
+chain. The reset inputs are timed from their own clocks, as `Resets`_ gives.
 
 wc_ready is used inside the block in the cycle in which it arrives. It feeds the next state of
 wc_valid, the message buffer advance and the slot release, and must settle within 521 ps of the
@@ -571,10 +572,18 @@ wc_valid and wc_ready are both 1.
 Resets
 ------
 
-pix_rst_n and fab_rst_n are active low, asserted asynchronously and released by the block's
-synchronizers on the second rising edge of their clock, so the clock must run for a release to
-take effect. They may be asserted and released in any order, and each acts on its own domain
-alone. Neither handshake port accepts a transfer while the logic behind it is in reset.
+pix_rst_n and fab_rst_n are active low. Each must be asserted from a register on its own
+domain's clock (pix_rst_n from a pix_clk register, fab_rst_n from a fab_clk register), while the
+other side of its handshake port may keep running. The release may come at any time and is
+synchronized inside the block, which releases each domain on the second rising edge of its clock
+after the input rises, so the clock must run for a release to take effect. The resets may be
+asserted and released in any order, and each acts on its own domain alone.
+
+quad_tready is masked by pix_rst_n, and ahb_hreadyout and ahb_hresp by fab_rst_n, straight from
+the input. The rasterizer, the AHB master, the interconnect and the slave's own pending-phase
+register therefore all see 0 at the first edge after the assertion, so neither handshake port
+accepts a transfer while the logic behind it is in reset, and a transfer that meets the assertion
+has one outcome on both sides.
 
 ========== =========================================================== =========================
 Reset      Stops                                                       Continues
@@ -585,17 +594,35 @@ pix_rst_n  quad_tready falls at once and stays low after the release   AHB acces
            and wc_valid are 0 from the first pix_clk edge in reset. A
            write or message on the port in the cycle of the assertion
            may or may not be taken. The ERROR bits are cleared.
-fab_rst_n  ahb_hreadyout falls at once and stays low until the         quads, writes and
-           release. The AHB registers return to their reset values.    messages on pix_clk
-           A transfer caught by the reset ends with the two-cycle
-           ERROR response after the release. The reset configuration
-           is then sent to the pix side, which keeps its old copy
-           until it lands.
+fab_rst_n  ahb_hreadyout and ahb_hresp fall at once and stay low       quads, writes and
+           until the release. The AHB registers return to their reset  messages on pix_clk
+           values. A transfer caught by the reset ends with the
+           two-cycle ERROR response after the release. The reset
+           configuration is then sent to the pix side, which keeps its
+           old copy until it lands.
 ========== =========================================================== =========================
 
 At power-up both resets are asserted while the clocks start. After both are released the fab
 side sends the reset configuration, and quad_tready rises when it lands, about 10 fab_clk cycles
 later. An access in the first cycle after either release is served normally.
+
+The func constraints time each reset input from its own clock, counted like the other port
+budgets from the mean clock arrival at the block's registers, with a minimum delay of 0:
+
+========== ========= =========== ============================== ==================
+Input      Clock     Top's share Output it masks, and budget    Block's share
+========== ========= =========== ============================== ==================
+pix_rst_n  pix_clk   250         quad_tready, 417               211
+fab_rst_n  fab_clk   1,100       ahb_hreadyout, ahb_hresp,      269
+                                 1,100
+========== ========= =========== ============================== ==================
+
+Times are in ps. The top's share holds the clock-to-output of the register that asserts the
+reset and the wire to the block's pin. The block's share is the time left for the path from the
+reset pin to the masked output pin, the period less both budgets and the 31 ps of setup
+uncertainty (909 - 250 - 417 - 31 = 211 and 2,500 - 1,100 - 1,100 - 31 = 269). The same input
+delays time the recovery and removal checks of the reset synchronizers u_pix_reset and
+u_fab_reset.
 
 Configuration
 -------------

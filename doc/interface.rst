@@ -30,17 +30,24 @@ Port       Dir    Description
 pix_clk    in     909 ps (1,042 ps up to release 2.1). All ports except AHB and scan are synchronous
                   to its rising edge.
 fab_clk    in     2,500 ps, asynchronous to pix_clk. AHB ports are synchronous to it.
-pix_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
-fab_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
+pix_rst_n  in     Active low, asserted from a pix_clk register, released at any time. The release
+                  is synchronized inside the block.
+fab_rst_n  in     Active low, asserted from a fab_clk register, released at any time. The release
+                  is synchronized inside the block.
 ========== ====== ============================================================================
 
 Either clock can run slower than the period given. The configuration crossing then works within
 the clock range that the Galjoen-PIS specification derives (section Clock range).
 
-Each reset acts on its own domain alone. Its assertion takes effect at once at the handshake
-ports of that domain (quad_tready or ahb_hreadyout falls without waiting for a clock edge), and
-the rest of the domain is cleared at the next edges of its clock. Release takes effect on the
-second rising edge of the domain's clock after the reset input rises.
+Each reset input must be asserted from a register on its own domain's clock, while the other side
+of that domain's handshake port may keep running. The func constraints time the assertion from
+that clock (Galjoen-PIS integration notes, section Resets). Each reset acts on its own domain
+alone. The reset input masks the domain's handshake outputs directly: pix_rst_n masks
+quad_tready, and fab_rst_n masks ahb_hreadyout and ahb_hresp. At the first edge after the
+assertion the rasterizer therefore sees quad_tready at 0, and the AHB master, the interconnect
+and this slave's own pending-phase register see ahb_hreadyout at 0, so a transfer that meets the
+assertion has one outcome on both sides. The rest of the domain is cleared at that edge. Release takes effect on the second rising edge of the
+domain's clock after the reset input rises.
 
 pix_rst_n alone:
 
@@ -396,12 +403,15 @@ value from before the reset.
 Transfers that meet a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ahb_hreadyout is 0 while fab reset is asserted, so a data phase of this slave cannot end during
-the reset. An address phase that the bus completes during the reset (ahb_hready at 1 because
-another slave ends its data phase), and a transfer whose data phase is in progress when the reset
-is asserted, are not performed. Their data phase is held until the release and then ends with the
-two-cycle ERROR response. An IDLE or BUSY transfer ends with OKAY. An address phase in the first cycle after the release is served
-normally.
+fab_rst_n masks ahb_hreadyout and ahb_hresp straight from the input, so both are 0 while fab
+reset is asserted. The master, the interconnect and this slave's pending-phase register see
+ahb_hreadyout at 0 from the first fab_clk edge after the assertion. A data phase of this slave
+therefore cannot end during the reset, and a transfer that meets the assertion ends the same way
+for the master and for the slave. An address phase that the bus completes during the reset
+(ahb_hready at 1 because another slave ends its data phase), and a transfer whose data phase is
+in progress when the reset is asserted, are not performed. Their data phase is held until the
+release and then ends with the two-cycle ERROR response. An IDLE or BUSY transfer ends with OKAY.
+An address phase in the first cycle after the release is served normally.
 
 Scan
 ----

@@ -398,10 +398,12 @@ Clock gates are ICG cells behind pis_clock_gate, with their test enable on scan_
 gated registers shift in shift mode. The evaluation lanes are gated when idle and in center mode.
 fab_clk has a separate small tree in the south, next to the AHB registers and the crossing.
 
-Each reset synchronizer asserts its domain's reset at once and releases it on the second rising
-edge of the domain's clock. quad_tready and ahb_hreadyout are each the AND of a flip-flop and
-the synchronized reset, so that neither port accepts a transfer in the cycle in which its logic
-enters reset.
+Each reset input is asserted from a register on its own domain's clock. Its synchronizer asserts
+the domain's reset at once and releases it on the second rising edge of the domain's clock.
+quad_tready is the AND of quad_ready and pix_rst_n, and ahb_hreadyout and ahb_hresp are each the
+AND of their flip-flop, the synchronized reset and fab_rst_n, so that the assertion reaches the
+port on a path that the constraints time from the reset's own clock and neither port accepts a
+transfer at the first edge in reset (Galjoen-PIS interface, section Clocks and resets).
 
 Floorplan
 ---------
@@ -1203,9 +1205,10 @@ power-gap).
 Crossings at 909 ps
 ~~~~~~~~~~~~~~~~~~~
 
-Every crossing path and both reset inputs are bounded to one pix_clk period, 0.909 ns. The
-insertion window of 300 to 350 ps at SS and the 80 ps skew are unchanged, because the neighbours'
-trees stay balanced at 350 ps. pix_clk arrival at the port registers stays within 10 ps of
+Every crossing path is bounded to one pix_clk period, 0.909 ns. The reset inputs are timed from
+their own clocks (Galjoen-PIS integration notes, section Resets). The insertion window of 300 to
+350 ps at SS and the 80 ps skew are unchanged, because the neighbours' trees stay balanced at
+350 ps. pix_clk arrival at the port registers stays within 10 ps of
 release-6's, interface by interface.
 
 The crossings are rate-free handshakes, and the hold-off counts fab_clk cycles, so the faster
