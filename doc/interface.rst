@@ -138,7 +138,8 @@ A wave holds up to eight quads (k = 0..7), 32 lanes. Lane n = 4k + p carries pix
 A wave is opened by a quad with first set. It closes at a quad with last set, or at its eighth
 quad. A quad with first and last set is a wave of one quad.
 
-Repairs, each of which sets a sticky bit in ERROR and costs one cycle of quad_tready:
+Repairs, each of which sets a sticky bit in ERROR and costs one input cycle, paid at quad_tready
+as given above:
 
 - A quad with first set while a wave is open closes the open wave, which keeps the quads it has,
   and then opens a new wave (ERROR.CLOSE_REPAIR).

@@ -115,7 +115,8 @@ A half is closed when its fourth quad is accepted or when its wave closes. A wav
 for any time between quads, and its first half can export while it waits.
 
 The input stage repairs three protocol faults. Each sets a sticky bit in the ERROR register and
-costs one cycle of quad_tready.
+costs one cycle, spent while the repaired quad waits at the head of the input stage, so
+quad_tready falls only when another quad is accepted behind it.
 
 =============================== ============================================== ===============
 Case                            Repair                                         ERROR bit
