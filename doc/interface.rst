@@ -30,17 +30,24 @@ Port       Dir    Description
 pix_clk    in     909 ps (1,042 ps up to release 2.1). All ports except AHB and scan are synchronous
                   to its rising edge.
 fab_clk    in     2,500 ps, asynchronous to pix_clk. AHB ports are synchronous to it.
-pix_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
-fab_rst_n  in     Active low, asynchronous assertion, released through a synchronizer.
+pix_rst_n  in     Active low, asserted from a pix_clk register, released at any time. The release
+                  is synchronized inside the block.
+fab_rst_n  in     Active low, asserted from a fab_clk register, released at any time. The release
+                  is synchronized inside the block.
 ========== ====== ============================================================================
 
 Either clock can run slower than the period given. The configuration crossing then works within
 the clock range that the Galjoen-PIS specification derives (section Clock range).
 
-Each reset acts on its own domain alone. Its assertion takes effect at once at the handshake
-ports of that domain (quad_tready or ahb_hreadyout falls without waiting for a clock edge), and
-the rest of the domain is cleared at the next edges of its clock. Release takes effect on the
-second rising edge of the domain's clock after the reset input rises.
+Each reset input must be asserted from a register on its own domain's clock, while the other side
+of that domain's handshake port may keep running. The func constraints time the assertion from
+that clock (Galjoen-PIS integration notes, section Resets). Each reset acts on its own domain
+alone. The reset input masks the domain's handshake outputs directly: pix_rst_n masks
+quad_tready, and fab_rst_n masks ahb_hreadyout and ahb_hresp. At the first edge after the
+assertion the rasterizer therefore sees quad_tready at 0, and the AHB master, the interconnect
+and this slave's own pending-phase register see ahb_hreadyout at 0, so a transfer that meets the
+assertion has one outcome on both sides. The rest of the domain is cleared at that edge. Release takes effect on the second rising edge of the
+domain's clock after the reset input rises.
 
 pix_rst_n alone:
 
@@ -103,11 +110,25 @@ later quads are ignored.
 quad_tready is 1 in the steady state, so that a quad is accepted every cycle. It is 0:
 
 - while no wave slot is free and no wave is open, so that the next quad would open one,
-- for one cycle for each repair below (the costs of two repairs on one quad add),
+- for one cycle for each repair below (the costs of two repairs on one quad add). The block
+  spends these cycles while the quad concerned waits in its input register, so quad_tready is 0
+  from the edge at which the next quad is accepted, after any earlier such cycle, and not at all
+  if no quad follows in time,
 - while the evaluation lanes are full, when EVAL_LANES is below 8, as it is in the delivered
   block at its default of 6 (centroid and both quads are then accepted at EVAL_LANES/8 a cycle on
   average),
-- for one cycle at a wave boundary when a configuration transfer is waiting to be captured,
+- while a configuration transfer waits to be captured. A waiting transfer is captured only while
+  no wave is open at the port and every quad accepted before has left the input register. With a
+  transfer waiting, quad_tready is 0 in the cycle after the edge at which the port accepts a
+  wave's last quad (for a last quad accepted at edge n, 0 in cycle n, the capture at edge n+1 and
+  the next quad accepted at edge n+2 at the earliest). It stays 0 until every quad accepted
+  before has left the input register, after their repair cycles and waits, and the capture is
+  made at the edge at which the last of them leaves. quad_tready is 1 again from that edge. A
+  transfer that arrives while no wave is open but quads are still in the input register holds
+  quad_tready at 0 in the same way from the next edge, unless a quad accepted at that edge
+  leaves a wave open, in which case the transfer waits for that wave's last quad. A transfer that
+  arrives while no wave is open and the input register is empty is captured at once and costs no
+  cycle,
 - from pix_rst_n assertion until the configuration copy has arrived after release.
 
 Waves
@@ -117,7 +138,8 @@ A wave holds up to eight quads (k = 0..7), 32 lanes. Lane n = 4k + p carries pix
 A wave is opened by a quad with first set. It closes at a quad with last set, or at its eighth
 quad. A quad with first and last set is a wave of one quad.
 
-Repairs, each of which sets a sticky bit in ERROR and costs one cycle of quad_tready:
+Repairs, each of which sets a sticky bit in ERROR and costs one input cycle, paid at quad_tready
+as given above:
 
 - A quad with first set while a wave is open closes the open wave, which keeps the quads it has,
   and then opens a new wave (ERROR.CLOSE_REPAIR).
@@ -134,8 +156,8 @@ wave that opens at edge n+1 or later. Which free slot a wave gets is not specifi
 
 The wait ends at the edge n at which the next message is taken. The waiting wave opens at edge
 n+1 with the slot released at edge n, and none of its half-rows is written before. If its quad
-did not have last set, quad_tready is 1 in the cycle after edge n, so that the next quad of the
-wave can be accepted at edge n+1. If it had last set, the pool is full again, and quad_tready
+did not have last set, quad_tready is 1 in the cycle after edge n, unless a repair cycle of an
+accepted quad falls there, so that the next quad of the wave can be accepted at edge n+1. If it had last set, the pool is full again, and quad_tready
 stays 0 until the next release.
 
 Position selection
@@ -204,9 +226,9 @@ Order. Half-rows wait in four queues, one a bank, in the order in which their ha
 (lowest offset first where one close fills several queues, which never share a bank). In each
 cycle m the scheduler takes the banks whose queue holds a half-row that can be read and whose
 rf_busy bit was 0 in cycle m-1, and grants one in round-robin order: starting from the bank after
-the one granted last (bank 0 after reset), the first such bank is granted. Its write appears in
-cycle m+3. When a closed half first becomes eligible is not a port event, so the order between
-banks is not promised beyond this rule.
+the one granted last (the search starts at bank 0 after reset), the first such bank is granted.
+Its write appears in cycle m+3. When a closed half first becomes eligible is not a port event, so
+the order between banks is not promised beyond this rule.
 
 Wave-complete message
 ---------------------
@@ -230,9 +252,10 @@ message and wc_valid stay unchanged. wc_ready may change in any cycle, and a mes
 once, also when wc_ready toggles every cycle.
 
 wc_valid rises for a wave once all of these hold: the wave is closed, every one of its half-row
-writes has been on the port, and its masks have been read from the mask memory. It is never 1
-before the cycle after the wave's last write. A wave closed by a repair after a pause completes
-in the same way, also when its last half held no quad.
+writes has been on the port, and its masks have been read from the mask memory. It rises at the
+earliest in the second cycle after the wave's last write (cycle n+2 for a last write in cycle
+n). A wave closed by a repair after a pause completes in the same way, also when its last half
+held no quad.
 
 Lanes of quads that the wave does not contain have wc_mask 0 and wc_sample 0. wc_sample is 0 for a
 lane that used its center (center mode, a mask of 0x00 or 0xFF, or no covered sample in the
@@ -310,20 +333,30 @@ a pix reset the fab side sends its last snapshot again (the reset configuration 
 committed), not register values written since. If a COMMIT is waiting at that point, its snapshot
 is sent instead.
 
-The pix side captures a snapshot only between waves: the waves that opened before the capture
-use the old copy in full, and every wave that opens after it uses the new one. A register write
-during a transfer does not change the snapshot in transfer.
+The pix side captures a snapshot only between waves, at the edge given in `Quad input`_: the
+waves whose first quad was accepted before the capture edge use the old copy in full, and every
+wave whose first quad is accepted at that edge or later uses the new one. A register write during
+a transfer does not change the snapshot in transfer.
 
 Error bits
 ~~~~~~~~~~
 
-The ERROR bits are set on the pix side when the event happens and read over AHB through
-synchronizers, so a read shows an event after up to 3 fab_clk cycles plus 2 pix_clk cycles. A
-write of 1 clears the bit on the pix side, never before the third pix_clk edge after the write
+Each repair event (OPEN_REPAIR, CLOSE_REPAIR or RESERVED_MODE) is taken from its quad as the
+port accepts it, and sets its ERROR bit on the pix side at the third pix_clk edge after the edge
+at which the quad is accepted, whatever the quad then waits in the input stage (repair cycles, a
+full input register, back-pressure, or a close repair waiting for a slot). The bits are read over
+AHB through synchronizers, so a read whose address phase is taken at the third fab_clk edge after
+the bit is set, or later, shows the event.
+
+A write of 1 clears the bit on the pix side, never before the third pix_clk edge after the write
 ends, so every event whose quad was accepted at least one pix_clk cycle before the end of the
 write is cleared. The clear takes effect within 3 pix_clk cycles of the write when no earlier
 clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cycles otherwise.
-After a fab reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
+An earlier clear is in progress until its handshake has ended, at most 6 fab_clk cycles plus 6
+pix_clk cycles after its write. Both bounds count clock edges, so a stopped pix_clk holds a
+clear. The pix half of the clear handshake is not reset by pix reset, so the handshake runs
+through a pix reset and these bounds hold during and after one while pix_clk runs. After a fab
+reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A
 clear still waiting when fab reset is asserted is dropped. An event at the pix edge at which the
 clear takes effect leaves the bit set. pix reset clears the bits; fab reset does not.
 
@@ -371,12 +404,15 @@ value from before the reset.
 Transfers that meet a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ahb_hreadyout is 0 while fab reset is asserted, so a data phase of this slave cannot end during
-the reset. An address phase that the bus completes during the reset (ahb_hready at 1 because
-another slave ends its data phase), and a transfer whose data phase is in progress when the reset
-is asserted, are not performed. Their data phase is held until the release and then ends with the
-two-cycle ERROR response. An address phase in the first cycle after the release is served
-normally.
+fab_rst_n masks ahb_hreadyout and ahb_hresp straight from the input, so both are 0 while fab
+reset is asserted. The master, the interconnect and this slave's pending-phase register see
+ahb_hreadyout at 0 from the first fab_clk edge after the assertion. A data phase of this slave
+therefore cannot end during the reset, and a transfer that meets the assertion ends the same way
+for the master and for the slave. An address phase that the bus completes during the reset
+(ahb_hready at 1 because another slave ends its data phase), and a transfer whose data phase is
+in progress when the reset is asserted, are not performed. Their data phase is held until the
+release and then ends with the two-cycle ERROR response. An IDLE or BUSY transfer ends with OKAY.
+An address phase in the first cycle after the release is served normally.
 
 Scan
 ----

@@ -115,7 +115,8 @@ A half is closed when its fourth quad is accepted or when its wave closes. A wav
 for any time between quads, and its first half can export while it waits.
 
 The input stage repairs three protocol faults. Each sets a sticky bit in the ERROR register and
-costs one cycle of quad_tready.
+costs one cycle, spent while the repaired quad waits at the head of the input stage, so
+quad_tready falls only when another quad is accepted behind it.
 
 =============================== ============================================== ===============
 Case                            Repair                                         ERROR bit
@@ -236,11 +237,12 @@ mask macro meanwhile. Three buffers are needed because the oldest message can wa
 while the next wave waits for its last exports, which trail its last write by at least four
 cycles, and a third wave is being read.
 
-wc_valid rises in the cycle after the wave's last write has left the port. The message is taken
-at an edge at which wc_valid and wc_ready are both high, and that edge releases the slot and the
-buffer. wc_ready is used in its own cycle (next state of wc_valid, buffer advance and slot
-release), because a sender that saw ready only through a register could not drop wc_valid in
-time and a message would be taken twice (Galjoen-PIS design review, finding 3).
+wc_valid rises at the earliest in the second cycle after the wave's last write (cycle n+2 for a
+last write in cycle n). The message is taken at an edge at which wc_valid and wc_ready are both
+high, and that edge releases the slot and the buffer. wc_ready is used in its own cycle (next
+state of wc_valid, buffer advance and slot release), because a sender that saw ready only
+through a register could not drop wc_valid in time and a message would be taken twice
+(Galjoen-PIS design review, finding 3).
 
 A wave thus costs no more cycles at completion than it has quads. Its mask words take one
 read cycle each, and its handshake overlaps the read-out of the next waves. A long run of
@@ -267,9 +269,9 @@ Step  fab side                                            pix side
 1     loads the holding register (only while the request
       and the synchronized acknowledge are both low) and
       raises the request
-2                                                         sees the synchronized request high, waits until no
-                                                          wave is open, captures the holding register into
-                                                          its copy and raises the acknowledge
+2                                                         sees the synchronized request high, waits for the
+                                                          capture point at the port, captures the holding
+                                                          register into its copy and raises the acknowledge
 3     sees the synchronized acknowledge high, lowers the
       request and clears COMMIT_PENDING unless a later
       COMMIT waits
@@ -279,16 +281,27 @@ Step  fab side                                            pix side
       start the next transfer
 ===== =================================================== ===================================================
 
-The capture takes one cycle with quad_tready low at a wave boundary. The pix side captures only
-while its synchronized request is high, and a capture still waiting for a boundary is cancelled
-when the request falls. The holding register does not change from step 1 until the acknowledge
-reads low at step 5, which is after the last edge at which the pix side can capture. A capture
-therefore takes one stable snapshot. Because the copy changes only while no wave is open, a wave
-uses one configuration from its first quad to its last.
+The capture point is judged at the port, not at the selection stage. pis_input allows a capture
+in a cycle in which no wave is open at the port, its skid register is empty and the head of the
+input stage is empty or its quad leaves in that cycle, and the copy is loaded at the edge that
+ends that cycle. The position selector reads the copy as each quad leaves the head, so every quad
+accepted before the capture edge uses the old copy and every quad accepted at that edge or later
+the new one, in the order in which the port accepted them. While a transfer waits, quad_ready is
+held low from the edge that accepts a wave's last quad until the capture. Repair cycles, a close
+repair waiting for a slot and a full evaluation array can keep quads in the input stage for
+several cycles, and a capture judged at the selection stage could then fall inside a wave that
+the port had already opened. The cycles that the capture costs at quad_tready are given in the
+Galjoen-PIS interface, section Quad input.
+
+The pix side captures only while its synchronized request is high, and a capture still waiting
+for its point is cancelled when the request falls. The holding register does not change from
+step 1 until the acknowledge reads low at step 5, which is after the last edge at which the pix
+side can capture. A capture therefore takes one stable snapshot. Because the copy changes only
+between waves at the port, a wave uses one configuration from its first quad to its last.
 
 A fab reset alone returns the AHB registers to their reset values and lowers the request, but
 leaves the holding register and the pix side alone. A capture already made stands, and one
-still waiting for a boundary is cancelled. After the release, the fab side holds the request low
+still waiting for its point is cancelled. After the release, the fab side holds the request low
 and the holding register frozen for a full round trip through both synchronizers and until the
 synchronized acknowledge reads low, so that no capture can overlap a change of the holding
 register. It then transfers the reset configuration as if COMMIT had been written, with
@@ -312,10 +325,13 @@ edge R + 5.
 Status and ERROR bits cross to fab_clk through two-flop synchronizers, one for each bit. An
 ERROR clear crosses to the pix side the same way, and an event at the edge of the clear wins. A
 clear takes effect at the third pix_clk edge after its write ends (the clear request at the fab
-edge that ends the write, then the two synchronizer edges). A RESERVED_MODE event sets its bit at
-the third edge after its quad is accepted, after the repair cycle and the event register. After a
-fab reset the clear hold-off keeps any clear back until the eighth fab_clk edge after the release
-takes effect.
+edge that ends the write, then the two synchronizer edges). An OPEN_REPAIR, CLOSE_REPAIR or
+RESERVED_MODE event is registered from the port at the edge at which its quad is accepted and
+passes two more event registers, so it sets its bit at the third edge after that acceptance,
+however long the quad then waits in the input stage (repair cycles, the skid register,
+back-pressure, or a close repair waiting for a slot). The fixed delay keeps the event in its
+order against a clear, which the interface counts from the acceptance. After a fab reset the
+clear hold-off keeps any clear back until the eighth fab_clk edge after the release takes effect.
 
 Clock range
 ~~~~~~~~~~~
@@ -339,14 +355,15 @@ so a stale acknowledge can rise up to 2 Tp after the fall. The fab side's hold-o
 cycles (HOLD_OFF) bases its next start on the acknowledge that the first synchronizer stage
 samples 6 fab_clk edges after a configuration request falls, or 7 edges after the first edge of a
 fab reset. A stale acknowledge that rises after that sample is taken for the acknowledge of the
-next transfer, whose request can then fall before the pix side has seen it. With the 909 ps
-bound on every crossing path the condition is
+next transfer, whose request can then fall before the pix side has seen it. The fall of the
+request reaches the pix synchronizer through one crossing path and the stale acknowledge returns
+through another, each bounded to 909 ps, so the condition is
 
 .. code-block:: text
 
-   2 Tp + 0.909 ns < 6 Tf
+   2 Tp + 1.818 ns < 6 Tf
 
-At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
+At Tp = 2.5 Tf this leaves Tf - 1.818 ns, at least 0.68 ns at 400 MHz, for the setup and
 resolution of that stage. A slower fab_clk only lengthens the hold-offs. At the fast end the
 snapshot reaches the pix copy within 909 ps, inside the two pix_clk cycles that pass between
 the request and the capture that it causes.
@@ -382,10 +399,12 @@ Clock gates are ICG cells behind pis_clock_gate, with their test enable on scan_
 gated registers shift in shift mode. The evaluation lanes are gated when idle and in center mode.
 fab_clk has a separate small tree in the south, next to the AHB registers and the crossing.
 
-Each reset synchronizer asserts its domain's reset at once and releases it on the second rising
-edge of the domain's clock. quad_tready and ahb_hreadyout are each the AND of a flip-flop and
-the synchronized reset, so that neither port accepts a transfer in the cycle in which its logic
-enters reset.
+Each reset input is asserted from a register on its own domain's clock. Its synchronizer asserts
+the domain's reset at once and releases it on the second rising edge of the domain's clock.
+quad_tready is the AND of quad_ready and pix_rst_n, and ahb_hreadyout and ahb_hresp are each the
+AND of their flip-flop, the synchronized reset and fab_rst_n, so that the assertion reaches the
+port on a path that the constraints time from the reset's own clock and neither port accepts a
+transfer at the first edge in reset (Galjoen-PIS interface, section Clocks and resets).
 
 Floorplan
 ---------
@@ -1187,22 +1206,19 @@ power-gap).
 Crossings at 909 ps
 ~~~~~~~~~~~~~~~~~~~
 
-Every crossing path and both reset inputs are bounded to one pix_clk period, 0.909 ns. The
-insertion window of 300 to 350 ps at SS and the 80 ps skew are unchanged, because the neighbours'
-trees stay balanced at 350 ps. pix_clk arrival at the port registers stays within 10 ps of
+Every crossing path is bounded to one pix_clk period, 0.909 ns. The reset inputs are timed from
+their own clocks (Galjoen-PIS integration notes, section Resets). The insertion window of 300 to
+350 ps at SS and the 80 ps skew are unchanged, because the neighbours' trees stay balanced at
+350 ps. pix_clk arrival at the port registers stays within 10 ps of
 release-6's, interface by interface.
 
 The crossings are rate-free handshakes, and the hold-off counts fab_clk cycles, so the faster
 pix_clk changes no crossing rule. The clock range of `Clock range`_ holds with pix_clk at most
-1.1 GHz, and its condition becomes
-
-.. code-block:: text
-
-   2 Tp + 0.909 ns < 6 Tf
-
-At Tp = 2.5 Tf this leaves Tf - 0.909 ns, at least 1.59 ns at 400 MHz, for the setup and
-resolution of the sampling stage. At the fast end the snapshot reaches the pix copy within 909 ps,
-inside the two pix_clk cycles between the request and the capture that it causes.
+1.1 GHz under the same condition, 2 Tp + 1.818 ns < 6 Tf, which counts one 909 ps path for the
+fall of the request and one for the return of the stale acknowledge. It leaves at least 0.68 ns
+at Tp = 2.5 Tf and 400 MHz for the setup and resolution of the sampling stage. At the fast end
+the snapshot reaches the pix copy within 909 ps, inside the two pix_clk cycles between the
+request and the capture that it causes.
 
 Evaluation lane in six stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
