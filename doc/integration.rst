@@ -579,11 +579,12 @@ synchronized inside the block, which releases each domain on the second rising e
 after the input rises, so the clock must run for a release to take effect. The resets may be
 asserted and released in any order, and each acts on its own domain alone.
 
-quad_tready is masked by pix_rst_n, and ahb_hreadyout and ahb_hresp by fab_rst_n, straight from
-the input. The rasterizer, the AHB master, the interconnect and the slave's own pending-phase
-register therefore all see 0 at the first edge after the assertion, so neither handshake port
-accepts a transfer while the logic behind it is in reset, and a transfer that meets the assertion
-has one outcome on both sides.
+quad_tready is masked by pix_rst_n, and ahb_hreadyout and ahb_hresp by fab_rst_n, through the
+asynchronous clear of each domain's reset synchronizer, within the cycle of the assertion. The
+func constraints time these paths through the synchronizers' clear arcs. The rasterizer, the AHB
+master, the interconnect and the slave's own pending-phase register therefore all see 0 at the
+first edge after the assertion, so neither handshake port accepts a transfer while the logic
+behind it is in reset, and a transfer that meets the assertion has one outcome on both sides.
 
 ========== =========================================================== =========================
 Reset      Stops                                                       Continues

@@ -42,12 +42,14 @@ the clock range that the Galjoen-PIS specification derives (section Clock range)
 Each reset input must be asserted from a register on its own domain's clock, while the other side
 of that domain's handshake port may keep running. The func constraints time the assertion from
 that clock (Galjoen-PIS integration notes, section Resets). Each reset acts on its own domain
-alone. The reset input masks the domain's handshake outputs directly: pix_rst_n masks
-quad_tready, and fab_rst_n masks ahb_hreadyout and ahb_hresp. At the first edge after the
-assertion the rasterizer therefore sees quad_tready at 0, and the AHB master, the interconnect
-and this slave's own pending-phase register see ahb_hreadyout at 0, so a transfer that meets the
-assertion has one outcome on both sides. The rest of the domain is cleared at that edge. Release takes effect on the second rising edge of the
-domain's clock after the reset input rises.
+alone. The assertion clears the domain's reset synchronizer at once, and its output masks the
+domain's handshake outputs: pix_rst_n masks quad_tready, and fab_rst_n masks ahb_hreadyout and
+ahb_hresp, within the cycle of the assertion. At the first edge after the assertion the
+rasterizer therefore sees quad_tready at 0, and the AHB master, the interconnect and this
+slave's own pending-phase register see ahb_hreadyout at 0, so a transfer that meets the
+assertion has one outcome on both sides. The rest of the domain is cleared at that edge.
+Release takes effect on the second rising edge of the domain's clock after the reset input
+rises.
 
 pix_rst_n alone:
 
@@ -117,18 +119,17 @@ quad_tready is 1 in the steady state, so that a quad is accepted every cycle. It
 - while the evaluation lanes are full, when EVAL_LANES is below 8, as it is in the delivered
   block at its default of 6 (centroid and both quads are then accepted at EVAL_LANES/8 a cycle on
   average),
-- while a configuration transfer waits to be captured. A waiting transfer is captured only while
-  no wave is open at the port and every quad accepted before has left the input register. With a
-  transfer waiting, quad_tready is 0 in the cycle after the edge at which the port accepts a
-  wave's last quad (for a last quad accepted at edge n, 0 in cycle n, the capture at edge n+1 and
-  the next quad accepted at edge n+2 at the earliest). It stays 0 until every quad accepted
-  before has left the input register, after their repair cycles and waits, and the capture is
-  made at the edge at which the last of them leaves. quad_tready is 1 again from that edge. A
-  transfer that arrives while no wave is open but quads are still in the input register holds
-  quad_tready at 0 in the same way from the next edge, unless a quad accepted at that edge
-  leaves a wave open, in which case the transfer waits for that wave's last quad. A transfer that
-  arrives while no wave is open and the input register is empty is captured at once and costs no
-  cycle,
+- for one cycle for each capture of a configuration transfer. A waiting transfer is captured
+  only in a cycle in which quad_tready is 0, no wave is open at the port and every quad accepted
+  before has left the input register. With a transfer waiting, quad_tready is 0 in the cycle
+  after the edge at which the port accepts a wave's last quad (for a last quad accepted at edge
+  n, 0 in cycle n, the capture at edge n+1 and the next quad accepted at edge n+2 at the
+  earliest). It stays 0 until every quad accepted before has left the input register, after
+  their repair cycles and waits, and the capture is made at the edge at which the last of them
+  leaves. quad_tready is 1 again from that edge. A transfer that arrives while no wave is open at
+  the port makes quad_tready 0 in the same way from the next edge, unless a quad accepted at that
+  edge leaves a wave open, in which case the transfer waits for that wave's last quad. The
+  capture thus costs one cycle of quad_tready beyond the repair cycles still owed,
 - from pix_rst_n assertion until the configuration copy has arrived after release.
 
 Waves
@@ -404,8 +405,8 @@ value from before the reset.
 Transfers that meet a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-fab_rst_n masks ahb_hreadyout and ahb_hresp straight from the input, so both are 0 while fab
-reset is asserted. The master, the interconnect and this slave's pending-phase register see
+fab_rst_n masks ahb_hreadyout and ahb_hresp within the cycle of its assertion, through the
+clear of the fab reset synchronizer, so both are 0 while fab reset is asserted. The master, the interconnect and this slave's pending-phase register see
 ahb_hreadyout at 0 from the first fab_clk edge after the assertion. A data phase of this slave
 therefore cannot end during the reset, and a transfer that meets the assertion ends the same way
 for the master and for the slave. An address phase that the bus completes during the reset

@@ -281,16 +281,16 @@ Step  fab side                                            pix side
       start the next transfer
 ===== =================================================== ===================================================
 
-The capture point is judged at the port, not at the selection stage. pis_input allows a capture
-in a cycle in which no wave is open at the port, its skid register is empty and the head of the
+The capture point is judged at the port. pis_input allows a capture in a cycle in which
+quad_ready is 0, no wave is open at the port, its skid register is empty and the head of the
 input stage is empty or its quad leaves in that cycle, and the copy is loaded at the edge that
 ends that cycle. The position selector reads the copy as each quad leaves the head, so every quad
-accepted before the capture edge uses the old copy and every quad accepted at that edge or later
-the new one, in the order in which the port accepted them. While a transfer waits, quad_ready is
-held low from the edge that accepts a wave's last quad until the capture. Repair cycles, a close
-repair waiting for a slot and a full evaluation array can keep quads in the input stage for
-several cycles, and a capture judged at the selection stage could then fall inside a wave that
-the port had already opened. The cycles that the capture costs at quad_tready are given in the
+accepted before the capture edge uses the old copy and every quad accepted after it the new one,
+in the order in which the port accepted them. While a transfer waits, quad_ready is held low from
+the edge that accepts a wave's last quad until the capture. Repair cycles, a close repair waiting
+for a slot and a full evaluation array can keep quads in the input stage for several cycles, and
+the capture waits for them, because one judged at the head of the input stage would fall inside
+a wave that the port had already opened. The cycles that the capture costs at quad_tready are given in the
 Galjoen-PIS interface, section Quad input.
 
 The pix side captures only while its synchronized request is high, and a capture still waiting
@@ -401,10 +401,11 @@ fab_clk has a separate small tree in the south, next to the AHB registers and th
 
 Each reset input is asserted from a register on its own domain's clock. Its synchronizer asserts
 the domain's reset at once and releases it on the second rising edge of the domain's clock.
-quad_tready is the AND of quad_ready and pix_rst_n, and ahb_hreadyout and ahb_hresp are each the
-AND of their flip-flop, the synchronized reset and fab_rst_n, so that the assertion reaches the
-port on a path that the constraints time from the reset's own clock and neither port accepts a
-transfer at the first edge in reset (Galjoen-PIS interface, section Clocks and resets).
+quad_tready is the AND of quad_ready and the synchronized pix reset, and ahb_hreadyout and
+ahb_hresp are each the AND of their flip-flop and the synchronized fab reset. The assertion thus
+reaches each port through the clear arc of its synchronizer, a path that the constraints time
+from the reset's own clock, and neither port accepts a transfer at the first edge in reset
+(Galjoen-PIS interface, section Clocks and resets).
 
 Floorplan
 ---------
