@@ -23,9 +23,9 @@ set_output_delay {*}$pix -min 0 [get_ports quad_tready]
 # pix_clk: reset
 # pix_rst_n falls from a pix_clk register while the rasterizer runs, and its fall reaches
 # quad_tready through the clear arc of the reset synchronizer in the same cycle, so the clear arcs
-# are timed and the input gets a budget of its own clock
+# are timed and the fall gets a budget of its own clock
 set sta_preset_clear_arcs_enabled 1
-set_input_delay {*}$pix -max 250 [get_ports pix_rst_n]
+set_input_delay {*}$pix -max 150 [get_ports pix_rst_n]
 set_input_delay {*}$pix -min 0 [get_ports pix_rst_n]
 
 # pix_clk: register-file write port and bank busy
@@ -54,7 +54,7 @@ set_output_delay {*}$fab -min 0 $ahb_out
 # fab_clk: reset
 # fab_rst_n falls from a fab_clk register, and its fall masks ahb_hreadyout and ahb_hresp in
 # the same cycle
-set_input_delay {*}$fab -max 1100 [get_ports fab_rst_n]
+set_input_delay {*}$fab -max 900 [get_ports fab_rst_n]
 set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
 
 # scan ports
@@ -110,3 +110,9 @@ set_max_delay 909 -ignore_clock_latency -from $pix_registers -to $fab_registers
 # no hold check between asynchronous clocks
 set_false_path -hold -from $pix_registers -to $fab_registers
 
+# The release of either reset may come at any time. Its synchronizer takes it on the first stage
+# alone, while the second still holds the reset, so the rise keeps the crossing bound instead of
+# recovery and removal checks against the input delay above.
+set_max_delay 909 -ignore_clock_latency -rise_from [get_ports {pix_rst_n fab_rst_n}]
+# no hold check on the asynchronous release
+set_false_path -hold -rise_from [get_ports {pix_rst_n fab_rst_n}]

@@ -60,6 +60,19 @@ modes = ["func"]
 input_ns = [0.0, 0.227]
 output_ns = [0.0, 0.227]
 
+# Each reset is asserted from a register on its own clock, and its fall reaches the handshake
+# outputs that it masks within the cycle (Galjoen-PIS integration notes, section Resets). The top's
+# share of that cycle is budgeted here; the release stays asynchronous.
+[[timing.port]]
+name = "pix_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
 # In shift the tester drives and strobes every port at a quarter of the 10 ns period, as the scan ports.
 [[timing.port]]
 name = "*"
