@@ -54,7 +54,7 @@ set_output_delay {*}$fab -min 0 $ahb_out
 # fab_clk: reset
 # fab_rst_n falls from a fab_clk register, and its fall masks ahb_hreadyout and ahb_hresp in
 # the same cycle
-set_input_delay {*}$fab -max 900 [get_ports fab_rst_n]
+set_input_delay {*}$fab -max 400 [get_ports fab_rst_n]
 set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
 
 # scan ports
@@ -111,8 +111,8 @@ set_max_delay 909 -ignore_clock_latency -from $pix_registers -to $fab_registers
 set_false_path -hold -from $pix_registers -to $fab_registers
 
 # The release of either reset may come at any time. Its synchronizer takes it on the first stage
-# alone, while the second still holds the reset, so the rise keeps the crossing bound instead of
-# recovery and removal checks against the input delay above.
+# alone, while the second still holds the reset, so the rise keeps the crossing bound of one pix_clk
+# period, the input delay above included, instead of recovery and removal checks.
 set_max_delay 909 -ignore_clock_latency -rise_from [get_ports {pix_rst_n fab_rst_n}]
 # no hold check on the asynchronous release
 set_false_path -hold -rise_from [get_ports {pix_rst_n fab_rst_n}]

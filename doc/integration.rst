@@ -607,23 +607,25 @@ At power-up both resets are asserted while the clocks start. After both are rele
 side sends the reset configuration, and quad_tready rises when it lands, about 10 fab_clk cycles
 later. An access in the first cycle after either release is served normally.
 
-The func constraints time each reset input from its own clock, counted like the other port
-budgets from the mean clock arrival at the block's registers, with a minimum delay of 0:
+The func constraints time the fall of each reset input from its own clock, counted like the other
+port budgets from the mean clock arrival at the block's registers, with a minimum delay of 0:
 
 ========== ========= =========== ============================== ==================
 Input      Clock     Top's share Output it masks, and budget    Block's share
 ========== ========= =========== ============================== ==================
-pix_rst_n  pix_clk   250         quad_tready, 417               211
-fab_rst_n  fab_clk   1,100       ahb_hreadyout, ahb_hresp,      269
+pix_rst_n  pix_clk   150         quad_tready, 417               311
+fab_rst_n  fab_clk   400         ahb_hreadyout, ahb_hresp,      969
                                  1,100
 ========== ========= =========== ============================== ==================
 
 Times are in ps. The top's share holds the clock-to-output of the register that asserts the
 reset and the wire to the block's pin. The block's share is the time left for the path from the
-reset pin to the masked output pin, the period less both budgets and the 31 ps of setup
-uncertainty (909 - 250 - 417 - 31 = 211 and 2,500 - 1,100 - 1,100 - 31 = 269). The same input
-delays time the recovery and removal checks of the reset synchronizers u_pix_reset and
-u_fab_reset.
+reset pin through the clear arc of the reset synchronizer to the masked output pin, the period
+less both budgets and the 31 ps of setup uncertainty (909 - 150 - 417 - 31 = 311 and 2,500 -
+400 - 1,100 - 31 = 969). The release is asynchronous. It is bounded, the top's share included,
+to one pix_clk period of wire and logic to the reset synchronizers u_pix_reset and u_fab_reset,
+whose first stage alone takes it, and has no recovery or removal check. The SDC views carry
+these input delays, and the Liberty views the arcs from each reset pin to the outputs it masks.
 
 Configuration
 -------------

@@ -71,7 +71,7 @@ input_ns = [0.0, 0.15]
 [[timing.port]]
 name = "fab_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 0.4]
 
 # In shift the tester drives and strobes every port at a quarter of the 10 ns period, as the scan ports.
 [[timing.port]]
