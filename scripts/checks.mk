@@ -136,10 +136,10 @@ check-grant-paths-bad:
 # the reports that check-grant-paths left, as tables of the run named by GRANT_PATHS_RUN and GRANT_PATHS_COMMIT
 GRANT_PATHS_RUN ?=
 GRANT_PATHS_COMMIT ?=
-GRANT_PATHS_TABLE ?= runs/grant_paths.rst
+GRANT_PATHS_TABLE ?= runs/grant_paths$(if $(filter galjoen_pis_narrow,$(CHECK_LEVEL)),_narrow).rst
 
 grant-paths-table:
-	@python3 scripts/grant_paths_table.py --run "$(GRANT_PATHS_RUN)" --commit "$(GRANT_PATHS_COMMIT)" \
+	@python3 scripts/grant_paths_table.py --run "$(GRANT_PATHS_RUN)" --commit "$(GRANT_PATHS_COMMIT)" --level $(CHECK_LEVEL) \
 	    --out $(GRANT_PATHS_TABLE) $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/grant_paths/$(corner).txt)
 
 # the SS report with the slack of its worst path cut off
