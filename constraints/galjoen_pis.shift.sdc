@@ -55,7 +55,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# the reset inputs are asynchronous and reach only the reset synchronizers
-set_max_delay 909 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}]
+# The reset inputs are asynchronous here and are bounded to the reset synchronizers alone, because
+# a session that also holds the func mode times the synchronizers' clear arcs on to the outputs.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n}] -to [all_registers -async_pins]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n}]
