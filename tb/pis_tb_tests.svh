@@ -1377,10 +1377,141 @@ task automatic commits_behind_open_wave();
     fail("commits in a transfer: the waves after the capture do not use the last registers");
 endtask
 
+// Wave A is opened by an open repair at edge n and closed at edge n + 1 by quad B, a one-quad
+// wave with first and last set. A COMMIT whose data phase ends about 1.9 ns after edge n + 1
+// reaches the pix side while B is still in the input stage behind its repair cycle, and neither
+// wave may use it. Run at the slow end of the clock range, where the request arrives within a
+// few pix cycles of the write.
+task automatic capture_after_close_repair();
+  logic [31:0] old_pos0;
+  logic [31:0] old_pos1;
+  logic [31:0] old_order;
+  logic [31:0] new_pos0;
+  logic [31:0] new_pos1;
+  logic [31:0] new_order;
+  logic [431:0] quads [2];
+  logic [11:0] bases [2];
+  logic [31:0] old_words [2][2][4];
+  logic [31:0] new_words [2][2][4];
+  logic [130:0] words;
+  bit same_values;
+  bit matches_old;
+  bit matches_new;
+  logic [3:0] seen;
+  int wave;
+  int offset;
+  int start_fab;
+  int commit_fab;
+  int item;
+  int quads_before;
+  realtime start_time;
+  realtime write_end;
+  realtime closing_edge;
+  realtime edge_time;
+  realtime offset_time;
+  realtime accepted;
+
+  traffic_stop();
+  while (wave_done_next < wave_next) pix_step();
+  old_pos0 = SPREAD_SAMPLE_POS0;
+  old_pos1 = SPREAD_SAMPLE_POS1;
+  old_order = SPREAD_PRIORITY;
+  new_pos0 = 32'h6B2E_D14F;
+  new_pos1 = 32'hC3A7_5E29;
+  new_order = random_order();
+  write_config(old_pos0, old_pos1, old_order, 0);
+  commit_and_wait();
+  write_config(new_pos0, new_pos1, new_order);
+
+  bases = '{12'h3A0, 12'h5C4};
+  quads[0] = make_quad(MODE_CENTROID, bases[0], 0, 0, COVER_PARTIAL);
+  quads[1] = make_quad(MODE_CENTROID, bases[1], 1, 1, COVER_PARTIAL);
+  same_values = 1;
+  for (wave = 0; wave < 2; wave++) begin
+    for (int p = 0; p < 4; p++) begin
+      words = pixel_words(quads[wave], p, MODE_CENTROID, old_pos0, old_pos1, old_order, 0);
+      old_words[wave][0][p] = words[31:0];
+      old_words[wave][1][p] = words[63:32];
+      words = pixel_words(quads[wave], p, MODE_CENTROID, new_pos0, new_pos1, new_order, 0);
+      new_words[wave][0][p] = words[31:0];
+      new_words[wave][1][p] = words[63:32];
+      if (old_words[wave][0][p] != new_words[wave][0][p] || old_words[wave][1][p] != new_words[wave][1][p])
+        same_values = 0;
+    end
+  end
+  if (same_values) bench_fault("capture after a close repair: the two configurations give the same values");
+
+  // Of five fab edges, which meet every phase of pix_clk, the one that queues the COMMIT is the
+  // one whose data phase ends nearest to 1.9 ns after a pix edge, which becomes edge n + 1.
+  fab_step();
+  start_fab = fab_cycle;
+  start_time = fab_edge_time;
+  commit_fab = -1;
+  for (int candidate = start_fab + 10; candidate < start_fab + 15; candidate++) begin
+    write_end = start_time + (candidate - start_fab + 3) * fab_period;
+    edge_time = pix_edge_after(write_end - 1.9 - pix_period / 2, 1);
+    if (commit_fab < 0 || (write_end - edge_time - 1.9) ** 2 < (offset_time - 1.9) ** 2) begin
+      commit_fab = candidate;
+      closing_edge = edge_time;
+      offset_time = write_end - edge_time;
+    end
+  end
+
+  quads_before = count_quads;
+  seen = 4'b0000;
+  fork
+    begin
+      while (fab_cycle < commit_fab) fab_step();
+      ahb_queue(1, 2'b10, 1, 12'h00C, 3'd2, 32'h1, 0, item);
+    end
+    begin
+      while (pix_edge_time + 3 * pix_period < closing_edge - 0.001) pix_step();
+      if (pix_edge_time + 3 * pix_period > closing_edge + 0.001)
+        bench_fault("capture after a close repair: the quads were planned too late");
+      push_quad(quads[0], 0);
+      push_quad(quads[1], 0);
+      wait (count_quads == quads_before + 2);
+      @(posedge pix_clk);
+      accepted = $realtime;
+    end
+
+    // offsets 0 and 1 of half 0 of both waves, lanes 0 to 3
+    for (int cycle = 0; cycle < 300 && seen != 4'b1111; cycle++) begin
+      pix_step();
+      if (rfw_valid !== 1'b1 || rfw_half !== 1'b0) continue;
+      for (wave = 0; wave < 2; wave++) begin
+        for (offset = 0; offset < 2; offset++) begin
+          if (rfw_reg !== bases[wave] + 12'(offset)) continue;
+          seen[2 * wave + offset] = 1'b1;
+          matches_old = 1;
+          matches_new = 1;
+          for (int p = 0; p < 4; p++) begin
+            if (rfw_data[32*p +: 32] !== old_words[wave][offset][p]) matches_old = 0;
+            if (rfw_data[32*p +: 32] !== new_words[wave][offset][p]) matches_new = 0;
+          end
+          count_config_checks++;
+          if (matches_new && !matches_old)
+            fail($sformatf("capture after a close repair: a wave opened before the COMMIT uses the configuration committed after it (base %03h, offset %0d)",
+                           bases[wave], offset));
+        end
+      end
+    end
+  join
+  ahb_wait(item);
+  if (accepted > closing_edge + 0.001 || accepted < closing_edge - 0.001)
+    bench_fault($sformatf("capture after a close repair: quad B accepted at %0.3f ns, planned for %0.3f ns", accepted,
+                          closing_edge));
+  if (item_taken_edge[item % AHB_ITEMS] != commit_fab + 2)
+    bench_fault("capture after a close repair: the COMMIT did not end at the planned edge");
+  if (seen != 4'b1111) fail("capture after a close repair: the writes of the two waves were not seen");
+  wait_captured();
+  while (wave_done_next < wave_next) pix_step();
+endtask
+
 task automatic test_config();
   logic [31:0] value;
   logic [31:0] orders [4];
-  watchdog_cycles = 12000;
+  watchdog_cycles = 14000;
   start_test();
   traffic_modes = 3'b111;
   traffic_coverage = COVER_PARTIAL;
@@ -1472,6 +1603,7 @@ task automatic test_config();
   // pix_clk at the slow end of the clock range
   set_clock_periods(SLOW_PIX_RATIO * fab_design_period, fab_design_period);
   commits_in_traffic(10);
+  capture_after_close_repair();
   finish_test();
 endtask
 
