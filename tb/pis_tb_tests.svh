@@ -826,10 +826,11 @@ realtime event_time = 0;
 // event register), as the specification's section Configuration and crossing gives.
 localparam int ERROR_EVENT_EDGES = 3;
 
-// One reserved-mode quad, accepted at the pix edge of the given time on an idle input. The quad
-// is handed to the source at a pix step, because a caller on fab_clk can be anywhere in the pix
-// cycle and a quad given after the monitor's edge would be offered a cycle late.
-task automatic reserved_quad_at(realtime edge_time, output realtime accepted);
+// One reserved-mode quad, accepted at the pix edge of the given time on an idle input, with first
+// set unless asked otherwise. The quad is handed to the source at a pix step, because a caller on
+// fab_clk can be anywhere in the pix cycle and a quad given after the monitor's edge would be
+// offered a cycle late.
+task automatic reserved_quad_at(realtime edge_time, output realtime accepted, input bit first = 1);
   int quads;
   pix_step();
   while (pix_edge_time + 3 * pix_period < edge_time) pix_step();
@@ -837,7 +838,7 @@ task automatic reserved_quad_at(realtime edge_time, output realtime accepted);
     bench_fault("reserved quad: the edge is too near or the input is busy");
   quads = count_quads;
   while (pix_edge_time + 2 * pix_period < edge_time - 0.001) pix_step();
-  send_quads(MODE_RESERVED, 12'(random32()), 1, 1, 1, COVER_MIXED);
+  send_quads(MODE_RESERVED, 12'(random32()), 1, first, 1, COVER_MIXED);
   wait (count_quads != quads);
   @(posedge pix_clk);
   accepted = $realtime;
@@ -1607,6 +1608,82 @@ task automatic test_config();
   finish_test();
 endtask
 
+// An open repair in mode 3 spends two repair cycles in the input stage. A clear of both bits
+// whose data phase ends between 1.05 and 1.4 pix cycles after the quad's acceptance must still
+// take both events.
+task automatic clear_after_repaired_quad();
+  logic [31:0] value;
+  int item;
+  int queued;
+  realtime write_end;
+  realtime accept_edge;
+  realtime accepted;
+  wait_source_idle();
+  pix_wait(40);
+  do begin
+    fab_step();
+    write_end = fab_edge_time + 3 * fab_period;
+    accept_edge = pix_edge_after(write_end - 1.4 * pix_period, 1);
+  end while (write_end - accept_edge < 1.05 * pix_period);
+  queued = fab_cycle;
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h5, 0, item);
+  reserved_quad_at(accept_edge, accepted, 0);
+  ahb_wait(item);
+  if (item_taken_edge[item % AHB_ITEMS] != queued + 2)
+    bench_fault("clear after an open repair in mode 3: the clear did not end at the planned edge");
+
+  repeat (20) fab_step();
+  ahb_read(12'h008, value);
+  count_config_checks++;
+  if (value[2:0] !== 3'b000)
+    fail($sformatf("clear after an open repair in mode 3: ERROR reads %03b, the events came %0.3f ns before the write ended",
+                   value[2:0], write_end - accepted));
+  if (value[2:0] !== 3'b000) begin
+    ahb_write(12'h008, 32'h7);
+    repeat (20) fab_step();
+  end
+  raised_errors &= ~(ERROR_OPEN_REPAIR | ERROR_RESERVED_MODE);
+endtask
+
+// A close repair in mode 3 with every slot taken waits inside the block for a slot. Both of its
+// events are due three edges after acceptance, so both bits read 1 during the wait, and a clear
+// written then leaves nothing to come back when the wave opens.
+task automatic reserved_close_waiting_for_slot();
+  logic [31:0] value;
+  wait_source_idle();
+  while (wave_done_next < wave_next) pix_step();
+  ready_mode = READY_LOW;
+  for (int i = 0; i < SLOTS - 1; i++) send_wave(i % 3, 1, 1, COVER_MIXED);
+  send_wave(MODE_CENTROID, 2, 0, COVER_MIXED);
+  send_wave(MODE_RESERVED, 1, 1, COVER_MIXED);
+  wait_source_idle();
+  pix_wait(20);
+  if (slot_wait < 0) bench_fault("close repair waiting for a slot: the quad did not wait");
+
+  ahb_read(12'h008, value);
+  count_config_checks++;
+  if (value[2:1] !== 2'b11)
+    fail($sformatf("close repair waiting for a slot: ERROR reads %03b while the wave waits, expected CLOSE_REPAIR and RESERVED_MODE",
+                   value[2:0]));
+  ahb_write(12'h008, 32'h6);
+  repeat (20) fab_step();
+  if (slot_wait < 0) bench_fault("close repair waiting for a slot: the wave opened before the clear");
+
+  ready_mode = READY_HIGH;
+  while (wave_done_next < wave_next) pix_step();
+  pix_wait(20);
+  ahb_read(12'h008, value);
+  count_config_checks++;
+  if (value[2:0] !== 3'b000)
+    fail($sformatf("close repair waiting for a slot: ERROR reads %03b after the wave opened, its events were cleared during the wait",
+                   value[2:0]));
+  if (value[2:0] !== 3'b000) begin
+    ahb_write(12'h008, 32'h7);
+    repeat (20) fab_step();
+  end
+  raised_errors &= ~(ERROR_CLOSE_REPAIR | ERROR_RESERVED_MODE);
+endtask
+
 // An open repair into an idle block counts its wave from its own handshake, also in mode 3,
 // whose slot comes two cycles later still. The message waits, so that IDLE is due at 0.
 task automatic idle_open_repair(int trials);
@@ -1693,6 +1770,10 @@ task automatic test_repair();
   count_config_checks++;
   if (stalled_cycles != 6) fail($sformatf("six repair cycles cost %0d cycles of quad_tready", stalled_cycles));
   check_error_bits("repair costs");
+
+  // events of a quad that waits in the input stage
+  clear_after_repaired_quad();
+  reserved_close_waiting_for_slot();
 
   // an event at the edge of its clear
   event_against_clear();
