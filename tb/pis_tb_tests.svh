@@ -678,6 +678,45 @@ task automatic idle_through_pix_reset(bit stopped);
     bench_fault("IDLE through a pix reset: too few reads judged");
 endtask
 
+// Two clears of ERROR written during a pix reset, 8 fab cycles apart, so that the first has
+// finished its handshake when the second is written. Both must take effect within the reset, and
+// an open repair taken as soon as quad_tready rises after the release must stay set.
+task automatic clears_during_pix_reset();
+  logic [31:0] value;
+  int first;
+  int second;
+  int first_end;
+  traffic_stop();
+  while (wave_done_next < wave_next) pix_step();
+  pix_step();
+  #(pix_period * 0.2);
+  pix_rst_n = 0;
+  repeat (4) fab_step();
+
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h1, 0, first);
+  ahb_wait(first);
+  first_end = item_taken_edge[first % AHB_ITEMS] + 1;
+  while (fab_cycle < first_end + 5) fab_step();
+  ahb_queue(1, 2'b10, 1, 12'h008, 3'd2, 32'h1, 0, second);
+  ahb_wait(second);
+  if (item_taken_edge[second % AHB_ITEMS] + 1 != first_end + 8)
+    bench_fault("clears during a pix reset: the two clears did not end 8 fab cycles apart");
+  while (fab_cycle < first_end + 11) fab_step();
+  pix_rst_n = 1;
+  send_quads(MODE_CENTER, 12'(random32()), 1, 0, 1, COVER_MIXED);
+  wait_source_idle();
+
+  repeat (40) fab_step();
+  ahb_read(12'h008, value);
+  count_reset_checks++;
+  if (value[0] !== 1'b1)
+    fail("clears during a pix reset: OPEN_REPAIR reads 0, a clear written during the reset took effect after the release");
+  ahb_write(12'h008, 32'h1);
+  repeat (20) fab_step();
+  raised_errors &= ~ERROR_OPEN_REPAIR;
+  wait_config_ready();
+endtask
+
 task automatic test_pix_reset();
   logic [31:0] value;
   watchdog_cycles = 9000;
@@ -773,6 +812,7 @@ task automatic test_pix_reset();
   pix_reset_frees_slots();
   idle_through_pix_reset(0);
   idle_through_pix_reset(1);
+  clears_during_pix_reset();
   traffic_start();
 
   // the shortest reset, with wc_ready toggling, after a COMMIT that clears FORCE_CENTER
