@@ -166,6 +166,10 @@ module input_tb;
   int          overbooked = 0;
   int          slots_given = 0;
   int          seen_events [3] = '{0, 0, 0};
+  logic [2:0]  arrival_events = 3'd0;
+  int          accept_version = 0;
+  int          model_version = 0;
+  int          expected_version [$];
 
   task automatic model_accept(input logic [431:0] quad);
     logic   first;
@@ -176,6 +180,7 @@ module input_tb;
     first = quad[430];
     last = quad[431];
     opens = first || !model_open;
+    arrival_events = 3'd0;
     if (first && model_open) begin
       token = '0;
       token.quad = 1'b0;
@@ -187,8 +192,10 @@ module input_tb;
       token.close = token.index[1:0] != 2'd3;
       token.close_quads = 3'(token.index[1:0]) + 3'd1;
       expected.push_back(token);
+      expected_version.push_back(model_version);
       model_repairs++;
       model_events[1]++;
+      arrival_events[1] = 1'b1;
     end
     if (opens) begin
       if (model_in_flight >= 16 && !(first && model_open)) begin
@@ -203,13 +210,16 @@ module input_tb;
       model_next_slot = model_next_slot + 4'd1;
       model_mode = quad[429:428] == 2'd3 ? 2'd0 : quad[429:428];
       model_base = quad[427:416];
+      model_version = accept_version;
       if (!first) begin
         model_repairs++;
         model_events[0]++;
+        arrival_events[0] = 1'b1;
       end
       if (quad[429:428] == 2'd3) begin
         model_repairs++;
         model_events[2]++;
+        arrival_events[2] = 1'b1;
       end
     end
     index = opens ? 3'd0 : model_index;
@@ -223,6 +233,7 @@ module input_tb;
     token.close_quads = 3'(index[1:0]) + 3'd1;
     token.data = quad;
     expected.push_back(token);
+    expected_version.push_back(model_version);
     model_open = !token.wave_end;
     model_index = index + 3'd1;
   endtask
@@ -261,7 +272,6 @@ module input_tb;
   logic [431:0] stimulus [$];
 
   // checks at each edge, on the values before it, then the bench's own drives
-  logic        select_open = 1'b0;
   int          waves_ended = 0;
   int          waves_retired = 0;
   int          wave_version [16];
@@ -272,26 +282,64 @@ module input_tb;
   int          last_accept = -1;
   int          stall_log [$];
   int          capture_log [$];
+  int          block_log [$];
+  int          entry_version [$];
   logic [87:0] pending_config;
+  int          stage_quads = 0;
+  logic        quad_leaves;
+  logic        capture_now;
+  logic        allow_expected;
+  logic        ready_low_due = 1'b0;
+  logic [2:0]  events_due [8] = '{default: 3'd0};
 
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
+      // capture point: no wave open at the port, and every quad accepted before has left the
+      // input register or leaves it in this cycle
+      quad_leaves = token_valid && token_ready && token_quad;
+      allow_expected = !model_open && stage_quads - int'(quad_leaves) == 0;
+      capture_now = capture_waiting && capture_allow;
+      if (capture_allow !== allow_expected) begin
+        $display("ERROR cycle %0d: capture_allow %b, expected %b (port open %0d, %0d quads in the input stage)", cycle,
+                 capture_allow, allow_expected, model_open, stage_quads);
+        errors++;
+      end
+      if (ready_low_due && quad_ready) begin
+        $display("ERROR cycle %0d: quad_ready high while a capture waits at a closed port", cycle);
+        errors++;
+      end
+
+      // events three edges after acceptance
+      if (error_event !== events_due[cycle % 8]) begin
+        $display("ERROR cycle %0d: error events %b, expected %b", cycle, error_event, events_due[cycle % 8]);
+        errors++;
+      end
+      events_due[cycle % 8] = 3'd0;
+
       // port handshake
       if (quad_tvalid && !quad_tready) begin
         stall_log.push_back(cycle);
       end
+      stage_quads -= int'(quad_leaves);
       if (quad_tvalid && quad_tready) begin
         if (!config_valid) begin
           $display("ERROR cycle %0d: quad taken before the configuration arrived", cycle);
           errors++;
         end
+        accept_version = config_version + int'(capture_now);
         model_accept(quad_tdata);
+        events_due[(cycle + 3) % 8] = arrival_events;
+        stage_quads++;
         accepted++;
         if (first_accept < 0) begin
           first_accept = cycle;
         end
         last_accept = cycle;
+      end
+      ready_low_due = capture_waiting && !capture_allow && !model_open;
+      if (ready_low_due) begin
+        block_log.push_back(cycle + 1);
       end
       if (token_valid && token_ready && token_quad && token_index == 3'd0) begin
         if (slots_given >= 16) begin
@@ -305,26 +353,16 @@ module input_tb;
         slots_given--;
       end
 
-      // capture between waves only
-      if (capture_allow && (select_open || (token_valid && token_ready && token_quad))) begin
-        $display("ERROR cycle %0d: capture allowed while a wave is open or a quad moves on", cycle);
-        errors++;
-      end
-      if (token_valid && token_ready && token_quad && token_index == 3'd0 && capture_waiting) begin
-        $display("ERROR cycle %0d: a wave opened ahead of a waiting capture", cycle);
-        errors++;
-      end
-
       // tokens into the selection stage
       if (token_valid && token_ready) begin
         token_config.push_back({priority_order, sample_pos});
+        entry_version.push_back(config_version);
         if (token_quad && token_index == 3'd0) begin
           wave_version[token_slot] = config_version;
         end else if (token_quad && wave_version[token_slot] != config_version) begin
           $display("ERROR cycle %0d: slot %0d saw two configurations", cycle, token_slot);
           errors++;
         end
-        select_open = token_quad && !token_end;
       end
 
       // tokens out of the selection stage
@@ -394,6 +432,8 @@ module input_tb;
     logic [31:0] want_offset;
     logic [11:0] want_samples;
     logic        centroid;
+    int          version;
+    int          want_version;
     if (expected.size() == 0) begin
       $display("ERROR cycle %0d: token with no quad behind it", cycle);
       errors++;
@@ -401,6 +441,13 @@ module input_tb;
     end
     want = expected.pop_front();
     configuration = token_config.pop_front();
+    version = entry_version.pop_front();
+    want_version = expected_version.pop_front();
+    if (want.quad && version != want_version) begin
+      $display("ERROR cycle %0d: slot %0d quad %0d used configuration %0d, its wave was opened under %0d", cycle,
+               want.slot, want.index, version, want_version);
+      errors++;
+    end
     if (eval_control != {want.base, want.wave_end, want.close_quads, want.close, want.mode, want.index,
                          want.slot, want.quad}) begin
       $display("ERROR cycle %0d: tag %h, expected quad %0d slot %0d index %0d mode %0d close %0d quads %0d end %0d base %h",
@@ -538,11 +585,15 @@ module input_tb;
   task automatic reset_model();
     expected.delete();
     token_config.delete();
+    expected_version.delete();
+    entry_version.delete();
+    stage_quads = 0;
+    ready_low_due = 1'b0;
+    events_due = '{default: 3'd0};
     model_open = 1'b0;
     model_index = 3'd0;
     model_next_slot = 4'd0;
     model_in_flight = 0;
-    select_open = 1'b0;
     waves_ended = 0;
     waves_retired = 0;
     slots_given = 0;
@@ -657,10 +708,10 @@ module input_tb;
       build_waves(120, 8, 1'b1);
       start(2);
       wait_drain(6000);
-      if (count_between(stall_log, first_accept, last_accept) != count_between(capture_log, first_accept,
+      if (count_between(stall_log, first_accept, last_accept) != count_between(block_log, first_accept,
                                                                                   last_accept)) begin
-        $display("ERROR: %0d stall cycles for %0d captures", count_between(stall_log, first_accept, last_accept),
-                 count_between(capture_log, first_accept, last_accept));
+        $display("ERROR: %0d stall cycles for %0d cycles of a capture waiting at a closed port",
+                 count_between(stall_log, first_accept, last_accept), count_between(block_log, first_accept, last_accept));
         errors++;
       end
       if (captures < 5) begin
