@@ -295,10 +295,10 @@ module input_tb;
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
-      // capture point: no wave open at the port, and every quad accepted before has left the
-      // input register or leaves it in this cycle
+      // capture point: quad_ready low, no wave open at the port, and every quad accepted before
+      // has left the input register or leaves it in this cycle
       quad_leaves = token_valid && token_ready && token_quad;
-      allow_expected = !model_open && stage_quads - int'(quad_leaves) == 0;
+      allow_expected = !quad_ready && !model_open && stage_quads - int'(quad_leaves) == 0;
       capture_now = capture_waiting && capture_allow;
       if (capture_allow !== allow_expected) begin
         $display("ERROR cycle %0d: capture_allow %b, expected %b (port open %0d, %0d quads in the input stage)", cycle,
