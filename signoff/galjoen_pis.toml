@@ -174,3 +174,15 @@ fails = "bench:run/test=pix_reset"
 [[fault]]
 patch = "tests/faults/id_unchanged.patch"
 fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/capture_at_head.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/error_events_at_head.patch"
+fails = "bench:run/test=repair"
+
+[[fault]]
+patch = "tests/faults/clear_held_in_pix_reset.patch"
+fails = "bench:run/test=pix_reset"
