@@ -109,6 +109,10 @@ set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports 
 set_input_delay 1100.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {ahb_hwdata[9]}]
 set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {ahb_hwrite}]
 set_input_delay 1100.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {ahb_hwrite}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {fab_rst_n}]
+set_input_delay 400.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {fab_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {pix_rst_n}]
+set_input_delay 150.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {pix_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {quad_tdata[0]}]
 set_input_delay 417.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {quad_tdata[0]}]
 set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {quad_tdata[100]}]
@@ -2901,8 +2905,8 @@ set_output_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports
 set_output_delay 521.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {wc_slot[3]}]
 set_output_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {wc_valid}]
 set_output_delay 521.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {wc_valid}]
-set_max_delay -ignore_clock_latency -from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]] 909.0000
-set_false_path -hold -from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]]
+set_max_delay -ignore_clock_latency -rise_from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]] 909.0000
+set_false_path -hold -rise_from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]]
 set_load -pin_load 4.0000 [get_ports {ahb_hreadyout}]
 set_load -pin_load 4.0000 [get_ports {ahb_hresp}]
 set_load -pin_load 4.0000 [get_ports {quad_tready}]
@@ -4359,3 +4363,4 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
+set sta_preset_clear_arcs_enabled 1

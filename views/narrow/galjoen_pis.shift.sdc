@@ -2903,7 +2903,6 @@ set_output_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports
 set_output_delay 2500.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {wc_slot[3]}]
 set_output_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {wc_valid}]
 set_output_delay 2500.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {wc_valid}]
-set_max_delay -ignore_clock_latency -from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]] 909.0000
 set_false_path -hold -from [list [get_ports {fab_rst_n}] [get_ports {pix_rst_n}]]
 set_load -pin_load 4.0000 [get_ports {ahb_hreadyout}]
 set_load -pin_load 4.0000 [get_ports {ahb_hresp}]
@@ -4361,3 +4360,4 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_case_analysis 1 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
+set sta_preset_clear_arcs_enabled 1
