@@ -129,10 +129,14 @@ proc capture_clock_pin {pin} {
   error "no single clock pin captures [get_full_name $pin]"
 }
 
+# The reset inputs are timed from their clocks only for their fall to the handshake outputs.
+# They reach nothing but their synchronizers, which no top balances as a bus.
+set reset_ports {pix_rst_n fab_rst_n}
 set interfaces [dict create]
 foreach port [get_ports *] {
   set direction [get_property $port direction]
   if {$direction ni {input output} || [get_property $port is_clock]} continue
+  if {[get_name $port] in $reset_ports} continue
   if {[interface_clock $port] ne "pix_clk"} continue
   set interface "[regsub {_.*} [get_name $port] {}]_* [expr {$direction eq "input" ? "in" : "out"}]"
   dict lappend interfaces $interface $port

@@ -4,8 +4,9 @@ import csv
 import sys
 from pathlib import Path
 
-FIGURES = ("setup", "hold", "output_max", "output_min")
-HEADINGS = ("Setup", "Hold", "Clock to output, late", "Clock to output, early")
+FIGURES = ("setup", "hold", "output_max", "output_min", "through_max", "through_min")
+HEADINGS = ("Setup", "Hold", "Clock to output, late", "Clock to output, early", "Input to output, late",
+            "Input to output, early")
 
 
 def read_ports(path):
@@ -26,7 +27,7 @@ def worst(values, figure):
     values = [value for value in values if value is not None]
     if not values:
         return None
-    return min(values) if figure == "output_min" else max(values)
+    return min(values) if figure in ("output_min", "through_min") else max(values)
 
 
 def cell(value):

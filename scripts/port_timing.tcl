@@ -81,9 +81,38 @@ set interfaces {
   ahb_* fab_clk
 }
 
+# An output that an input also reaches through logic (a reset's fall through its synchronizer's
+# clear) is timed by path: its clock-to-output from the paths that registers launch, and apart
+# from it the delay from the input, since the block counts input delays from its mean clock
+# arrival and the model from the clock's edge.
+proc path_arrivals {port min_max} {
+  set clocked {}
+  set through {}
+  foreach end [find_timing_paths -to $port -path_delay $min_max -group_path_count 16 -endpoint_path_count 16] {
+    set points [get_property $end points]
+    set arrival [get_property [lindex $points end] arrival]
+    if {[get_property [get_property $end startpoint] is_port]} {
+      lappend through [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+    } else {
+      lappend clocked $arrival
+    }
+  }
+  if {[llength $clocked] == 0 || [llength $through] == 0} {
+    error "[get_name $port] has no clocked or no input path among its worst $min_max paths"
+  }
+  set pick [expr {$min_max eq "max" ? "max" : "min"}]
+  return [list [tcl::mathfunc::$pick {*}$clocked] [tcl::mathfunc::$pick {*}$through]]
+}
+
+set through_ports {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay max -group_path_count 100 \
+    -endpoint_path_count 1] {
+  lappend through_ports [get_name [get_property $end endpoint]]
+}
+
 # Inputs give the setup and hold that the model must show against its clock pin, from the
 # required times at the port. Outputs give the clock-to-output, from the arrivals at the port.
-set lines [list [join {interface port direction setup hold output_max output_min} \t]]
+set lines [list [join {interface port direction setup hold output_max output_min through_max through_min} \t]]
 dict for {pattern clock} $interfaces {
   set inputs {}
   set outputs {}
@@ -118,9 +147,15 @@ dict for {pattern clock} $interfaces {
         set hold [expr {$hold eq "" ? $value : max($hold, $value)}]
       }
     }
-    lappend lines [join [list $pattern [get_name $port] input $setup $hold "" ""] \t]
+    lappend lines [join [list $pattern [get_name $port] input $setup $hold "" "" "" ""] \t]
   }
   foreach port $outputs {
+    if {[get_name $port] in $through_ports} {
+      lassign [path_arrivals $port max] late through_late
+      lassign [path_arrivals $port min] early through_early
+      lappend lines [join [list $pattern [get_name $port] output "" "" $late $early $through_late $through_early] \t]
+      continue
+    }
     set pin [sta::get_port_pin $port]
     set late ""
     set early ""
@@ -134,7 +169,7 @@ dict for {pattern clock} $interfaces {
         set early [expr {$early eq "" ? $value : min($early, $value)}]
       }
     }
-    lappend lines [join [list $pattern [get_name $port] output "" "" $late $early] \t]
+    lappend lines [join [list $pattern [get_name $port] output "" "" $late $early "" ""] \t]
   }
 }
 
