@@ -1787,6 +1787,16 @@ fab_reset    quads keep flowing through a fab reset,  quads through a fab reset,
 all          both resets together: the reset          STATUS right after fab reset, the reset  -
              configuration, and quads only after its  values, the waves' candidates
              copy
+config       a wave opened before the capture uses    capture after a close repair             capture_at_head
+             the old copy, also when its first quad
+             waits in the input stage
+repair       each repair event sets its bit at the    clear after an open repair in mode 3,    error_events_at_head
+             third edge after its quad is accepted,   close repair waiting for a slot
+             so a clear written a cycle later clears
+             it
+pix_reset    a clear written during a pix reset ends  clears during a pix reset                clear_held_in_pix_reset
+             within its bound and spares a later
+             event
 ============ ======================================== ======================================== =======================
 
 The order of writes between banks beyond the round-robin rule is not promised, and the bench
@@ -1845,6 +1855,20 @@ idle_three_stages        ahb,         IDLE reads 0 with no wave inside, for 1 pi
 idle_masked_by_reset     pix_reset    IDLE reads 0 with no wave inside, for 1 pix and 3 fab cycles or
                                       more
 id_unchanged             ahb          ID reads 50495302, revision 3.2 is 50495303
+======================== ============ ==================================================================
+
+Revision 4.2 adds the three bugs that it mends, 20 patches in all. In ``make bench-faults`` at
+commit f6d56d7 all 25 lines were caught. The first line of each new bug:
+
+======================== ============ ==================================================================
+Bug                      Run          First line of its check
+======================== ============ ==================================================================
+capture_at_head          config       capture after a close repair: a wave opened before the COMMIT
+                                      uses the configuration committed after it (base 5c4, offset 0)
+error_events_at_head     repair       clear after an open repair in mode 3: ERROR reads 101, the events
+                                      came 1.170 ns before the write ended
+clear_held_in_pix_reset  pix_reset    clears during a pix reset: OPEN_REPAIR reads 0, a clear written
+                                      during the reset took effect after the release
 ======================== ============ ==================================================================
 
 Model cross-check
