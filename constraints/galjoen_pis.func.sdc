@@ -23,8 +23,13 @@ set_output_delay {*}$pix -min 0 [get_ports quad_tready]
 # pix_clk: reset
 # pix_rst_n falls from a pix_clk register while the rasterizer runs, and its fall reaches
 # quad_tready through the clear arc of the reset synchronizer in the same cycle, so the clear arcs
-# are timed and the fall gets a budget of its own clock
-set sta_preset_clear_arcs_enabled 1
+# are timed and the fall gets a budget of its own clock. Before the clock tree the reset nets are
+# not yet buffered, and timing them through the clear arcs made synthesis restructure the logic
+# behind every reset (1,000 cells fewer, 2,300 more repair buffers in the layout and 0.6 mW more),
+# so the arcs are timed from the tree stage on, where the reset trees are built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set sta_preset_clear_arcs_enabled 1
+}
 set_input_delay {*}$pix -max 150 [get_ports pix_rst_n]
 set_input_delay {*}$pix -min 0 [get_ports pix_rst_n]
 
