@@ -142,7 +142,9 @@ estimate_parasitics -placement
 # macro clock feed levels
 # A feed and a gate are slower than a leaf buffer, so each feed takes the net, from its leaf's
 # parent up to three levels above, and the size at which the macro's clock pins land nearest the
-# registers of that leaf.
+# registers of that leaf. A choice that lands more than macro_feed_late_limit after them is kept
+# only when none lands earlier, because a gate fed that way finished about 20 ps later than its
+# estimate, past the end of the insertion window.
 proc pin_arrival {iterm} {
   set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -189,8 +191,10 @@ foreach entry $macro_feeds {
       foreach gate $gates {
         set miss [expr {$miss + ([pin_arrival [macro_pin $gate]] - $target) / [llength $gates]}]
       }
-      if {$choice eq "" || abs($miss) < abs([lindex $choice 1])} {
-        set choice [list $net $miss $level $master [list $driver_x $driver_y]]
+      set late [expr {$miss > $macro_feed_late_limit}]
+      if {$choice eq "" || $late < [lindex $choice 5]
+          || ($late == [lindex $choice 5] && abs($miss) < abs([lindex $choice 1]))} {
+        set choice [list $net $miss $level $master [list $driver_x $driver_y] $late]
       }
     }
     set master [[[$driver getInst] getMaster] getName]
@@ -430,6 +434,61 @@ foreach {interface inputs outputs} $port_interfaces {
   puts [format "%s registers: %d, %d leaves and %d parents of their own (moved up %d, own leaf %d), %+.1f ps from the tree's mean, was %+.1f" \
     $interface [llength $pins] [llength $leaves] [llength $own_parents] $moved $own_leaf $offset $start]
 }
+
+# late leaves
+# A placement can leave a group of registers one buffer deeper than the rest of the tree, and in
+# one layout the scheduler's base table finished 29 ps above the mean, past the window's end. The
+# driver of each leaf whose registers lie more than late_leaf_limit above the tree's mean, or its
+# parent where the driver is at the largest size, is sized up a step a round, for up to three
+# rounds, and a round stays only if the latest register comes earlier.
+proc latest_of {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set leaf_pins [dict create]
+foreach pin $tree_pins {
+  set driver [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend leaf_pins [[$driver getInst] getName] $pin
+  }
+}
+set late_sized 0
+for {set round 0} {$round < 3} {incr round} {
+  set tree_mean [mean_of $tree_pins]
+  set latest [latest_of $tree_pins]
+  set stepped {}
+  dict for {name pins} $leaf_pins {
+    if {[mean_of $pins] - $tree_mean <= $late_leaf_limit} continue
+    set inst [$block findInst $name]
+    set master [step_master $inst 1]
+    if {$master eq ""} {
+      set parent [[input_net $inst] getFirstOutput]
+      if {$parent eq "NULL"} continue
+      set inst [$parent getInst]
+      set master [step_master $inst 1]
+    }
+    if {$master eq "" || [lsearch -exact -index 0 $stepped $inst] >= 0} continue
+    lappend stepped [list $inst [[$inst getMaster] getName]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  if {[llength $stepped] == 0} break
+  estimate_parasitics -placement
+  if {[latest_of $tree_pins] >= $latest} {
+    foreach entry $stepped {
+      lassign $entry inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    break
+  }
+  incr late_sized [llength $stepped]
+}
+puts [format "late leaves: %d buffers sized up, latest register %.1f ps, %.1f ps above the tree's mean" \
+  $late_sized [latest_of $tree_pins] [expr {[latest_of $tree_pins] - [mean_of $tree_pins]}]]
 
 # insertion padding
 # A tree that comes out faster than the target takes buffers between its pin and its root, and

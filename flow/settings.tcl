@@ -140,6 +140,8 @@ set macro_clock_pins {wclk rclk}
 set macro_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_feed_late_limit 8.0
+set late_leaf_limit 20.0
 # The tree is aimed at the level's insertion_target, an estimate from placement. In the shader
 # engine's outline the routed tree comes out about 5 ps faster than its estimate and its latest
 # pins about 20 ps after the mean, so the estimate is aimed to keep those pins under 350 ps and
