@@ -989,16 +989,16 @@ set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports 
 set_input_delay 573.0000 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {rf_busy[3]}]
 set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {scan_in[0]}]
 set_input_delay 227.2500 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {scan_in[10]}]
-set_input_delay 227.2500 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {scan_in[10]}]
+set_input_delay 625.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {scan_in[10]}]
 set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {scan_in[11]}]
 set_input_delay 625.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {scan_in[11]}]
 set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {scan_in[12]}]
 set_input_delay 625.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {scan_in[12]}]
 set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {scan_in[13]}]
 set_input_delay 625.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {fab_clk}] -min -add_delay [get_ports {scan_in[14]}]
-set_input_delay 625.0000 -clock [get_clocks {fab_clk}] -max -add_delay [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {scan_in[14]}]
+set_input_delay 227.2500 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {scan_in[14]}]
 set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {scan_in[15]}]
 set_input_delay 227.2500 -clock [get_clocks {pix_clk}] -max -add_delay [get_ports {scan_in[15]}]
 set_input_delay 0.0000 -clock [get_clocks {pix_clk}] -min -add_delay [get_ports {scan_in[1]}]
@@ -4363,4 +4363,3 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set sta_preset_clear_arcs_enabled 1
