@@ -1645,6 +1645,43 @@ on the workload, a static drop of 0.79% (VDD) and 0.86% (VSS), and DRC found not
 default draw and the draws of seeds 21 and 23. Its base-layer digest is kept in
 views/release-4.1-narrow.
 
+Revision 4.2
+------------
+
+Revision 4.2 is 4.0 and 4.1 with three faults of the input stage and the crossing mended, and the
+assertion of each reset timed at the handshake ports. The function, ports, register map, ID
+(0x50495303), both outlines, macros, pin plan and limits are unchanged. The RTL change reaches
+the input stage, the error events and the clear handshake, so both outlines are laid out again
+from synthesis. The RTL of 4.2 is frozen at commit 02ecfc7.
+
+============================== =================================================================
+Change                         Outcome (Galjoen-PIS interface)
+============================== =================================================================
+capture point at the port      A waiting configuration is captured in a cycle with quad_ready
+                               low, between waves at the port and once every quad accepted
+                               before has left the input stage (section Quad input, and
+                               Configuration and crossing above).
+error events from acceptance   OPEN_REPAIR, CLOSE_REPAIR and RESERVED_MODE set their bits at the
+                               third pix_clk edge after their quad is accepted, whatever it then
+                               waits (section Error bits).
+clear through pix reset        The pix half of the ERROR clear handshake is not reset by pix
+                               reset, so a clear written during the reset, or queued behind one,
+                               ends within its bound (section Error bits).
+reset assertion timed          Each reset falls from a register on its own clock, and its fall
+                               reaches the port masks through the synchronizer's clear arc
+                               within the cycle (section Clocks and resets, and the Galjoen-PIS
+                               integration notes, section Resets).
+============================== =================================================================
+
+The func constraints time the clear arcs only from the tree stage on. Timed from synthesis, the
+unbuffered reset nets made synthesis rebuild the logic behind every reset, and the layout drew
+0.56 mW more on the workload (record rev42). Two rules of the tree stage come from the first
+layouts of 4.2 on the 4.0 outline: a macro clock feed that lands more than 8 ps after its leaf's
+registers in the estimate is kept only when no choice lands earlier, and the driver of a leaf
+whose registers lie more than 20 ps above the tree's mean is sized up while the latest register
+comes earlier. Without them a staging macro's write clock finished at 360.4 ps and then a
+scheduler register at 355.3 ps, past the window's end at 350 ps.
+
 Verification
 ------------
 
