@@ -10,6 +10,28 @@ specification. Unless a section names its own run, the figures below come from t
 (commit d25cbcd), whose layout is byte-identical to that of run r20-4, unless a figure names
 release-1 (commit b54c2a2), the layout of 1.0.
 
+Changes for the top in revision 4.2
+-----------------------------------
+
+Revision 4.2 mends three faults of 4.0 and 4.1 and times the assertion of each reset at the
+handshake ports (Galjoen-PIS specification, section Revision 4.2). Its ports, pins, register
+map, ID and both outlines are 4.1's, and both LEF views are byte-identical to 4.0's and 4.1's. A
+top takes it in place of either outline without a change of floorplan or wiring, but must meet
+two rules that 4.1 did not state:
+
+- pix_rst_n must fall from a pix_clk register and fab_rst_n from a fab_clk register, within the
+  top's shares of section Resets. Their release may still come at any time.
+- The Liberty views now carry an arc from pix_rst_n to quad_tready and from fab_rst_n to
+  ahb_hreadyout and ahb_hresp, and the SDC views the input delays of both resets, so the top's
+  timing of these paths uses them.
+
+The configuration capture, the ERROR events and the ERROR clear behave as the Galjoen-PIS
+interface states them (sections Quad input and Error bits). In 4.0 and 4.1 a wave could take a
+configuration committed after it opened, an event could be set too late for a clear to reach it,
+and a clear written during a pix reset could wipe a later event. The ten worst grant-loop paths of the release run of
+4.2 at each corner, split into cell delay, wire delay and clock arrival, are in the records
+grant_paths (galjoen_pis) and grant_paths_narrow (galjoen_pis_narrow).
+
 The narrow outline of revision 4.1
 ----------------------------------
 
@@ -706,7 +728,8 @@ The GDS holds an empty cell for each macro, so no DRC or LVS of the block or the
 inside them.
 
 Every port except wc_ready starts or ends at a flip-flop next to its pin, so the arcs of those
-ports in the Liberty views do not pass a macro.
+ports in the Liberty views do not pass a macro. quad_tready, ahb_hreadyout and ahb_hresp also
+have an arc from their reset input, through the clear of the reset synchronizer.
 
 Timing model correlation
 ------------------------
