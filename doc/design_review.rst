@@ -18,8 +18,8 @@ for revisions 4.0 and 4.1, the fold of 3.2's change into the RTL and the narrow 
 (Galjoen-PIS specification, section Revision 4.0), which worked the narrow outline's clock reach,
 its locked limits, the fold's equivalence reference and the hand-off of two outlines through
 concrete cases (Galjoen-PIS specification, section Revision 4.1: the narrow outline, for the
-narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and row 29 by revision
-4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
+narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and again by revision
+4.2's release run, release-16, and row 29 by revision 4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,8 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - The baseline is release 2.1, commit f7a124c, run release-6, whose layout is byte for byte
        that of run release-4.
      - the specification's section Revision 3.0 and the 3.0 records, which name release-6's
-       figures
+       figures; the ten worst grant-loop paths of each corner of the final run, release-16, are
+       in the records grant_paths (galjoen_pis) and grant_paths_narrow
    * - 21
      - Wave A's message is taken at edge r and wave B's first quad is accepted at the same edge.
        A's slot is free after r, but B's slot is given only at r+1, so an IDLE bit formed from the
@@ -333,7 +334,8 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - the port-register check (make check-clock) on the narrow outline's finished layout: run
        narrow-7, -2.6 to +5.5 ps against release-6 (record narrow-clock), and the release runs
        release-14 and release-15 (record release-14), with the same figures. In 4.0's outline the same
-       check holds every interface within -2.5 to +1.9 ps (release-13).
+       check holds every interface within -2.5 to +1.9 ps (release-13). In release-16 (revision
+       4.2) the narrow outline is within -6.6 to +0.4 ps and 4.0's outline within -4.6 to +2.3 ps.
    * - 27
      - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
        it, so a 40 um M3 leaf driving about 7 fF is estimated several ps faster than it routes,
@@ -346,7 +348,8 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
        runs narrow-2 to narrow-7 (record narrow-clock): narrow-7 finished at 315.1 to 347.6 ps. The
        aim of 340 ps after the tree stage was not met (355.3 ps on the placement estimate), for the
        reason that the record gives; make narrow_clock_tail_probe on release-14's tree stage found
-       the tail broad, half of it on ungated branches. The aim stays open.
+       the tail broad, half of it on ungated branches. The aim stays open: in revision 4.2 the
+       latest pin after the tree stage is 351.3 ps, and finished it is 339.8 ps (release-16).
    * - 28
      - The narrow configuration included the shader engine's limits, which fix only the die area,
        and both 108.9 x 217.7 um and 125.7 x 188.6 um pass 23,700 to 23,711 um2, so neither outline's
@@ -365,7 +368,9 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
        6910060's sources, taken from the checkout's history.
      - make fold_equiv, run before any layout: the 4.0 netlist proved equal to that reference,
        and make fold_equiv_bad, which found the difference in a copy with ID bit 0 changed (record
-       fold-4.0); make signoff runs the proof again ahead of the layout stages.
+       fold-4.0). make signoff ran the proof again ahead of the layout stages up to revision 4.1;
+       revision 4.2 changes the RTL, so the proof is run at commit c35518e and not in make
+       signoff.
    * - 30
      - Scan stitching by location, repair and sizing run per layout, so the narrow outline's final
        netlist differs from 4.0's and is proved by nothing, and its spares sit elsewhere, so a
@@ -376,6 +381,7 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs, and ro
      - CI's equivalence step on both outlines (make equiv and make narrow_equiv); in make signoff,
        the proof of each finished netlist against the RTL (make final_equiv and make
        narrow_final_equiv, whose bad inputs fail with no answer rather than a difference found) and
-       the sign-off command's own equivalence check (release-15, record release-14); both digests
+       the sign-off command's own equivalence check (release-15, record release-14, and release-16
+       for revision 4.2); both digests
        with their bad-input checks: views/release-4.0 (release-13) and views/release-4.1-narrow
        (release-14).
