@@ -1371,7 +1371,7 @@ ready register (+19.5 ps), lane stage 1 (+19.8), lane stages 3 to 5 (+27.7, +30.
 quad inputs (+33.9) and lane stage 2 (+42.3). wc_ready's worst path has +19.5 ps at SS, +120.7 at
 TT and +173.6 at FF. The grant loop's worst path, from a scheduler head-valid bit to a staging
 macro's read address, has +83.4 ps at SS against the +80 ps that the budget above expects, +314.6
-at TT and +445.0 at FF (runs/grant_paths.rst).
+at TT and +445.0 at FF (record grant_paths_release-7).
 
 pix_clk arrives at 319.1 to 348.6 ps at SS with 29.5 ps of skew, and each port interface's mean
 register arrival lies within 6.6 ps of release-6's (Galjoen-PIS integration notes, section

@@ -90,6 +90,11 @@ release-14 sign-off 4.0     861beed      +30.2   0     +7.6   0        0 / 0    
 release-14 sign-off 4.1     861beed      +25.4   0     +7.1   0        0 / 0      10,958        PASS
 release-15 sign-off 4.0     c35518e      +30.2   0     +7.6   0        0 / 0      10,950        PASS [33]_
 release-15 sign-off 4.1     c35518e      +25.4   0     +7.1   0        0 / 0      10,958        PASS
+r42-8      finish           7a37269      +21.7   0     +6.2   0        0          -             - [34]_
+n42-8      finish           7a37269      +18.3   0     +8.3   0        0          -             -
+so42-main  sign-off 4.2     [35]_        +27.7   0     +7.0   0        0 / 0      10,866        FAIL [35]_
+so42-narr  sign-off 4.2     [35]_        +22.5   0     +6.6   0        0 / 0      -             PASS
+release-16 make signoff     8deaffa      -       -     -      -        -          -             ERROR [36]_
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -161,6 +166,12 @@ release-15 sign-off 4.1     c35518e      +25.4   0     +7.1   0        0 / 0    
    its layout found no violation either.
 .. [33] As release-14, with the finished netlists of both outlines also proved against the RTL
    in make signoff; it released 4.1 (record release-14).
+.. [34] Revision 4.2's layouts, after r42-1 to r42-7 and n42-4 and n42-5 (record rev42).
+.. [35] Whole sign-off runs without ``--release`` on the working build of r42-8 and n42-8, whose
+   DEFs release-16 rebuilt byte for byte; galjoen_pis failed only the record of its excepted
+   endpoints, 230 against 228 (record release-16).
+.. [36] Run with ``--release --record``; the layouts, views, project checks, proofs and
+   deliberate bugs passed, and the sign-off command refused to record in a release.
 
 Records
 -------
@@ -185,8 +196,10 @@ Record                        Run
                               under the release bars, and two more DRC draws
 ``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
                               deliberate bugs, the mutant draws of 2.1 and the model cross-check
-``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-9
-                              (generated), with the worst path to a read gate's enable
+``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-16,
+                              revision 4.2 on galjoen_pis
+``grant_paths_narrow.rst``    the same of release-16 on galjoen_pis_narrow
+``grant_paths_release-9.rst`` the same of release-9, revision 3.1
 ``grant_paths_release-7.rst`` the same of release-7, whose layout release-8 rebuilt for 3.0
 ``grant_paths_release-4.rst`` the same of release-4, whose layout release-6 rebuilt for 2.1
 ``grant_paths_release-1.rst`` the same of release-1, as generated then
@@ -254,6 +267,9 @@ Record                        Run
 ``release-14.rst``            release-14 and release-15, clean-checkout sign-off of revisions 4.0
                               and 4.1 under the release bars, the narrow digest and the
                               finished netlists' proofs
+``rev42.rst``                 revision 4.2: the mends, their tests, the reset budgets and the
+                              layout runs r42-1 to r42-8 and n42-4 to n42-8
+``release-16.rst``            so42-main, so42-narr and release-16, the sign-off of revision 4.2
 ============================= =================================================================
 
 ``signoff_excerpt_eco32_release-10.txt`` holds the excerpt of galjoen_pis-eco32 in release-10,
