@@ -4,7 +4,7 @@ galjoen_pis,bench_quads_per_kcycle,827
 galjoen_pis,cell_area_um2,10950.4
 galjoen_pis,core_area_um2,22353.1
 galjoen_pis,die_area_um2,23705.3
-galjoen_pis,excepted_endpoints,228
+galjoen_pis,excepted_endpoints,230
 galjoen_pis,exceptions,10
 galjoen_pis,hold_slack_ns,0.007554
 galjoen_pis,max_delays_ns,0.909
