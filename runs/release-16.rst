@@ -52,5 +52,6 @@ deliberate bugs (25 of 25 lines) passed. The sign-off command then refused both 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 and the power-by-unit steps that follow each sign-off failed for want of its report. The record
-is renewed by a run of its own (``signoff run --only exceptions --record``), and the release is
-made again at the commit that holds it.
+was renewed by a run of its own, ``signoff run signoff/galjoen_pis.toml --only exceptions
+--record`` on the working build (1,244 s: exceptions 10, excepted endpoints 230, longest bound
+0.909 ns), committed as 4f413ce, and the release is made again from that commit as release-17.
