@@ -240,9 +240,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_floorplan_checks,$(level))))
 
 # base layers
 # A metal-only change must land on the base layers that were taped out, so the digest of the
-# released 4.0 layout is committed and a rebuilt start is compared with it, not with itself.
-# 3.1's digest stays in views/release-3.1 for changes on that layout.
-BASE_DIGEST ?= views/release-4.0/$(FLOW_DESIGN).base.txt
+# released 4.2 layout is committed and a rebuilt start is compared with it, not with itself.
+# The digests of 3.1, 4.0 and 4.1 stay in views/release-3.1, views/release-4.0 and
+# views/release-4.1-narrow for changes on those layouts.
+BASE_DIGEST ?= views/release-4.2/$(FLOW_DESIGN).base.txt
 BASE_DEF ?= $(BUILD_DIR)/finish/$(FLOW_DESIGN).def
 .PHONY: base_digest base_digest_check base_digest_check_moved
 base_digest:
@@ -254,9 +255,9 @@ base_digest:
 base_digest_check:
 	python3 scripts/base_digest.py compare --def $(BASE_DEF) --digest $(BASE_DIGEST)
 
-# The narrow outline's released base layers (revision 4.1) have their own digest; the narrow_
+# The narrow outline's released base layers (revision 4.2) have their own digest; the narrow_
 # targets compare its rebuilt layout with that one in the same way.
-NARROW_BASE = BASE_DIGEST=views/release-4.1-narrow/$(FLOW_DESIGN).base.txt \
+NARROW_BASE = BASE_DIGEST=views/release-4.2-narrow/$(FLOW_DESIGN).base.txt \
   BASE_DEF=$(NARROW_DIR)/finish/$(FLOW_DESIGN).def
 .PHONY: narrow_base_digest narrow_base_digest_check narrow_base_digest_check_moved
 narrow_base_digest narrow_base_digest_check narrow_base_digest_check_moved:
