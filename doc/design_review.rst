@@ -19,7 +19,7 @@ for revisions 4.0 and 4.1, the fold of 3.2's change into the RTL and the narrow 
 its locked limits, the fold's equivalence reference and the hand-off of two outlines through
 concrete cases (Galjoen-PIS specification, section Revision 4.1: the narrow outline, for the
 narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and again by revision
-4.2's release run, release-16, and row 29 by revision 4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
+4.2's release run, release-17, and row 29 by revision 4.0's. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and aga
      - The baseline is release 2.1, commit f7a124c, run release-6, whose layout is byte for byte
        that of run release-4.
      - the specification's section Revision 3.0 and the 3.0 records, which name release-6's
-       figures; the ten worst grant-loop paths of each corner of the final run, release-16, are
+       figures; the ten worst grant-loop paths of each corner of the final run, release-17, are
        in the records grant_paths (galjoen_pis) and grant_paths_narrow
    * - 21
      - Wave A's message is taken at edge r and wave B's first quad is accepted at the same edge.
@@ -334,7 +334,7 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and aga
      - the port-register check (make check-clock) on the narrow outline's finished layout: run
        narrow-7, -2.6 to +5.5 ps against release-6 (record narrow-clock), and the release runs
        release-14 and release-15 (record release-14), with the same figures. In 4.0's outline the same
-       check holds every interface within -2.5 to +1.9 ps (release-13). In release-16 (revision
+       check holds every interface within -2.5 to +1.9 ps (release-13). In release-17 (revision
        4.2) the narrow outline is within -6.6 to +0.4 ps and 4.0's outline within -4.6 to +2.3 ps.
    * - 27
      - Setting the tree builder's wire RC to the trunk's upper layer also estimates every leaf on
@@ -349,7 +349,7 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and aga
        aim of 340 ps after the tree stage was not met (355.3 ps on the placement estimate), for the
        reason that the record gives; make narrow_clock_tail_probe on release-14's tree stage found
        the tail broad, half of it on ungated branches. The aim stays open: in revision 4.2 the
-       latest pin after the tree stage is 351.3 ps, and finished it is 339.8 ps (release-16).
+       latest pin after the tree stage is 351.3 ps, and finished it is 339.8 ps (release-17).
    * - 28
      - The narrow configuration included the shader engine's limits, which fix only the die area,
        and both 108.9 x 217.7 um and 125.7 x 188.6 um pass 23,700 to 23,711 um2, so neither outline's
@@ -381,7 +381,7 @@ narrow outline). Rows 26 to 28 and 30 are covered by revision 4.1's runs and aga
      - CI's equivalence step on both outlines (make equiv and make narrow_equiv); in make signoff,
        the proof of each finished netlist against the RTL (make final_equiv and make
        narrow_final_equiv, whose bad inputs fail with no answer rather than a difference found) and
-       the sign-off command's own equivalence check (release-15, record release-14, and release-16
+       the sign-off command's own equivalence check (release-15, record release-14, and release-17
        for revision 4.2); both digests
        with their bad-input checks: views/release-4.0 (release-13) and views/release-4.1-narrow
        (release-14).

@@ -29,7 +29,7 @@ The configuration capture, the ERROR events and the ERROR clear behave as the Ga
 interface states them (sections Quad input and Error bits). In 4.0 and 4.1 a wave could take a
 configuration committed after it opened, an event could be set too late for a clear to reach it,
 and a clear written during a pix reset could wipe a later event. The ten worst grant-loop paths of the release run of
-4.2 at each corner, split into cell delay, wire delay and clock arrival, are in the records
+4.2, release-17, at each corner, split into cell delay, wire delay and clock arrival, are in the records
 grant_paths (galjoen_pis) and grant_paths_narrow (galjoen_pis_narrow).
 
 The narrow outline of revision 4.1

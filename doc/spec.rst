@@ -1682,6 +1682,16 @@ whose registers lie more than 20 ps above the tree's mean is sized up while the 
 comes earlier. Without them a staging macro's write clock finished at 360.4 ps and then a
 scheduler register at 355.3 ps, past the window's end at 350 ps.
 
+Release of 4.2
+~~~~~~~~~~~~~~
+
+Revision 4.2 is released by run release-17, ``make signoff`` in a fresh clone of commit 4f413ce
+under the release bars: SIGNOFF PASS for galjoen_pis and galjoen_pis_narrow, with each level's
+goals and every project check of both (record release-16). galjoen_pis has setup +27.7 ps at SS
+and hold +7.0 ps at FF, 82.91 mW on the workload and pix_clk at 309.6 to 346.5 ps; the narrow
+outline +22.5 ps, +6.6 ps, 83.60 mW and 312.6 to 339.8 ps. Their base-layer digests are kept in
+views/release-4.2 and views/release-4.2-narrow.
+
 Verification
 ------------
 

@@ -95,6 +95,8 @@ n42-8      finish           7a37269      +18.3   0     +8.3   0        0        
 so42-main  sign-off 4.2     [35]_        +27.7   0     +7.0   0        0 / 0      10,866        FAIL [35]_
 so42-narr  sign-off 4.2     [35]_        +22.5   0     +6.6   0        0 / 0      -             PASS
 release-16 make signoff     8deaffa      -       -     -      -        -          -             ERROR [36]_
+release-17 sign-off 4.2     4f413ce      +27.7   0     +7.0   0        0 / 0      10,866        PASS [37]_
+release-17 sign-off narrow  4f413ce      +22.5   0     +6.6   0        0 / 0      -             PASS
 ========== ================ ============ ======= ===== ====== ======== ========== ============= ========
 
 .. [1] Layout scripts of the clock tree, routing and finish stages were then still uncommitted;
@@ -172,6 +174,8 @@ release-16 make signoff     8deaffa      -       -     -      -        -        
    endpoints, 230 against 228 (record release-16).
 .. [36] Run with ``--release --record``; the layouts, views, project checks, proofs and
    deliberate bugs passed, and the sign-off command refused to record in a release.
+.. [37] Revision 4.2 on both outlines under the release bars, after the record was renewed at
+   4f413ce by a run of its own; it released 4.2 (record release-16).
 
 Records
 -------
@@ -196,9 +200,9 @@ Record                        Run
                               under the release bars, and two more DRC draws
 ``bench-4.rst``               bench-4, the checks of the interface's stated outcomes, their
                               deliberate bugs, the mutant draws of 2.1 and the model cross-check
-``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-16,
+``grant_paths.rst``           the ten worst grant-loop paths at SS, TT and FF of release-17,
                               revision 4.2 on galjoen_pis
-``grant_paths_narrow.rst``    the same of release-16 on galjoen_pis_narrow
+``grant_paths_narrow.rst``    the same of release-17 on galjoen_pis_narrow
 ``grant_paths_release-9.rst`` the same of release-9, revision 3.1
 ``grant_paths_release-7.rst`` the same of release-7, whose layout release-8 rebuilt for 3.0
 ``grant_paths_release-4.rst`` the same of release-4, whose layout release-6 rebuilt for 2.1
@@ -269,7 +273,8 @@ Record                        Run
                               finished netlists' proofs
 ``rev42.rst``                 revision 4.2: the mends, their tests, the reset budgets and the
                               layout runs r42-1 to r42-8 and n42-4 to n42-8
-``release-16.rst``            so42-main, so42-narr and release-16, the sign-off of revision 4.2
+``release-16.rst``            so42-main, so42-narr, release-16 and release-17, the sign-off of
+                              revision 4.2 under the release bars and its base-layer digests
 ============================= =================================================================
 
 ``signoff_excerpt_eco32_release-10.txt`` holds the excerpt of galjoen_pis-eco32 in release-10,
@@ -279,9 +284,11 @@ with its record failure, and ``signoff_excerpt_eco32.txt`` that of release-11, w
 frozen and equivalence items in full.
 
 ``signoff_excerpt.txt`` holds the verdict lines and the main items of the sign-off run of
-galjoen_pis in release-15, and ``signoff_excerpt_narrow.txt`` those of galjoen_pis_narrow in the
-same run, revisions 4.0 and 4.1 under the release bars, written from their reports by
-``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-13.txt`` holds the
+galjoen_pis in release-17, and ``signoff_excerpt_narrow.txt`` those of galjoen_pis_narrow in the
+same run, revision 4.2 under the release bars, written from their reports by
+``scripts/signoff_excerpt.py`` in the release clone. ``signoff_excerpt_release-15.txt`` and
+``signoff_excerpt_narrow_release-15.txt`` hold the same for release-15, which released 4.1.
+``signoff_excerpt_release-13.txt`` holds the
 same for release-13, which released 4.0. ``signoff_excerpt_release-9.txt`` holds the
 same for release-9, revision 3.1, whose layout release-11 rebuilt. ``signoff_excerpt_release-8.txt`` holds the
 same for release-8, revision 3.0, ``signoff_excerpt_release-7.txt`` for release-7, the run of 3.0

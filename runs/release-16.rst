@@ -1,5 +1,5 @@
-release-16 and the sign-off runs of revision 4.2
-================================================
+release-16 and release-17, the sign-off of revision 4.2
+=======================================================
 
 Sign-off runs on the working build
 ----------------------------------
@@ -55,3 +55,32 @@ and the power-by-unit steps that follow each sign-off failed for want of its rep
 was renewed by a run of its own, ``signoff run signoff/galjoen_pis.toml --only exceptions
 --record`` on the working build (1,244 s: exceptions 10, excepted endpoints 230, longest bound
 0.909 ns), committed as 4f413ce, and the release is made again from that commit as release-17.
+
+release-17
+----------
+
+release-17 was ``make signoff`` in a fresh clone of commit 4f413ce, which holds the renewed
+record, with ``build`` linked to an empty folder and the sign-off command under ``--release``.
+make ended without an error after 6,161 s:
+
+::
+
+    SIGNOFF PASS galjoen_pis: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS galjoen_pis_narrow: 31 passed; not applicable: frozen, antenna, levels
+
+The project's checks of both levels, both floorplan and scan checks, the narrow placed netlist's
+proof, both finished netlists' proofs, the eleven proofs, the model cross-check, the deliberate
+bugs (25 of 25 lines) and both power-by-unit runs (83.212 and 83.922 mW) passed. Every figure of
+both reports equals that of the runs on the working build in the table above, the record of
+galjoen_pis included, and its grant-loop reports give the same paths as release-16's. The
+excerpts of the two reports are runs/signoff_excerpt.txt and runs/signoff_excerpt_narrow.txt,
+and the grant-loop tables runs/grant_paths.rst and runs/grant_paths_narrow.rst, all written from
+release-17's reports in its clone.
+
+After the run, in the release clone, the base-layer digests of both layouts were written into
+views/release-4.2 and views/release-4.2-narrow (``make base_digest RUN='release-17 at 4f413ce'``
+with the digest and DEF of each level). Each layout matches its digest, and the copy with one
+spare flop a site away fails it on both (``base_digest_check_moved``). make's base-layer targets
+now take these digests.
+
+CI passed its 14 steps at e582c0a in a fresh clone with an empty HOME, in 653 s of steps.
