@@ -19,8 +19,9 @@ map, ID and both outlines are 4.1's, and both LEF views are byte-identical to 4.
 top takes it in place of either outline without a change of floorplan or wiring, but must meet
 two rules that 4.1 did not state:
 
-- pix_rst_n must fall from a pix_clk register and fab_rst_n from a fab_clk register, within the
-  top's shares of section Resets. Their release may still come at any time.
+- pix_rst_n must fall from a pix_clk register and fab_rst_n from a fab_clk register while that
+  clock runs, within the top's shares of section Resets, and may fall at any time while that
+  clock is stopped. Their release may still come at any time.
 - The Liberty views now carry an arc from pix_rst_n to quad_tready and from fab_rst_n to
   ahb_hreadyout and ahb_hresp, and the SDC views the input delays of both resets, so the top's
   timing of these paths uses them.
@@ -595,8 +596,9 @@ Resets
 ------
 
 pix_rst_n and fab_rst_n are active low. Each must be asserted from a register on its own
-domain's clock (pix_rst_n from a pix_clk register, fab_rst_n from a fab_clk register), while the
-other side of its handshake port may keep running. The release may come at any time and is
+domain's clock while that clock runs (pix_rst_n from a pix_clk register, fab_rst_n from a fab_clk
+register), and may be asserted at any time while that clock is stopped; the other side of its
+handshake port may keep running. The release may come at any time and is
 synchronized inside the block, which releases each domain on the second rising edge of its clock
 after the input rises, so the clock must run for a release to take effect. The resets may be
 asserted and released in any order, and each acts on its own domain alone.

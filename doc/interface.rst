@@ -30,24 +30,29 @@ Port       Dir    Description
 pix_clk    in     909 ps (1,042 ps up to release 2.1). All ports except AHB and scan are synchronous
                   to its rising edge.
 fab_clk    in     2,500 ps, asynchronous to pix_clk. AHB ports are synchronous to it.
-pix_rst_n  in     Active low, asserted from a pix_clk register, released at any time. The release
-                  is synchronized inside the block.
-fab_rst_n  in     Active low, asserted from a fab_clk register, released at any time. The release
-                  is synchronized inside the block.
+pix_rst_n  in     Active low, asserted from a pix_clk register while pix_clk runs and at any
+                  time while it is stopped, released at any time. The release is synchronized
+                  inside the block.
+fab_rst_n  in     Active low, asserted from a fab_clk register while fab_clk runs and at any
+                  time while it is stopped, released at any time. The release is synchronized
+                  inside the block.
 ========== ====== ============================================================================
 
 Either clock can run slower than the period given. The configuration crossing then works within
 the clock range that the Galjoen-PIS specification derives (section Clock range).
 
-Each reset input must be asserted from a register on its own domain's clock, while the other side
-of that domain's handshake port may keep running. The func constraints time the assertion from
-that clock (Galjoen-PIS integration notes, section Resets). Each reset acts on its own domain
+Each reset input must be asserted from a register on its own domain's clock while that clock
+runs, and may be asserted at any time while that clock is stopped. The other side of the domain's
+handshake port may keep running. The func constraints time the assertion from that clock
+(Galjoen-PIS integration notes, section Resets). Each reset acts on its own domain
 alone. The assertion clears the domain's reset synchronizer at once, and its output masks the
 domain's handshake outputs: pix_rst_n masks quad_tready, and fab_rst_n masks ahb_hreadyout and
 ahb_hresp, within the cycle of the assertion. At the first edge after the assertion the
 rasterizer therefore sees quad_tready at 0, and the AHB master, the interconnect and this
 slave's own pending-phase register see ahb_hreadyout at 0, so a transfer that meets the
-assertion has one outcome on both sides. The rest of the domain is cleared at that edge.
+assertion has one outcome on both sides. The rest of the domain is cleared at that edge. An
+assertion while the clock is stopped masks the same outputs at once, and the domain is cleared at
+the first edge once the clock runs again.
 Release takes effect on the second rising edge of the domain's clock after the reset input
 rises.
 
@@ -354,7 +359,9 @@ ends, so every event whose quad was accepted at least one pix_clk cycle before t
 write is cleared. The clear takes effect within 3 pix_clk cycles of the write when no earlier
 clear of that bit is in progress, and within 6 fab_clk cycles plus 9 pix_clk cycles otherwise.
 An earlier clear is in progress until its handshake has ended, at most 6 fab_clk cycles plus 6
-pix_clk cycles after its write. Both bounds count clock edges, so a stopped pix_clk holds a
+pix_clk cycles after the handshake starts: at its write, or, for a clear written in the hold-off
+after a fab reset or while another clear of that bit is in progress, when that hold-off or
+handshake ends. Both bounds count clock edges, so a stopped pix_clk holds a
 clear. The pix half of the clear handshake is not reset by pix reset, so the handshake runs
 through a pix reset and these bounds hold during and after one while pix_clk runs. After a fab
 reset no clear is sent until 8 fab_clk cycles after the release has taken effect. A

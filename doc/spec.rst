@@ -399,7 +399,8 @@ Clock gates are ICG cells behind pis_clock_gate, with their test enable on scan_
 gated registers shift in shift mode. The evaluation lanes are gated when idle and in center mode.
 fab_clk has a separate small tree in the south, next to the AHB registers and the crossing.
 
-Each reset input is asserted from a register on its own domain's clock. Its synchronizer asserts
+Each reset input is asserted from a register on its own domain's clock while that clock runs,
+and at any time while that clock is stopped. Its synchronizer asserts
 the domain's reset at once and releases it on the second rising edge of the domain's clock.
 quad_tready is the AND of quad_ready and the synchronized pix reset, and ahb_hreadyout and
 ahb_hresp are each the AND of their flip-flop and the synchronized fab reset. The assertion thus
@@ -1667,9 +1668,9 @@ error events from acceptance   OPEN_REPAIR, CLOSE_REPAIR and RESERVED_MODE set t
 clear through pix reset        The pix half of the ERROR clear handshake is not reset by pix
                                reset, so a clear written during the reset, or queued behind one,
                                ends within its bound (section Error bits).
-reset assertion timed          Each reset falls from a register on its own clock, and its fall
-                               reaches the port masks through the synchronizer's clear arc
-                               within the cycle (section Clocks and resets, and the Galjoen-PIS
+reset assertion timed          Each reset falls from a register on its own clock while that
+                               clock runs, and its fall reaches the port masks through the
+                               synchronizer's clear arc within the cycle (section Clocks and resets, and the Galjoen-PIS
                                integration notes, section Resets).
 ============================== =================================================================
 
